@@ -1,0 +1,17 @@
+// Clock mux at a domain root
+
+module clock_mux (
+    input  logic clk_func,
+    input  logic clk_scan,
+    input  logic select_scan,
+    output logic clk_out
+);
+
+    sky130_fd_sc_hd__mux2_2 u_mux (
+        .A0(clk_func),
+        .A1(clk_scan),
+        .S (select_scan),
+        .X (clk_out)
+    );
+
+endmodule
