@@ -1,0 +1,195 @@
+====================
+Design review record
+====================
+
+The plan of ``jep_slice`` was reviewed against the requirements before design
+work began, and again later for a second set of cases. Each row gives a fault
+that was shown with a concrete case, how serious it is, how the design was
+changed and which test or run covers it. The testbench runs are described in
+the specification, and the layout checks are the sign-off timing run, the
+flow's floorplan check script, the clock insertion and skew report and the IR
+drop check.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pipeline memory was addressed by crossing number modulo 512. An
+       orbit of 3,564 crossings is not a multiple of 512, so an accept early
+       in an orbit read a row from the previous orbit (BCN 50 at latency 100
+       read BCN 3534), and rows 492 to 511 were never written.
+     - High
+     - A free-running 9-bit row counter that ``bc0`` does not reset, the row
+       latched at the accept, and the crossing number kept in the record.
+     - ``orbit``
+   * - 2
+     - With four core cycles of synchronizer latency at the worst lane phase,
+       a 6-word buffer absorbs only about 23 ns of skew against the 25 ns
+       required, and a read delay counted in whole crossings loses a further
+       cycle.
+     - High
+     - Read delay in core cycles with the datapath phase following the read,
+       ``BUFFER_DEPTH`` 7 by default and 7 to 8 allowed (about 35 ns).
+     - ``skew``, also run on the netlist at sign-off
+   * - 3
+     - A Gray pointer that wraps at the buffer depth changes several bits at
+       the wrap (111 to 000 for depth 6), so the synchronizer can capture a
+       code that was never sent.
+     - Medium
+     - The pointer counts modulo twice the depth in a cyclic Gray code with
+       one bit changing at every step.
+     - ``skew``, ``workload``
+   * - 4
+     - Word B carried CRC bit 7 in bit 71, so with zero towers half the B
+       words looked like A words, and a slipped lane 0 pair could pass as a
+       configuration frame.
+     - Medium
+     - Word B has bit 71 at 0 and a CRC-7 in bits 70 to 64.
+     - ``framing``
+   * - 5
+     - A CRC-good configuration frame entered the map as phi row 0 with up to
+       510 per element and disturbed every window at phi 1.
+     - Medium
+     - Configuration frames contribute zero towers.
+     - ``config_deposit``
+   * - 6
+     - A reset of one side of a two-clock buffer alone restarted that side's
+       pointer only. With the derandomizer at write 300 and read 291,
+       ``ro_rst_n`` made the reader resend words 0 to 299 and the pointer's
+       Gray code jump five bits. ``rx_rst_n`` did the same to a lane.
+     - High
+     - The reset is carried to the other side through a synchronizer, both
+       pointers restart, the lane is masked until its next successful
+       crossing-0 search, and accepts during a readout reset are counted as
+       dropped.
+     - ``resets_alone``, ``resets_min``
+   * - 7
+     - After reset lane 0 could be masked on every crossing because of the
+       reset read delay, which also masked its configuration frames, so the
+       read delay could never be changed.
+     - High
+     - Lane 0's receiver decodes configuration frames whether or not it is
+       aligned and hands the payload to the core through a handshake.
+     - ``config_reset``
+   * - 8
+     - A stopped ``rx_clk`` froze its pointer, and the stale frames in the
+       buffer kept passing the CRC and at times the BCN check, so stale
+       towers entered the results without a flag.
+     - Medium
+     - A frame is used only if the synchronized pointer shows it present, so a
+       stopped lane runs out of frames and is masked until its next
+       successful crossing-0 search.
+     - ``stopped_clock``
+   * - 9
+     - In shift mode a low ``rx_rst_n`` or the core-domain reset registers
+       could clear a lane's chain while it was shifting.
+     - Medium
+     - While ``test_mode`` is 1 every domain's reset is ``rst_n`` alone.
+     - Scan shift simulation through every chain with ``rx_rst_n`` and
+       ``ro_rst_n`` low
+   * - 10
+     - The drop limit was taken as 54 mV at the typical corner, but the
+       targets are at 1.60 V, where 3% is 48 mV. Fed from both ends, 9.6 um of
+       met5 a rail drops about 51 mV for the SRAMs alone.
+     - High
+     - Drop judged at the slow corner. Met5 is five 6.0 um straps a rail at a
+       200 um pitch, and the 48 mV is shared between met5 and the block's own
+       grid.
+     - IR drop check at the slow corner
+   * - 11
+     - The SRAMs have pins on all four edges, and the row had no end margins.
+       In R0, ``u_derand1``'s read clock and address were 650 um from the
+       centre gap, so the ``ro_clk`` tree would have spanned 1.6 mm.
+     - Medium
+     - End margins of 60 um or more, a centre gap of about 420 um and the east
+       three SRAMs placed MY.
+     - Floorplan check script, clock insertion and skew report
+   * - 12
+     - A rising-edge capture register samples the lane data one period plus
+       its tree latency after launch, past the 13.075 ns end of the valid
+       window for any latency above about 0.6 ns, and hold repair would take
+       800 to 1,600 delay cells at the north edge.
+     - High
+     - ``rx_data_*`` is captured on the falling edge of ``rx_clk``, and each
+       lane chain starts with those flip-flops.
+     - Sign-off timing run, every ``rx_data_*`` input at every corner
+   * - 13
+     - The core tree from the centre to 16 taps needed about 1.9 ns against
+       1.3 ns planned, for 4.05 to 4.7 ns of insertion delay against 4.0 ns.
+     - High
+     - Budget split into 1.25 ns for the mux and spine, 1.6 ns for a
+       three-level tree to 8 taps and 1.1 ns for the leaves, with
+       double-width, double-spaced clock wires.
+     - Clock insertion and skew report, from the first placed database on
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane edge within jitter of the core edge that samples its pointer
+       makes the observed advance 1 and then 3 although no word is missing.
+       A rule that requires an advance of exactly two words then masks a
+       healthy lane for up to an orbit, and can do so every orbit.
+     - High
+     - No advance test. A frame is used if the synchronized pointer shows it
+       present (2 to D - 1 words ahead of the read pointer), which tolerates a
+       one-word slip of the synchronizer.
+     - ``skew``, ``stopped_clock``
+   * - 2
+     - A gate on the core's own crossing number runs ahead of the data by the
+       read delay. A packet sent late in the gap is refused, and one taken
+       early in the gap reaches the thresholds while crossings 3441 to 3443
+       are still in the pipeline.
+     - High
+     - The gate uses the read counter and opens only while every crossing
+       from the aligner to the result register is in the abort gap. A
+       payload that misses the gate waits for the next one.
+     - ``config_reset``, ``readback``
+   * - 3
+     - A partial reset whose assertion reaches the core unsynchronized clears
+       core registers between edges. One register can see the readout as in
+       reset and another as running, so an accept is neither stored nor
+       counted. On a lane, wrong towers can enter before the mask is set.
+     - Medium
+     - The core synchronizes assertion as well as release and uses the result
+       as a synchronous control, masking the lane or stopping event writes
+       before it clears its pointers.
+     - ``resets_alone``, ``resets_min``
+   * - 4
+     - Capture with ``test_mode`` at 1 clocks every domain from
+       ``scan_clk`` through unbalanced trees, and no mode times those paths.
+       Capture with ``test_mode`` at 0 takes resets from synchronizers that
+       the chains have just filled.
+     - High
+     - Capture in func mode, one domain's own clock at a time with every
+       clock low while the mode changes. Reset synchronizers and forwarding
+       registers stay out of the chains and released during shift.
+     - Capture simulation, not built yet
+   * - 5
+     - An accept that arrives while an event is being copied waits at least
+       five cycles. A read address formed when the copy starts has moved on
+       by then, so the event starts two or three crossings late, or the
+       accept is lost.
+     - High
+     - The row is latched when the accept arrives, and accepts wait in a
+       4-entry queue whose wait is included in the largest accept latency.
+       An accept that finds the queue full is counted as dropped.
+     - ``derand``, ``orbit``

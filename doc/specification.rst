@@ -1,0 +1,514 @@
+=========================
+jep_slice specification
+=========================
+
+``jep_slice`` is one slice of the jet and energy-sum processor in the Level-1
+calorimeter trigger. It receives eleven link lanes of calorimeter towers,
+aligns them on the bunch-crossing-zero marker, builds the 8 x 11 element map of
+every crossing and sends jet multiplicities, a region-of-interest map and the
+energy sums ET, Ex and Ey on the result bus, one result every two core cycles.
+Results of accepted crossings are kept in a 512-crossing pipeline memory and
+leave on a 16-bit readout link together with configuration read-back. The
+block is built flat in sky130hd with six ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, runs its core at 80.16 MHz (T = 12.475 ns) and has a 5:1 outline that
+sits between the link receivers to the north and the result merger to the
+south.
+
+The behaviour at the ports, the registers and the readout stream are specified
+in the interface description, which you should read alongside this document.
+This document gives the structure, the pipeline, the clocking, the floorplan
+and the derivation of the main sizes and margins.
+
+Units and data flow
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``lane_receiver`` (11)
+     - rx_clk, core_clk
+     - Capture register on the falling edge of ``rx_clk``, framing and CRC-7
+       check, ``BUFFER_DEPTH`` x 72 flip-flop buffer with one clock gate a
+       word, Gray write pointer and the first synchronizer stage beside it,
+       core-side read mux. The lane 0 instance also decodes configuration
+       packets.
+   * - ``lane_aligner``
+     - core_clk
+     - Crossing counter driven by ``bc0``, read schedule, presence rule, frame
+       checks, crossing-0 search and lane masking.
+   * - ``element_adder``
+     - core_clk
+     - 44 adders used for word A and then word B, loading the masked
+       88-element map register.
+   * - ``window_stage``
+     - core_clk
+     - 2x2 and 4x4 sums, local maximum at the 32 core positions, eight
+       thresholds, multiplicities and the RoI map.
+   * - ``energy_sum``
+     - core_clk
+     - Eight masked phi-row sums, eight multipliers each used for cos and then
+       sin, ET, Ex and Ey.
+   * - ``config_regs``
+     - core_clk
+     - Configuration registers, payload handshake from lane 0 and read-back
+       requests.
+   * - ``readout``
+     - core_clk, ro_clk
+     - Pipeline memory ``u_pipe0`` to ``u_pipe3``, accept queue, copy engine,
+       derandomizer ``u_derand0`` and ``u_derand1``, link serializer.
+   * - Wrappers
+     -
+     - ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_cell`` and
+       ``reset_sync``. Every macro, clock gate, clock mux and synchronizer in
+       the design is instantiated through one of them.
+
+Each lane writes its words into its own buffer on its own recovered clock. The
+core never looks at the lane clocks. It keeps its own crossing counter, and a
+fixed number of core cycles (``READ_DELAY``) after the counter reaches a
+crossing it reads that crossing's frame from all eleven buffers at once. The
+only signal that crosses from a lane to the core for the data path is the
+lane's Gray-coded write pointer, and the buffer words are read through the mux
+only after the synchronized pointer shows them written. Because the read is
+scheduled by the core alone, the result latency does not depend on lane phase
+or lane skew.
+
+The aligner reads word A of every lane in one cycle and word B in the next.
+The element adders turn each word into 44 elements, so the map register is
+complete two cycles after word A is read. The window stage and the energy sums
+then work on the map in parallel pipelines of equal length and meet at the
+result register, which drives the ``res_`` ports directly.
+
+Every result is also written as a 128-bit record into the pipeline memory. An
+accept picks records out of that memory and the copy engine writes them, with a
+header, into the derandomizer. The link side reads the derandomizer on
+``ro_clk`` and sends every 64-bit word as four 16-bit link words.
+
+Lane buffers and pointers
+-------------------------
+
+A word launched at rising ``rx_clk`` edge k is captured at the falling edge
+k + 1/2, re-registered at edge k + 1 and written into the buffer at edge k + 2.
+The write pointer counts words modulo 2D (D = ``BUFFER_DEPTH``), and a word
+with pointer value p goes to slot p mod D. Because pairs are always written
+whole, word A always has an even pointer value.
+
+The pointer crosses to the core as a cyclic Gray code of 2D states. With
+M = 2D and s = (16 - M) / 2, the value p is sent as g(p + s), where g(x) =
+x xor (x >> 1) on 4 bits. The 2D codes are the middle of the 16-state reflected
+code, so exactly one bit changes at every step and at the wrap. For D = 7 the
+offset s is 1, and for D = 8 it is 0. The Gray register is the only pointer
+signal that crosses, and its first synchronizer stage (core domain) is placed
+in the lane tile next to it.
+
+The Gray register loads at the same ``rx_clk`` edge as the buffer word whose
+write it counts. On the core side the presence decision is made from the
+second synchronizer stage directly, with no register in between. The skew
+window derived below depends on both, and each added register would cost one
+period of it.
+
+Pipeline
+========
+
+S\ :sub:`n` is the core edge at which the aligner registers word A of
+crossing n. The table gives the edge at which each register loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Register
+   * - S\ :sub:`n`
+     - Word A of every lane (aligner register)
+   * - S\ :sub:`n` + 1
+     - Word B of every lane, element sums of word A (first use of the 44
+       adders)
+   * - S\ :sub:`n` + 2
+     - Element map register (88 x 10 bits, masked), with the elements of word
+       B from the second use of the adders, the crossing number and the lane
+       flags
+   * - S\ :sub:`n` + 3 to S\ :sub:`n` + 9
+     - ``window_stage`` and ``energy_sum`` pipelines, seven stages each, whose
+       output registers load at S\ :sub:`n` + 9
+   * - S\ :sub:`n` + 10
+     - Result register (drives the ``res_`` ports)
+
+The result latency is therefore 10 core cycles from the aligned read of word A
+to the load of the result register, against a limit of 12. A new crossing
+enters every two cycles, which lets the adders and the multipliers serve both
+halves of a crossing.
+
+Clocks and resets
+=================
+
+The block has fourteen clock domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Clock
+     - Frequency
+     - Area and insertion budget (slow corner)
+   * - ``core_clk``
+     - 80.16 MHz
+     - Whole block. Insertion delay 4.0 ns, skew 0.8 ns.
+   * - ``rx_clk[i]``, i = 0 to 10
+     - 80.16 MHz
+     - Lane i tile only. Insertion delay 3.0 ns, skew 0.5 ns.
+   * - ``ro_clk``
+     - 40 MHz
+     - Readout area above the centre gap. Insertion delay 3.0 ns, skew 0.5 ns.
+   * - ``scan_clk``
+     - 25 MHz
+     - Every domain in shift only.
+
+Each domain root has a ``clock_mux`` that selects ``scan_clk`` while
+``test_mode`` is 1. The lane clocks are asynchronous to the core and to one
+another but have the same mean frequency, and ``ro_clk`` is asynchronous. The
+Gray buses (eleven lane write pointers into ``core_clk`` and the two
+derandomizer pointers between ``core_clk`` and ``ro_clk``) are the only
+multi-bit crossings. Their first synchronizer stages are placed beside the
+source register, and each crossing is bounded in the constraints by a maximum
+delay of 6.0 ns that ignores clock latency, with its hold check removed.
+
+Core clock tree
+---------------
+
+``core_clk`` enters at the west end of a 4.9 mm outline, so the tree is built
+as a designed structure and clock tree synthesis builds only the leaf clusters
+below it. A buffered spine of double-width, double-spaced wire runs from the
+west pin to the centre. From the centre a three-level balanced tree fans out to
+eight taps spread evenly along the length (about 610 um apart), and every tap
+drives one leaf cluster. The clock gates are the first level of the leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Segment
+     - Budget (ns)
+   * - Clock mux and spine to the centre
+     - 1.25
+   * - Three-level balanced tree to the eight taps
+     - 1.60
+   * - Leaves, clock gates first
+     - 1.10
+   * - Total, against 4.0 ns
+     - 3.95
+
+The margin is 0.05 ns, so you should treat any growth in the spine or the tree
+as a budget failure and not as a matter for the leaves. The spine and the
+balanced tree give every tap the same path, so skew comes from the leaf
+clusters and from mismatch between tap wires, and both must stay inside
+0.8 ns. The clock insertion and skew report from the first placed database on
+will give the measured figures at every corner.
+
+Each ``rx_clk`` tree stays inside its lane tile, where it drives the capture
+and re-register flip-flops, the seven or eight word clock gates and the
+pointer logic. The ``ro_clk`` tree stays in the readout area above the centre
+gap, which the east SRAMs' mirrored placement makes possible (see
+Floorplan). Both kinds of tree are local, so their 3.0 ns and 0.5 ns targets
+are easier than the core tree's.
+
+Reset structure
+---------------
+
+``rst_n`` asserts asynchronously everywhere, and its release is synchronized
+in each domain by a ``reset_sync`` placed in that domain's area. It reaches the
+lane and readout domains through core-domain forwarding registers in their
+areas, so no raw reset runs along the block. ``rx_rst_n[i]`` and ``ro_rst_n``
+reset one domain alone. The core sees each of them through a two-stage
+synchronizer that synchronizes assertion as well as release, and uses the
+result as a synchronous control. The core first masks the lane or stops event
+writes, and then clears its own side of the pointers, so no running core
+register samples a pointer while it is being cleared. While ``test_mode`` is
+1, every domain's reset is ``rst_n`` alone. The effect of each reset at the
+ports and its minimum length are given in the interface description.
+
+Sizes and margins
+=================
+
+Lane skew and BUFFER_DEPTH
+--------------------------
+
+Let R\ :sub:`A` be the rising ``rx_clk`` edge, at the buffer registers, that
+launches word A of crossing n. The frame can be read at S\ :sub:`n` only if
+its last word is visible through the pointer synchronizer and its first word
+has not yet been overwritten.
+
+* Word B is written at R\ :sub:`A` + 3T and the Gray pointer changes at that
+  edge. The aligner decides at S\ :sub:`n` from the second synchronizer stage
+  as loaded at S\ :sub:`n` - T, which copied the first stage at S\ :sub:`n` -
+  2T. The new pointer must therefore reach the first stage, with its setup
+  time, before S\ :sub:`n` - 2T, which gives
+  R\ :sub:`A` <= S\ :sub:`n` - 5T - d.
+  Here d is the clock-to-output, flight and setup time of the pointer, about
+  1 ns with the first stage beside its source. A lane within the setup and
+  hold aperture of that edge sees its frame present or absent at random.
+* Slot A is next written by the word with pointer p + D, at
+  R\ :sub:`A` + (D + 2)T, and word B's slot one cycle later. Both must still
+  hold the frame at S\ :sub:`n` and S\ :sub:`n` + 1, which gives
+  R\ :sub:`A` > S\ :sub:`n` - (D + 2)T + h, where h is the hold margin of the
+  aligner register through the read mux.
+
+The window is (D - 3)T - d - h wide. ``READ_DELAY`` moves S\ :sub:`n` in whole
+core cycles, and the lanes can sit at any phase to the core clock, so a group
+of lanes can be placed in the window only to within one cycle. The skew that
+fits at every lane phase is therefore (D - 4)T - d - h. With d and h together
+about 2 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``BUFFER_DEPTH``
+     - Window (ns)
+     - Skew absorbed at every phase (ns)
+   * - 6
+     - 35
+     - 23
+   * - 7
+     - 48
+     - 35
+   * - 8
+     - 60
+     - 48
+
+Depth 6 falls short of the required 25 ns, so the legal range is 7 to 8 and
+the default is 7. Each word added or removed moves the figure by one period.
+If the pointer flight reached its 6.0 ns constraint, depth 7 would still
+absorb about 30 ns. Skew counts at the buffer registers, so differences in
+``rx_clk`` insertion delay between lanes add to the skew at the pins.
+
+Inside the window, the synchronized occupancy seen at the read of word A lies
+between 2 and D - 1 words, which is the presence rule of the aligner. A lane
+that drifts past the early edge of the window is caught either by that rule or
+by the frame checks, because its slot then holds a B word (D odd) or the word
+A of a later crossing (D even). A stopped lane clock leaves the synchronized
+pointer still, so the occupancy falls below 2 within D / 2 crossings and the
+lane is masked. Frames written before the stop are still read, because they
+are the right crossings.
+
+Counted from the core's crossing counter, the ``rx_clk`` edge that launches
+lane i's word A of crossing n, as seen at the lane's registers, must fall
+between (``READ_DELAY`` - D - 1)T + h and (``READ_DELAY`` - 4)T - d after the
+core edge at which the counter reaches 2n. You choose ``READ_DELAY`` to centre the earliest and latest lanes in this
+range. At the reset value of 16 and D = 7 the range is about 100 ns to 149 ns.
+
+Result latency
+--------------
+
+The pipeline table gives 10 core cycles from the read of word A to the result
+register, which leaves two cycles of the 12-cycle limit. The latency counts
+from the scheduled read, so it is the same for every lane phase and skew
+within the window. The skew run of the testbench measures it at swept lane
+phases and skews, and sign-off runs the testbench on the netlist as well.
+
+Accept latency
+--------------
+
+An accept names the crossings whose results were loaded L and fewer crossings
+before the current one (L = ``ACCEPT_LATENCY``), N crossings in all
+(N = ``EVENT_CROSSINGS``, at most 4). The last of them was loaded L - N + 1
+crossings ago, so with L >= 4 every record of the event is already in the
+pipeline memory when the accept arrives. That sets the lower bound of 4.
+
+A row of the pipeline memory is overwritten 512 crossings after it was
+written. An accept that finds three others queued and one being copied waits
+for four events, and at N = 4 each event is 9 derandomizer words written at
+one word a core cycle. With its own copy that is 45 core cycles, about 23
+crossings, before its last row has been read. A few more cycles go to the
+SRAM read and a read-back record that may be in progress. An upper bound of
+480 leaves 32 crossings (64 cycles) against that, so rows are never
+overwritten before they are copied. Writes outside 4 to 480 are ignored.
+
+Derandomizer and link
+---------------------
+
+The derandomizer is 512 words of 64 bits in ``u_derand0`` and ``u_derand1``,
+with 10-bit Gray pointers. An event of N crossings takes 2N + 1 words, so the
+largest event (9 words) leaves the link as 36 link words in 36 ``ro_clk``
+cycles. At the sustained rate of one accept every 40 crossings (998 ns) the
+link has 39.9 cycles, so it is busy about 90% of the time and the
+derandomizer drains between accepts. The 512 words hold 56 whole events of
+9 words, which absorbs bursts of accepts well beyond the four that the accept
+queue holds. The copy engine writes a word every core cycle, eight times as
+fast as the link reads, so bursts pile up in the derandomizer and not in the
+accept queue.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is set by 45% utilization at a 5:1 aspect ratio. The area counts
+the standard cells after scan insertion plus the six SRAMs, each 683.1 um x
+416.54 um (284,538 um\ :sup:`2`, 1,707,231 um\ :sup:`2` for six). With about
+440,000 um\ :sup:`2` of cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Cells and macros
+     - 2,147,231 um\ :sup:`2`
+   * - Core area at 45%
+     - 4,771,624 um\ :sup:`2`
+   * - Core outline (width x height)
+     - 4,884 um x 977 um
+   * - Lane tile width (one eleventh)
+     - 444 um
+
+The cell area above is an estimate. The floorplan script computes the outline
+from the synthesized cell area at every run and reports the figure.
+
+Placement
+---------
+
+From south to north, the block has a 60 um channel of standard-cell rows, one
+row of six SRAMs and a logic strip of about 500 um. The SRAM row reads from
+west to east ``u_pipe0``, ``u_pipe1``, ``u_derand0``, the centre gap,
+``u_derand1``, ``u_pipe2``, ``u_pipe3``. Neighbours are 60 um apart and the
+row ends 60 um or more from each edge. The six macros and five gaps use
+4,459 um of the width, which leaves a centre gap of about 425 um.
+
+The west three macros are placed R0 and the east three MY. In R0 the read
+port's data, clock and low address bits are on the north edge, so the
+half-cycle read data lands in registers directly above each macro. The write
+port's clock and controls are on the west edge and its data on the south edge,
+reached through the gaps and the channel. Mirroring the east group puts
+``u_derand1``'s read clock and address beside the centre gap, next to
+``u_derand0``'s, so the ``ro_clk`` tree stays in the readout area.
+
+The logic strip holds eleven lane tiles in phi order, lane 0 at the west end.
+A tile holds its lane's capture register, CRC check and buffer at the north
+edge and, below them, the element adders, window logic and multiplier of its
+phi row. The window couples a row only to its neighbours, so no frame data
+crosses more than two tiles. Multiplicity counts, RoI bits and the energy
+partial sums run along the length to the centre, where the result register,
+the readout logic and the derandomizer control sit above the centre gap. The
+``res_`` and ``ro_`` pins are on the south edge below the centre gap.
+
+Power grid
+==========
+
+Signals route on met1 to met4. The block's own grid has met1 rails and met4
+straps. The met5 straps belong to the chip grid, are drawn over the block and
+are fed only at the block's west and east ends. The static drop limit is 3% of
+1.60 V at the slow corner, 48 mV on each rail, shared between met5 (36 mV) and
+the block's met4 and met1 (12 mV).
+
+Currents
+--------
+
+Each SRAM counts 8 mW, which is 5 mA a rail at 1.60 V and 30 mA for the six.
+The logic power is an estimate. About 6,500 flip-flops are clocked every cycle
+(the capture and re-register flip-flops of every lane, one buffer word in
+seven, and the core), at about 25 fJ a cycle each with their share of the
+tree, which gives 13 mW. The data nets of about 38,000 cells at 5 fF and 0.15
+transitions a cycle, with the cells' internal power, add about 9 mW. Rounded
+up, the estimate is 25 mW, or 15.6 mA a rail. The power analysis of sign-off
+at the slow corner, with the activity of the workload run, will give the
+figure that replaces this estimate.
+
+Met5 width and pitch
+--------------------
+
+The kit's sky130_fd_sc_hd technology LEF (sky130A) gives met5 a sheet
+resistance of 0.0285 ohm per square in its nominal view and 0.0358 ohm per
+square in its maximum view. The maximum value is used here because the drop
+is judged at 100 C.
+
+The load is symmetric about the centre, so each half of a strap is fed from
+its own end and carries nothing across the centre. Each half of the SRAM row
+draws 5 mA at 402 um, 1,145 um and 1,888 um from the end, and the logic draws
+7.8 mA spread along the 2,442 um half. For a total met5 width W a rail, the
+drop at the centre is
+
+   V = (0.0358 / W) x (15 mA x 402 um + 10 mA x 743 um + 5 mA x 743 um
+   + 7.8 mA x 2,442 um / 2) = 0.955 V um / W.
+
+For 36 mV that needs W >= 26.5 um. The block uses five straps a rail, each
+6.0 um wide at a 200 um pitch, with the VDD and VSS straps interleaved 100 um
+apart and the group of ten centred on the core height. That gives W = 30 um
+and an estimated 32 mV. If a fifth of the logic current were drawn at the
+centre instead of spread along the length, the drop would rise to 34 mV, still
+inside the share.
+
+Met4 and met1
+-------------
+
+The block's met4 straps run north to south and are fed by met5 of their own
+rail every 200 um. With the logic current concentrated four times over its
+average density (23 nA/um\ :sup:`2`), a 1.6 um met4 strap at a 200 um pitch a
+rail drops about 0.8 mV between met5 straps and about 1.6 mV in the 140 um
+run beyond the outermost strap of its rail. A 0.48 um met1 rail between met4 straps
+200 um apart drops about 0.1 mV, and a single-cut via stack adds about
+0.15 mV. The block's grid therefore stays well inside its 12 mV share as long
+as its met4 straps are at least 1.6 um wide and at most 200 um apart on each
+rail. The SRAMs are fed through their own met4 power pins, which met5 crosses.
+The IR drop check of sign-off gives the measured drop on the routed database.
+
+Verification
+============
+
+The testbench ``jep_slice_tb`` computes its expected values from an equivalent
+model inside the testbench, written from this specification and the interface
+description. One run (``vectors``) instead compares the result bus and the
+readout stream against vectors produced by the Python reference model, so
+that the two models are checked against each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - One crossing every two core cycles and one accept every 40 crossings.
+       Prints the cycles per crossing, the result latency and the dropped
+       accepts, and gives the activity for power analysis.
+   * - ``config_reset``
+     - Configuration from reset while lane 0 is not aligned, then alignment.
+   * - ``orbit``
+     - Orbit wrap, accepts on both sides of ``bc0`` at small and largest
+       accept latency.
+   * - ``framing``
+     - CRC errors, slipped words and zero data, lock and loss.
+   * - ``config_deposit``
+     - A configuration frame beside a deposit in phi row 1.
+   * - ``stopped_clock``
+     - One lane clock stopped in mid-traffic and restarted.
+   * - ``derand``
+     - Accepts during a copy, queue full, derandomizer full.
+   * - ``resets_alone``
+     - Each reset alone in mid-traffic, with an access in the first cycle
+       after it ends.
+   * - ``resets_min``
+     - Resets at their minimum length, alone and together, from a random
+       start and in each cycle of a transfer between clocks.
+   * - ``skew``
+     - Lane phases and skews up to 25 ns at both read-cycle parities, with the
+       result latency checked to stay the same.
+   * - ``vectors``
+     - Comparison against the reference model's vectors.
+   * - ``readback``
+     - Writes and read-back of every register, read-back against events.
+
+Timing through the SRAMs rests on the macros' typical-only Liberty view
+(1.8 V, 25 C) used at every corner with a 10% derate. Every slack on a path
+that starts or ends at an SRAM pin is therefore an estimate. This holds in
+particular for the half-cycle read paths, which have T / 2 = 6.24 ns from the
+read clock to a register above the macro.
+
+Results of the runs named here, of sign-off timing, of the clock insertion and
+skew report, of the power analysis and of the IR drop check are recorded with
+the runs of the project. No figure in this document is a measured result.
