@@ -1,0 +1,479 @@
+"""Tests of the slice reference model."""
+
+import pathlib
+import random
+import sys
+
+import pytest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import jep_model as model  # noqa: E402
+import make_vectors  # noqa: E402
+
+VECTOR_FILE = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases" / "model_vectors.hex"
+
+
+def blank():
+    return [[0] * model.ETAS for _ in range(model.LANES)]
+
+
+def config(**changes):
+    base = dict(eta_mask=0xFF,
+                thresholds=tuple(model.Threshold(0x3FFF, False) for _ in range(8)),
+                coefficients=tuple(model.Coefficient(0, 0) for _ in range(8)))
+    base.update(changes)
+    return model.Config(**base)
+
+
+def towers_of(elements):
+    return [make_vectors.element_tower(elements[phi][eta])
+            for phi in range(model.LANES) for eta in range(model.ETAS)]
+
+
+# CRC and frames
+
+def polynomial_crc(message_bits):
+    value = 0
+    for bit in message_bits:
+        value = (value << 1) | bit
+    value <<= 7
+    for shift in range(len(message_bits) + 6, 6, -1):
+        if value >> shift & 1:
+            value ^= (0x89 << (shift - 7))
+    return value
+
+
+def test_crc_hand_cases():
+    assert model.crc7([0] * 137) == 0
+    assert model.crc7([1]) == 0x09
+    assert model.crc7([1, 0]) == 0x12
+    assert model.crc7([1, 0, 0, 0, 0]) == 0x09 << 4 & 0x7F ^ 0x09
+    assert model.frame_crc(0, 1) == 0x09
+
+
+def test_crc_matches_polynomial_division():
+    rng = random.Random(7)
+    for _ in range(200):
+        message = [rng.randrange(2) for _ in range(137)]
+        assert model.crc7(message) == polynomial_crc(message)
+
+
+def test_frame_message_order():
+    word_a = 1 << 71
+    message = model.frame_message(word_a, 1 << 71)
+    assert len(message) == 137
+    assert message[0] == 1 and message[72] == 1 and sum(message) == 2
+
+    message = model.frame_message(0, (1 << 64) | 1)
+    assert message[-1] == 1 and sum(message) == 1
+
+
+def test_built_frame_is_good():
+    towers = [model.tower(eta, 10 * eta) for eta in range(8)]
+    word_a, word_b = model.build_frame(towers, 37)
+    status = model.check_frame(word_a, word_b)
+    assert status.crc_ok and status.frame_ok
+    assert model.bits(word_a, 68, 64) == 37 % 32
+    assert model.bits(word_a, 70, 70) == 0
+    assert model.frame_towers(word_a, word_b) == towers
+
+
+def test_every_single_bit_flip_fails_crc():
+    rng = random.Random(3)
+    towers = [rng.randrange(1 << 16) for _ in range(8)]
+    word_a, word_b = model.build_frame(towers, 0)
+    for index in range(72):
+        assert not model.check_frame(word_a ^ (1 << index), word_b).crc_ok, index
+    for index in range(72):
+        assert not model.check_frame(word_a, word_b ^ (1 << index)).crc_ok, index
+
+
+def test_frame_marker_bits():
+    word_a, word_b = model.build_frame([0] * 8, 0)
+    assert model.bits(word_a, 70, 70) == 1
+    assert not model.check_frame(word_a & ~(1 << 71), word_b).frame_ok
+
+
+def test_stored_status_and_read_checks():
+    word_a, word_b = model.build_frame([5] * 8, 0)
+    stored = model.stored_word_b(word_a, word_b)
+    assert model.bits(stored, 70, 64) == 0b0000011
+    assert model.read_checks_pass(word_a, stored, 0)
+    assert not model.read_checks_pass(word_a, stored, 32)
+
+    word_a, word_b = model.build_frame([5] * 8, 33)
+    stored = model.stored_word_b(word_a, word_b ^ 1)
+    assert model.bits(stored, 70, 64) == 0b0000010
+    assert not model.read_checks_pass(word_a, stored, 33)
+    assert model.read_checks_pass(word_a, model.stored_word_b(word_a, word_b), 33)
+    assert not model.read_checks_pass(word_a, model.stored_word_b(word_a, word_b), 34)
+
+
+# Elements and window sums
+
+@pytest.mark.parametrize("em, hadronic, expected", [
+    (0, 0, 0), (12, 30, 42), (254, 254, 508), (255, 0, 1023), (0, 255, 1023), (255, 255, 1023),
+])
+def test_element(em, hadronic, expected):
+    assert model.element(model.tower(em, hadronic)) == expected
+
+
+def test_element_map_order():
+    towers = list(range(model.TOWERS))
+    elements = model.element_map(towers)
+    assert elements[0][7] == 7
+    assert elements[10][3] == 83
+
+
+def test_cluster_and_window_saturation():
+    elements = blank()
+    elements[4][3] = 1023
+    assert model.cluster_sum(elements, 3, 4) == 4095
+    assert model.cluster_sum(elements, 2, 3) == 4095
+    assert model.cluster_sum(elements, 4, 4) == 0
+    assert model.window_sum(elements, 4, 5) == 16383
+    assert model.window_sum(elements, 5, 5) == 0
+    assert model.window_sum(elements, 4, 6) == 0
+
+    elements = [[508] * model.ETAS for _ in range(model.LANES)]
+    assert model.cluster_sum(elements, 3, 4) == 2032
+    assert model.window_sum(elements, 3, 4) == 8128
+
+
+def test_window_is_sum_of_four_clusters():
+    rng = random.Random(11)
+    elements = [[rng.randrange(509) for _ in range(model.ETAS)] for _ in range(model.LANES)]
+    for eta, phi in model.core_positions():
+        quads = sum(model.cluster_sum(elements, eta + deta, phi + dphi)
+                    for deta in (-1, 1) for dphi in (-1, 1))
+        assert model.window_sum(elements, eta, phi) == quads
+
+
+# Local maxima
+
+def test_flat_pair_gives_one_maximum():
+    elements = blank()
+    elements[4][3] = 50
+    elements[4][4] = 50
+    clusters = model.cluster_map(elements)
+    assert clusters[3][3] == clusters[4][3] == 100
+    assert model.local_maxima(elements) == [(3, 4)]
+
+    elements = blank()
+    elements[4][3] = 50
+    elements[5][3] = 50
+    assert model.local_maxima(elements) == [(3, 4)]
+
+
+def test_single_element_maximum_is_last_of_its_clusters():
+    elements = blank()
+    elements[5][4] = 77
+    assert model.local_maxima(elements) == [(4, 5)]
+
+
+def test_no_maximum_on_zero_or_uniform_map():
+    assert model.local_maxima(blank()) == []
+    assert model.local_maxima([[1023] * model.ETAS for _ in range(model.LANES)]) == []
+    assert model.local_maxima([[9] * model.ETAS for _ in range(model.LANES)]) == []
+
+
+def test_saturated_pair_gives_one_maximum():
+    elements = blank()
+    elements[4][3] = 1023
+    elements[4][4] = 1023
+    assert model.local_maxima(elements) == [(4, 4)]
+
+
+def test_larger_cluster_outside_core_suppresses():
+    elements = blank()
+    elements[5][6] = 400
+    elements[5][4] = 100
+    assert model.local_maxima(elements) == []
+
+
+def test_equal_peaks_apart_are_both_maxima():
+    elements = blank()
+    elements[2][2] = 300
+    elements[6][5] = 300
+    assert model.local_maxima(elements) == [(2, 2), (5, 6)]
+
+
+# Thresholds, multiplicities and RoI
+
+def test_position_index():
+    assert model.position_index(2, 1) == 0
+    assert model.position_index(5, 1) == 3
+    assert model.position_index(2, 2) == 4
+    assert model.position_index(5, 8) == 31
+    assert [model.position_index(*position) for position in model.core_positions()] == list(range(32))
+
+
+def test_threshold_is_strict():
+    threshold = model.Threshold(100, False)
+    assert not threshold.passes(100, 5000)
+    assert threshold.passes(101, 0)
+    threshold = model.Threshold(100, True)
+    assert not threshold.passes(5000, 100)
+    assert threshold.passes(0, 101)
+
+
+def test_threshold_register_round_trip():
+    threshold = model.Threshold(0x2345, True)
+    assert threshold.register() == 0x12345
+    assert model.Threshold.from_register(0xFFFF_FFFF) == model.Threshold(0x3FFF, True)
+
+
+def test_multiplicity_and_roi_select_window():
+    elements = blank()
+    elements[4][3] = elements[4][4] = elements[5][3] = elements[5][4] = 25
+    elements[3][2] = 40
+    thresholds = (model.Threshold(99, False), model.Threshold(100, False),
+                  model.Threshold(139, True), model.Threshold(140, True)) + (model.Threshold(0x3FFF, False),) * 4
+    mult, roi = model.multiplicities_and_roi(elements, config(thresholds=thresholds))
+    assert model.local_maxima(elements) == [(3, 4)]
+    assert model.window_sum(elements, 3, 4) == 140
+    assert mult == 1 << 0 | 1 << 6
+    assert roi == 1 << 13
+
+
+def test_reset_thresholds_give_nothing():
+    elements = blank()
+    elements[4][3] = 1023
+    mult, roi = model.multiplicities_and_roi(elements, model.Config())
+    assert (mult, roi) == (0, 0)
+
+
+def test_maximum_below_all_thresholds_sets_no_roi():
+    elements = blank()
+    elements[4][3] = 5
+    thresholds = (model.Threshold(5, False),) * 8
+    assert model.multiplicities_and_roi(elements, config(thresholds=thresholds)) == (0, 0)
+
+
+def test_multiplicity_saturates_at_seven():
+    elements = blank()
+    peaks = [(2, 1), (4, 1), (2, 3), (4, 3), (2, 5), (4, 5), (2, 7), (4, 7), (5, 8)]
+    for index, (eta, phi) in enumerate(peaks[:8]):
+        elements[phi][eta] = 480 - 30 * index
+    assert len(model.local_maxima(elements)) == 8
+    thresholds = (model.Threshold(0, False), model.Threshold(300, False)) + (model.Threshold(0x3FFF, False),) * 6
+    mult, roi = model.multiplicities_and_roi(elements, config(thresholds=thresholds))
+    assert mult & 0x7 == 7
+    assert mult >> 3 & 0x7 == 6
+    assert roi == sum(1 << model.position_index(eta, phi) for eta, phi in peaks[:8])
+
+
+# Energy sums
+
+def single_row(phi, value):
+    elements = blank()
+    elements[phi][3] = value
+    return elements
+
+
+def test_ex_single_row_cos_minus_1024():
+    coefficients = [model.Coefficient(0, 0)] * 8
+    coefficients[3] = model.Coefficient(-1024, 512)
+    cfg = config(coefficients=tuple(coefficients))
+    assert model.energy_sums(single_row(4, 300), cfg) == (300, -300, 150, False)
+
+
+def test_ex_floor_rounds_down():
+    coefficients = [model.Coefficient(0, 0)] * 8
+    coefficients[0] = model.Coefficient(-512, 512)
+    cfg = config(coefficients=tuple(coefficients))
+    assert model.energy_sums(single_row(1, 5), cfg) == (5, -3, 2, False)
+
+
+def test_energy_rows_and_mask():
+    elements = [[1] * model.ETAS for _ in range(model.LANES)]
+    elements[0] = [100] * model.ETAS
+    elements[9] = [100] * model.ETAS
+    elements[10] = [100] * model.ETAS
+    assert model.row_sums(elements, 0x3C) == [4] * 8
+    assert model.energy_sums(elements, config(eta_mask=0x81))[0] == 16
+    assert model.energy_sums([[1023] * 8 for _ in range(11)], config(eta_mask=0xFF))[0] == 65472
+
+
+def test_clipping_and_its_limits():
+    cos_full = tuple(model.Coefficient(2047, -2048) for _ in range(8))
+    elements = [[1023] * model.ETAS for _ in range(model.LANES)]
+    assert model.energy_sums(elements, config(coefficients=cos_full))[1:] == (32767, -32768, True)
+
+    coefficients = [model.Coefficient(0, 0)] * 8
+    coefficients[0] = model.Coefficient(1024, -1024)
+    cfg = config(coefficients=tuple(coefficients))
+    elements = blank()
+    elements[1] = [1023] * 8
+    elements[1][0] = 508 + 262
+    assert model.row_sums(elements, 0xFF)[0] == 7 * 1023 + 770
+    assert model.energy_sums(elements, cfg)[1:] == (7931, -7931, False)
+
+    assert model.clip16(32767) == (32767, False)
+    assert model.clip16(32768) == (32767, True)
+    assert model.clip16(-32768) == (-32768, False)
+    assert model.clip16(-32769) == (-32768, True)
+
+
+def test_coefficient_register_round_trip():
+    coefficient = model.Coefficient(-1024, 2047)
+    assert coefficient.register() == 0x07FF_0C00
+    assert model.Coefficient.from_register(0x0800_0FFF) == model.Coefficient(-1, -2048)
+
+
+# Result and flags
+
+def test_process_crossing_flags_and_masking():
+    elements = blank()
+    elements[4][3] = 1023
+    towers = towers_of(elements)
+    result = model.process_crossing(towers, config(), bcn=5)
+    assert result.flags == 0b0100
+
+    result = model.process_crossing(towers, config(), masked=1 << 4, failed=1 << 4)
+    assert result.flags == 0b0011
+    assert result.et == 0
+
+    result = model.process_crossing(towers, config(), enabled=0x7FF & ~(1 << 4), masked=1 << 4)
+    assert result.flags == 0
+    assert result.et == 0
+
+
+def test_flag_for_element_outside_every_sum():
+    elements = blank()
+    elements[10][0] = 1023
+    result = model.process_crossing(towers_of(elements), config(eta_mask=0x3C))
+    assert (result.et, result.mult, result.roi, result.flags) == (0, 0, 0, 0b0100)
+
+
+def test_record_layout():
+    result = model.Result(bcn=0xABC, mult=0x123456, roi=0x89ABCDEF, et=0xFEDC,
+                       ex=-2, ey=0x1234, flags=0b1010)
+    record = result.record()
+    assert model.bits(record, 11, 0) == 0xABC
+    assert model.bits(record, 35, 12) == 0x123456
+    assert model.bits(record, 67, 36) == 0x89ABCDEF
+    assert model.bits(record, 83, 68) == 0xFEDC
+    assert model.bits(record, 99, 84) == 0xFFFE
+    assert model.bits(record, 115, 100) == 0x1234
+    assert model.bits(record, 119, 116) == 0b1010
+    assert record >> 120 == 0
+    assert model.Result.from_record(record) == result
+    rows = model.record_rows(record)
+    assert sum(row << (32 * index) for index, row in enumerate(rows)) == record
+
+
+def test_vector_words():
+    result = model.Result(mult=0xFFFFFF, roi=0x1, et=3, ex=-1, ey=-32768, flags=0b1101)
+    selection, sums = result.vector_words()
+    assert selection == 0x03FF_FFFF_0000_0001
+    assert sums == 0x0000_0003_FFFF_8000
+
+
+def test_readout_words():
+    header = model.event_header(4, 0x1234567, 70000)
+    assert header == 0xE4_234567_FFFF_0000
+    records = [model.Result(bcn=index).record() | (index + 1) << 64 for index in range(2)]
+    words = model.event_words(header, records)
+    assert words == [header, 0, 1, 1, 2]
+    assert model.readback_record(0x21, 0xBEEF, 0x4A455031) == 0xB0_21_BEEF_4A455031
+    assert model.config_command(2, 0x21, 7) == 0x20_21_0007_00000000
+    assert model.link_words(0x1111_2222_3333_4444) == [0x1111, 0x2222, 0x3333, 0x4444]
+
+
+# Gray pointers
+
+@pytest.mark.parametrize("depth", [7, 8, 6, 5])
+def test_gray_changes_one_bit_per_step(depth):
+    modulus = 2 * depth
+    codes = [model.gray_pointer(pointer, depth) for pointer in range(modulus)]
+    assert len(set(codes)) == modulus
+    for pointer in range(modulus):
+        step = codes[pointer] ^ codes[(pointer + 1) % modulus]
+        assert bin(step).count("1") == 1, (pointer, codes)
+        assert model.pointer_from_gray(codes[pointer], depth) == pointer
+
+
+def test_gray_offsets():
+    assert model.gray_offset(7) == 1 and model.gray_offset(8) == 0
+    assert model.gray_pointer(0, 7) == 0b0001
+    assert model.gray_pointer(13, 7) == 0b1001
+    assert model.gray_pointer(15, 8) == 0b1000
+    assert model.gray_pointer(14, 7) == model.gray_pointer(0, 7)
+
+
+# Skew window
+
+def test_window_width_against_section_five():
+    widths = {depth: model.skew_window(depth).width for depth in (6, 7, 8)}
+    assert widths[7] == pytest.approx(35.0, abs=0.5)
+    assert widths[6] == pytest.approx(23.0, abs=0.5)
+    assert widths[6] < 25.0 < widths[7]
+    assert widths[8] == pytest.approx(widths[7] + model.PERIOD_NS)
+    window = model.skew_window(7)
+    assert window.latest == pytest.approx(-6 * model.PERIOD_NS - 1.0)
+    assert window.earliest == pytest.approx(-9 * model.PERIOD_NS + 1.0)
+
+
+@pytest.mark.parametrize("depth", [6, 7, 8])
+def test_window_matches_pointer_view(depth):
+    period, flight, hold = 12475, 1000, 1000
+    window = model.skew_window(depth, period, flight, hold)
+    for launch in range(window.earliest - 3 * period, window.latest + 3 * period, 25):
+        inside = window.contains(launch)
+        for lost in (0, 1):
+            avail, intact = model.read_view(launch, depth, period, flight, hold, lost)
+            if inside:
+                assert intact and model.frame_present(avail, depth), (launch, lost, avail)
+        if not inside:
+            assert not model.frame_usable(launch, depth, period, flight, hold, 1), launch
+    assert model.frame_usable(window.latest, depth, period, flight, hold)
+    assert not model.frame_usable(window.latest + 1, depth, period, flight, hold)
+    assert model.frame_usable(window.earliest + 1, depth, period, flight, hold)
+    assert not model.frame_usable(window.earliest, depth, period, flight, hold)
+
+
+# Vector file
+
+def read_vectors():
+    lines = VECTOR_FILE.read_text().splitlines()
+    assert lines[0].startswith("//") and "make_vectors.py" in "".join(lines[:3])
+    return [int(line, 16) for line in lines if not line.startswith("//")]
+
+
+def test_vector_file_is_reproducible():
+    lines = VECTOR_FILE.read_text().splitlines()
+    seed = int(lines[1].split("--seed")[1])
+    cases = make_vectors.build_cases(random.Random(seed))
+    data, _ = make_vectors.vector_lines(cases)
+    assert [line for line in lines if not line.startswith("//")] == data
+
+
+def test_vector_file_contract():
+    words = read_vectors()
+    assert len(words) == 18 + 24 * 64
+    assert words[0] == 64
+    assert all(word < 1 << 64 for word in words)
+    cfg = model.Config(eta_mask=words[1],
+                    thresholds=tuple(model.Threshold.from_register(word) for word in words[2:10]),
+                    coefficients=tuple(model.Coefficient.from_register(word) for word in words[10:18]))
+    seen_flags = set()
+    for case in range(64):
+        base = 18 + 24 * case
+        towers = [words[base + t // 4] >> (16 * (t % 4)) & 0xFFFF for t in range(88)]
+        result = model.process_crossing(towers, cfg)
+        assert result.flags & 0b11 == 0
+        assert (words[base + 22], words[base + 23]) == result.vector_words(), case
+        seen_flags.add(result.flags)
+    assert {0, 0b0100, 0b1100} <= seen_flags
+
+
+def test_vector_cases_cover_the_contract():
+    names = [name for name, _ in make_vectors.build_cases(random.Random(1))]
+    for required in ("all_zero", "flat_pair_eta", "saturated_single", "ex_clip_positive",
+                     "ex_clip_negative", "ey_clip_positive", "ey_clip_negative"):
+        assert required in names
+    for index in range(8):
+        assert sum(name.startswith(f"threshold_{index}_") for name in names) == 2
+    assert sum(name.startswith("random_") for name in names) >= 16
