@@ -124,6 +124,8 @@ module jep_slice #(
     logic [LANES-1:0]  lane_crossing0;
     logic [71:0]       lane_word [LANES];
     logic [LANES-1:0]  lane_present;
+    logic [LANES-1:0]  lane_found;
+    logic [LANES-1:0]  lane_rx_reset;
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
         clock_mux u_rx_clk_mux (
@@ -149,6 +151,8 @@ module jep_slice #(
             .crossing0   (lane_crossing0[lane]),
             .word        (lane_word[lane]),
             .present     (lane_present[lane]),
+            .found       (lane_found[lane]),
+            .rx_reset    (lane_rx_reset[lane]),
             .cfg_valid   (lane_cfg_valid[lane]),
             .cfg_payload (lane_cfg_payload[lane]),
             .cfg_take    (lane_cfg_take[lane])
@@ -160,7 +164,7 @@ module jep_slice #(
     assign lane_cfg_take = {{(LANES-1){1'b0}}, cfg_take};
 
     // aligner
-    logic [71:0]  aligned_word [LANES];
+    logic [63:0]  aligned_word [LANES];
     logic [LANES-1:0] aligned_use;
     logic         aligned_phase_b;
     logic         aligned_valid;
@@ -178,6 +182,8 @@ module jep_slice #(
         .lane_enable      (lane_enable),
         .lane_word        (lane_word),
         .lane_present     (lane_present),
+        .lane_found       (lane_found),
+        .lane_rx_reset    (lane_rx_reset),
         .lane_read_a      (lane_read_a),
         .lane_crossing0   (lane_crossing0),
         .read_count       (read_count),

@@ -1,0 +1,71 @@
+// Element adders and element map
+
+module element_adder #(
+    parameter int LANES = 11
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic [63:0]           aligned_word [LANES],
+    input  logic [LANES-1:0]      aligned_use,
+    input  logic                  aligned_phase_b,
+    input  logic                  aligned_valid,
+    input  logic [11:0]           aligned_bcn,
+    input  logic [1:0]            aligned_flags,
+    output logic [LANES*80-1:0]   map_elements,
+    output logic                  map_valid,
+    output logic [11:0]           map_bcn,
+    output logic [1:0]            map_flags
+);
+
+    localparam logic [9:0] SATURATED = 10'd1023;
+
+    function automatic logic [9:0] element(logic [15:0] tower);
+        if (tower[7:0] == 8'hFF || tower[15:8] == 8'hFF) begin
+            return SATURATED;
+        end
+        return {2'b00, tower[7:0]} + {2'b00, tower[15:8]};
+    endfunction
+
+    // one adder per tower of a word
+    logic [9:0] sums [LANES][4];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int tower = 0; tower < 4; tower++) begin
+                sums[lane][tower] = element(aligned_word[lane][16*tower +: 16]);
+            end
+        end
+    end
+
+    // pass 1: word A sums
+    logic [9:0] first_sums [LANES][4];
+
+    always_ff @(posedge clk) begin
+        if (!aligned_phase_b) begin
+            first_sums <= sums;
+        end
+    end
+
+    // pass 2: element map, masked
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            map_elements <= '0;
+            map_valid    <= 1'b0;
+            map_bcn      <= '0;
+            map_flags    <= '0;
+        end else begin
+            map_valid <= aligned_valid;
+            if (aligned_valid) begin
+                for (int lane = 0; lane < LANES; lane++) begin
+                    for (int eta = 0; eta < 4; eta++) begin
+                        map_elements[10*(lane*8+eta) +: 10]   <= aligned_use[lane] ? first_sums[lane][eta] : '0;
+                        map_elements[10*(lane*8+eta+4) +: 10] <= aligned_use[lane] ? sums[lane][eta] : '0;
+                    end
+                end
+                map_bcn   <= aligned_bcn;
+                map_flags <= aligned_flags;
+            end
+        end
+    end
+
+endmodule
