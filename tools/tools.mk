@@ -1,0 +1,14 @@
+# Tool commands
+
+THREADS := 4
+
+SYNTH_TOOL := gatesyn
+SYNTH := $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
+
+PNR_TOOL := laypnr
+PNR := $(PNR_TOOL) -exit
+PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null)
+
+# The layout tool draws no pictures, so OpenROAD reads the DEF for them.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(THREADS)
