@@ -1,0 +1,45 @@
+# Global placement
+
+source [file join [file dirname [info script]] settings.tcl]
+load_design
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+
+# Keep each lane's receiver in a band at the north edge of its own tile, lane 0 at the west end.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set tile_width [expr {([$core xMax] - [$core xMin]) / $lane_count}]
+set lane_density 0.5
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match [format {g_lane\\\[%d\\\]*} $lane] [$inst getName]]} {
+            lappend members $inst
+            set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
+    }
+    set band [expr {round($area / $tile_width / $lane_density)}]
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType INCLUSIVE
+    set x0 [expr {round([$core xMin] + $lane * $tile_width)}]
+    odb::dbBox_create $region $x0 [expr {[$core yMax] - $band}] [expr {round($x0 + $tile_width)}] [$core yMax]
+    set group [odb::dbGroup_create $region lane_$lane]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "Lane tile %d: %d cells in a band of %.1f um" $lane [llength $members] [expr {$band / 1000.0}]]
+}
+
+# Time at the slow corner with ideal clocks. The SRAMs have only a typical view, so paths through them
+# are an estimate here.
+set place_density 0.55
+
+# Leave buffering to repair_design after placement. The placer's own repair added some 27,000 buffers
+# and inverter pairs on this block, and the slack came out worse.
+global_placement -timing_driven -density $place_density -random_seed 1 -keep_resize_below_overflow 0
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(DB_OUT)
