@@ -1,0 +1,1660 @@
+// jep_slice testbench
+
+`timescale 1ns / 1ps
+
+module jep_slice_tb;
+    import jep_tb_pkg::*;
+
+    // design ports
+    logic [10:0] rx_clk;
+    logic [10:0] rx_rst_n;
+    logic [71:0] rx_word [LANES];
+    logic        core_clk;
+    logic        rst_n;
+    logic        bc0;
+    logic        l1a;
+    logic        scan_clk;
+    logic        scan_en;
+    logic        test_mode;
+    logic [15:0] scan_in;
+    logic [15:0] scan_out;
+    logic        res_valid;
+    logic [11:0] res_bcn;
+    logic [23:0] res_mult;
+    logic [31:0] res_roi;
+    logic [15:0] res_et;
+    logic [15:0] res_ex;
+    logic [15:0] res_ey;
+    logic [3:0]  res_flags;
+    logic        ro_clk;
+    logic        ro_rst_n;
+    logic [15:0] ro_data;
+    logic        ro_frame;
+
+    jep_slice dut (
+        .rx_clk    (rx_clk),
+        .rx_rst_n  (rx_rst_n),
+        .rx_data_00(rx_word[0]),
+        .rx_data_01(rx_word[1]),
+        .rx_data_02(rx_word[2]),
+        .rx_data_03(rx_word[3]),
+        .rx_data_04(rx_word[4]),
+        .rx_data_05(rx_word[5]),
+        .rx_data_06(rx_word[6]),
+        .rx_data_07(rx_word[7]),
+        .rx_data_08(rx_word[8]),
+        .rx_data_09(rx_word[9]),
+        .rx_data_10(rx_word[10]),
+        .core_clk  (core_clk),
+        .rst_n     (rst_n),
+        .bc0       (bc0),
+        .l1a       (l1a),
+        .scan_clk  (scan_clk),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out),
+        .res_valid (res_valid),
+        .res_bcn   (res_bcn),
+        .res_mult  (res_mult),
+        .res_roi   (res_roi),
+        .res_et    (res_et),
+        .res_ex    (res_ex),
+        .res_ey    (res_ey),
+        .res_flags (res_flags),
+        .ro_clk    (ro_clk),
+        .ro_rst_n  (ro_rst_n),
+        .ro_data   (ro_data),
+        .ro_frame  (ro_frame)
+    );
+
+    // run settings
+    real    period = 12.475;
+    real    ro_period = 25.0;
+    string  test_name;
+    int     seed;
+    bit     started = 0;
+    int     errors;
+    int     ambiguities;
+    longint checked_results;
+
+    // timeline
+    longint  cycle;
+    realtime edge_time [1024];
+    int      timeline;
+    int      rebase_value;
+    bit      bc0_enable;
+    bit      bc0_force;
+    bit      bc0_sampled;
+    bit      synced;
+    longint  strict_from;
+    longint  loose_until;
+    longint  crossing_edge [ORBIT];
+    longint  reset_release_cycle;
+    bit      core_in_reset;
+
+    // lane stimulus
+    int      rd_plan;
+    real     lane_offset [LANES];
+    real     lane_jitter [LANES];
+    int      lane_slip [LANES];
+    int      lane_label_offset [LANES];
+    bit      rx_stop [LANES];
+    bit      ro_stop;
+    int      energy_mode;
+    bit      gap_energy;
+    logic [71:0]  frame_a [LANES][16];
+    logic [71:0]  frame_b [LANES][16];
+    int           frame_tag [LANES][16];
+    int      fault_lane [$];
+    int      fault_kind [$];
+    int      fault_from [$];
+    int      fault_to [$];
+    logic [127:0] config_out [$];
+    int      config_lane;
+
+    // vectors
+    localparam int VECTOR_WORDS = 18 + 24 * 64;
+    logic [63:0] vectors [0:VECTOR_WORDS-1];
+    int      vector_base;
+    int      vector_checked;
+
+    // lane models, two timing variants each
+    // The receiver start after a reset and its hunt history after a loss of lock are left open, so two
+    // variants run side by side and every crossing must come out the same in both.
+    LaneModel lane_model [LANES][2];
+    LaneModel lane_snapshot [LANES];
+    realtime  snapshot_until [LANES];
+    realtime  lane_reset_start [LANES];
+    realtime  lane_reset_end [LANES];
+
+    // configuration model
+    config_t cfg;
+    bit      payload_pending;
+    logic [127:0] payload;
+    realtime payload_arrival;
+    bit      payload_applied;
+    realtime payload_apply_time;
+    bit      payload_optional;
+    bit      config_ambiguity_ok;
+    int      payload_serial;
+
+    // read schedule and expected results
+    int      read_crossing [$];
+    longint  read_edge [$];
+
+    class Expect;
+        int      crossing;
+        longint  s_edge;
+        result_t candidates [$];
+    endclass
+
+    Expect   expect_at [longint];
+    logic [127:0] record_history [$];
+    result_t last_result;
+    bit      last_valid;
+    bit      last_strict;
+    bit      first_result_seen;
+    realtime reset_assert_time;
+    realtime ro_reset_time;
+    longint  latency_min, latency_max;
+    longint  first_valid_edge, last_valid_edge, strict_valid_count;
+
+    // readout model
+    class Accept;
+        int      epoch;
+        int      ro_epoch;
+        int      index;
+        longint  at_edge;
+        realtime time_at;
+        int      crossings;
+        logic [63:0] words [$];
+        bit      delivered;
+        bit      cut;
+        bit      reset_ok;
+        bit      must_drop;
+        int      reported_drops;
+        realtime header_time;
+    endclass
+
+    class Readback;
+        logic [63:0] word;
+        realtime early;
+        realtime late;
+        bit      optional;
+        bit      matched;
+        int      ro_epoch;
+    endclass
+
+    Accept   accepts [$];
+    Readback readbacks [$];
+    int      epoch;
+    int      ro_epoch;
+    int      accept_total;
+    int      readback_next;
+    realtime last_readback_early;
+    bit      rule_two;
+    int      order_after_event;
+    bit      readback_hold;
+    int      readback_waiting;
+    int      order_before_event;
+    realtime ro_release_time;
+    realtime link_word_time [$];
+    int      link_word_epoch [$];
+
+    // link receiver
+    int          link_count;
+    logic [63:0] link_word;
+    int          event_left;
+    Accept       event_accept;
+    int          event_position;
+
+    // messages
+    function automatic void fail(string text);
+        errors++;
+        if (errors <= 30) $display("CHECK FAIL @%0t cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    function automatic void ambiguous(string text);
+        ambiguities++;
+        errors++;
+        if (ambiguities <= 10) $display("CHECK FAIL @%0t bench timing ambiguous: %s", $realtime, text);
+    endfunction
+
+    function automatic void note(string text);
+        $display("[%0d ns] %s: %s", longint'($realtime), test_name, text);
+    endfunction
+
+    // clocks
+    // edges at absolute times, so the core and lane clocks keep one period
+    initial begin
+        longint k;
+        core_clk = 0;
+        wait (started);
+        k = 0;
+        forever begin
+            #(period * (real'(k) + 0.5) - $realtime) core_clk = 1;
+            #(period * (real'(k) + 1.0) - $realtime) core_clk = 0;
+            k++;
+        end
+    end
+
+    initial begin
+        ro_clk = 0;
+        wait (started);
+        forever begin
+            #(ro_period / 2.0);
+            if (!ro_stop) ro_clk = 1;
+            #(ro_period / 2.0);
+            ro_clk = 0;
+        end
+    end
+
+    // lane clock edges sit at S - lane_offset
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_clock
+        initial begin
+            real phase, target, jitter;
+            longint m;
+            rx_clk[lane] = 0;
+            wait (started);
+            forever begin
+                phase = period / 2.0 - lane_offset[lane];
+                m = longint'($ceil(($realtime - phase) / period + 0.25));
+                jitter = lane_jitter[lane] * ((real'($urandom_range(2000)) - 1000.0) / 1000.0);
+                target = phase + real'(m) * period + jitter;
+                if (target > $realtime) #(target - $realtime);
+                if (!rx_stop[lane]) begin
+                    logic [71:0] word;
+                    real delay;
+                    rx_clk[lane] = 1;
+                    lane_rise(lane, word);
+                    delay = 0.6 + real'($urandom_range(4400)) / 1000.0;
+                    #(delay) rx_word[lane] = word;
+                    #(target + period / 2.0 - $realtime);
+                end else #(period / 2.0);
+                rx_clk[lane] = 0;
+            end
+        end
+    end
+
+    // frame contents
+    function automatic logic [15:0] random_tower();
+        int pick;
+        logic [7:0] em, had;
+        pick = $urandom_range(999);
+        if (pick < 600) begin
+            em = 8'($urandom_range(3));
+            had = 8'($urandom_range(3));
+        end else if (pick < 930) begin
+            em = 8'($urandom_range(60));
+            had = 8'($urandom_range(40));
+        end else if (pick < 996) begin
+            em = 8'($urandom_range(254));
+            had = 8'($urandom_range(254));
+        end else begin
+            em = ($urandom_range(1)) ? 8'hFF : 8'($urandom_range(254));
+            had = 8'hFF;
+        end
+        return {had, em};
+    endfunction
+
+    function automatic logic [127:0] make_towers(int lane, int n);
+        logic [127:0] t;
+        int c;
+        t = '0;
+        if (n >= GAP_FIRST && !gap_energy) return t;
+
+        // place eight isolated maxima, falling in scan order, so a multiplicity saturates
+        if ((energy_mode == 1 || energy_mode == 4) && n % 97 == 13) begin
+            if (lane % 2 == 1 && lane <= 7)
+                for (int k = 2; k <= 4; k += 2) t[16*k +: 16] = {8'd0, 8'(250 - 12 * lane - 3 * k)};
+            return t;
+        end
+
+        case (energy_mode)
+            1: for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
+            2: begin
+                c = n - vector_base;
+                if (c >= 0 && c < 64)
+                    for (int k = 0; k < 8; k++)
+                        t[16*k +: 16] = vectors[18 + 24*c + (lane*8 + k) / 4][16*((lane*8 + k) % 4) +: 16];
+            end
+            3: if (lane <= 2)
+                for (int k = 0; k < 8; k++) t[16*k +: 16] = {8'($urandom_range(120)), 8'($urandom_range(200))};
+            4: if ($urandom_range(9) == 0)
+                for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
+            default: t = '0;
+        endcase
+        return t;
+    endfunction
+
+    function automatic int fault_of(int lane, int n);
+        for (int k = 0; k < fault_lane.size(); k++)
+            if (fault_lane[k] == lane && n >= fault_from[k] && n <= fault_to[k]) return fault_kind[k];
+        return 0;
+    endfunction
+
+    function automatic void make_frame(int lane, int n);
+        int label, slot, kind;
+        logic [127:0] t;
+        logic cfg_flag;
+        logic [71:0] a, b;
+        label = (n + lane_label_offset[lane]) % ORBIT;
+        slot = n % 16;
+        cfg_flag = 0;
+        if (lane == config_lane && config_out.size() > 0) begin
+            t = config_out.pop_front();
+            t = {t[63:0], t[127:64]};
+            cfg_flag = 1;
+        end else t = make_towers(lane, n);
+        a = {1'b1, label == 0, cfg_flag, 5'(label), t[63:0]};
+        b = {1'b0, 7'd0, t[127:64]};
+        b[70:64] = crc7(a, b);
+        kind = fault_of(lane, n);
+        if (kind == 1) b[64] = ~b[64];
+        if (kind == 2) begin
+            a = '0;
+            b = '0;
+        end
+        frame_a[lane][slot] = a;
+        frame_b[lane][slot] = b;
+        frame_tag[lane][slot] = n;
+    endfunction
+
+    function automatic logic [71:0] lane_word(int lane, realtime now);
+        real value;
+        longint word;
+        int n, slot;
+        value = real'(timeline) + (now - edge_time[cycle % 1024]) / period + lane_offset[lane] / period
+                - real'(rd_plan + 1) + real'(lane_slip[lane]);
+        word = longint'($floor(value + 0.5));
+        word = ((word % PHASES) + PHASES) % PHASES;
+        n = int'(word / 2);
+        slot = n % 16;
+        if (word % 2 == 0 || frame_tag[lane][slot] != n) make_frame(lane, n);
+        return (word % 2 == 0) ? frame_a[lane][slot] : frame_b[lane][slot];
+    endfunction
+
+    function automatic void lane_rise(int lane, output logic [71:0] word);
+        realtime now;
+        bit in_reset;
+        now = $realtime;
+        in_reset = !rx_rst_n[lane] || !rst_n;
+        word = lane_word(lane, now);
+        for (int v = 0; v < 2; v++)
+            if (!in_reset) lane_model[lane][v].rise(now, word);
+        if (lane == 0 && !in_reset) begin
+            if (lane_model[0][0].config_hit != lane_model[0][1].config_hit)
+                ambiguous("configuration frame taken by one lane 0 variant only");
+            else if (lane_model[0][0].config_hit) config_arrival(lane_model[0][0].config_payload, now);
+        end
+    endfunction
+
+    // configuration frames reaching the core
+    function automatic void config_arrival(logic [127:0] data, realtime now);
+        if (payload_pending) begin
+            if (payload_applied && now > payload_apply_time + 16.0 * period) payload_pending = 0;
+            else if (payload_applied && !config_ambiguity_ok) begin
+                ambiguous("configuration frame close to the acknowledge of the previous one");
+                return;
+            end
+        end
+        if (payload_pending && !payload_applied) begin
+            note($sformatf("configuration frame discarded, payload pending (%032h)", data));
+            return;
+        end
+        payload_pending = 1;
+        payload_serial++;
+        payload_applied = 0;
+        payload = data;
+        payload_arrival = now;
+        payload_optional = config_ambiguity_ok;
+        note($sformatf("configuration frame reached the core (%032h)", data));
+    endfunction
+
+    function automatic logic [10:0] lane_status();
+        logic [10:0] s;
+        for (int i = 0; i < LANES; i++) s[i] = lane_model[i][0].aligned;
+        return s;
+    endfunction
+
+    // load edge of the next crossing 0 read
+    function automatic longint settle_edge();
+        int r;
+        r = (timeline - int'(cfg.read_delay) + PHASES) % PHASES;
+        return cycle + longint'(PHASES - r) + 1 + 10;
+    endfunction
+
+    function automatic void apply_command(logic [63:0] command, bit optional);
+        logic [3:0] op;
+        logic [7:0] addr;
+        logic [31:0] prior;
+        Readback record;
+        op = command[63:60];
+        addr = command[55:48];
+        if (op == 4'd1) begin
+            prior = config_read(cfg, addr, lane_status());
+            if (config_write(cfg, addr, command[31:0])) begin
+                for (int i = 0; i < LANES; i++)
+                    for (int v = 0; v < 2; v++) lane_model[i][v].aligned = 0;
+                loose_until = settle_edge();
+            end
+            if (config_read(cfg, addr, lane_status()) != prior) begin
+                loose_until = settle_edge();
+                if (optional) ambiguous("register write inside an ambiguous configuration payload");
+            end
+        end else if (op == 4'd2) begin
+            // records wait in a queue of two while accepts keep arriving
+            if (readback_hold) begin
+                if (readback_waiting >= 2) begin
+                    note($sformatf("read-back of %02h discarded, queue full", addr));
+                    return;
+                end
+                readback_waiting++;
+            end
+            record = new;
+            record.word = {4'hB, 4'h0, addr, command[47:32], config_read(cfg, addr, lane_status())};
+            record.early = payload_arrival;
+            record.late = $realtime + 40.0 * period;
+            record.optional = optional || !ro_rst_n;
+            record.matched = 0;
+            record.ro_epoch = ro_epoch;
+            readbacks.push_back(record);
+        end
+    endfunction
+
+    // apply a pending payload once the gate is open
+    function automatic void config_step();
+        int c_model, r;
+        if (!payload_pending || payload_applied) return;
+        if ($realtime < payload_arrival + period) return;
+        c_model = synced ? timeline : timeline - 2;
+        if (c_model < 0) c_model += PHASES;
+        r = (c_model - int'(cfg.read_delay) + PHASES) % PHASES;
+        if (r < 6900) return;
+        payload_applied = 1;
+        payload_apply_time = $realtime;
+        note($sformatf("payload %032h applied at crossing phase %0d", payload, c_model));
+        apply_command(payload[127:64], payload_optional);
+        apply_command(payload[63:0], payload_optional);
+    endfunction
+
+    function automatic logic [63:0] cmd_write(logic [7:0] addr, logic [31:0] data);
+        return {4'd1, 4'd0, addr, 16'(addr) ^ 16'h5A00, data};
+    endfunction
+
+    function automatic logic [63:0] cmd_read(logic [7:0] addr, logic [15:0] tag);
+        return {4'd2, 4'd0, addr, tag, 32'h0};
+    endfunction
+
+    // model read of one crossing, evaluated half a cycle after its word B
+    function automatic void evaluate_read(int n, longint s_edge);
+        realtime s_time;
+        int status [LANES][3];
+        logic [127:0] towers [LANES][3];
+        int choices [LANES];
+        int first_status, second_status, combos, pick;
+        logic [127:0] first_towers, second_towers;
+        bit first_ambiguous, second_ambiguous;
+        Expect e;
+        element_map_t map;
+        result_t res;
+        s_time = edge_time[s_edge % 1024];
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].read(n, s_time, period, first_status, first_towers, first_ambiguous);
+            lane_model[i][1].read(n, s_time, period, second_status, second_towers, second_ambiguous);
+            if (first_ambiguous || second_ambiguous || first_status != second_status || first_towers != second_towers)
+                ambiguous($sformatf("lane %0d crossing %0d status %0d/%0d amb %0d/%0d", i, n, first_status, second_status, first_ambiguous, second_ambiguous));
+            choices[i] = 1;
+            status[i][0] = first_status;
+            towers[i][0] = first_towers;
+            if (lane_snapshot[i] != null && s_time <= snapshot_until[i]) begin
+                lane_snapshot[i].read(n, s_time, period, second_status, second_towers, second_ambiguous);
+                status[i][0] = second_status;
+                towers[i][0] = second_towers;
+                status[i][1] = 1;
+                towers[i][1] = '0;
+                status[i][2] = 2;
+                towers[i][2] = '0;
+                choices[i] = 3;
+            end
+            if (n == 0 && lane_reset_end[i] > 0 && s_time > lane_reset_start[i] - period
+                && s_time < lane_reset_end[i] + 8.0 * period)
+                ambiguous($sformatf("crossing 0 search of lane %0d next to its reset", i));
+        end
+        e = new;
+        e.crossing = n;
+        e.s_edge = s_edge;
+        combos = 1;
+        for (int i = 0; i < LANES; i++) combos *= choices[i];
+        if (combos > 27) combos = 27;
+        for (int k = 0; k < combos; k++) begin
+            pick = k;
+            res = '0;
+            map = '0;
+            for (int i = 0; i < LANES; i++) begin
+                int s;
+                s = pick % choices[i];
+                pick = pick / choices[i];
+                if (cfg.lane_enable[i]) begin
+                    if (status[i][s] == 0) begin
+                        for (int k2 = 0; k2 < 8; k2++) map[i][k2] = element_of(towers[i][s][16*k2 +: 16]);
+                    end else begin
+                        res.flags[0] = 1;
+                        if (status[i][s] == 2) res.flags[1] = 1;
+                    end
+                end
+            end
+            begin
+                result_t full;
+                full = compute_result(map, cfg);
+                full.bcn = 12'(n);
+                full.flags[1:0] = res.flags[1:0];
+                e.candidates.push_back(full);
+            end
+        end
+        expect_at[s_edge + 10] = e;
+    endfunction
+
+    // result checks, every core cycle
+    function automatic void check_results();
+        result_t now_res;
+        Expect e;
+        bit strict, match;
+        longint lat;
+        now_res.bcn = res_bcn;
+        now_res.mult = res_mult;
+        now_res.roi = res_roi;
+        now_res.et = res_et;
+        now_res.ex = res_ex;
+        now_res.ey = res_ey;
+        now_res.flags = res_flags;
+        if (!rst_n || core_in_reset) begin
+            if (!rst_n && $realtime > reset_assert_time + 1.0 && (res_valid || now_res != '0))
+                fail("result outputs not zero in reset");
+            last_valid = 0;
+            last_strict = 0;
+            last_result = now_res;
+            return;
+        end
+        if (res_valid && !first_result_seen) begin
+            if (int'(res_bcn) < 3436 || int'(res_bcn) > 3440)
+                fail($sformatf("first result after reset is crossing %0d, expected 3436 to 3440", res_bcn));
+            first_result_seen = 1;
+        end
+        else if (!first_result_seen && cycle > reset_release_cycle + 16 + 14 + 1) begin
+            fail("no result within READ_DELAY + 14 cycles of the reset release");
+            first_result_seen = 1;
+        end
+        strict = synced && cycle >= strict_from && cycle >= loose_until;
+        if (strict && last_strict && last_valid && now_res != last_result) fail("result outputs did not hold for two cycles");
+        if (strict) begin
+            if (expect_at.exists(cycle)) begin
+                e = expect_at[cycle];
+                if (!res_valid) fail($sformatf("missing res_valid for crossing %0d", e.crossing));
+                else begin
+                    match = 0;
+                    foreach (e.candidates[k]) if (e.candidates[k] == now_res) match = 1;
+                    if (!match) begin
+                        fail($sformatf("result mismatch crossing %0d", e.crossing));
+                        if (errors <= 30) begin
+                            $display("    got      %s", result_text(now_res));
+                            foreach (e.candidates[k]) $display("    expected %s", result_text(e.candidates[k]));
+                        end
+                    end
+                    checked_results++;
+                end
+                if (res_valid && int'(res_bcn) < ORBIT) begin
+                    lat = cycle - (crossing_edge[res_bcn] + longint'(cfg.read_delay) + 1);
+                    if (lat < latency_min) latency_min = lat;
+                    if (lat > latency_max) latency_max = lat;
+                end
+                if (first_valid_edge < 0) first_valid_edge = cycle;
+                last_valid_edge = cycle;
+                strict_valid_count++;
+            end else if (res_valid) fail($sformatf("unexpected res_valid (bcn %0d)", res_bcn));
+            if (vector_base >= 0 && res_valid) check_vector(now_res);
+        end else if (res_valid) begin
+            if (now_res.mult != 0 || now_res.roi != 0 || now_res.et != 0 || now_res.ex != 0 || now_res.ey != 0
+                || now_res.flags[3:1] != 0 || int'(now_res.bcn) >= ORBIT)
+                fail($sformatf("result while settling not empty: %s", result_text(now_res)));
+        end
+        if (expect_at.exists(cycle)) expect_at.delete(cycle);
+        if (res_valid) record_history.push_back(record_of(now_res));
+        last_strict = strict;
+        last_valid = res_valid;
+        last_result = now_res;
+    endfunction
+
+    function automatic void check_vector(result_t r);
+        int c;
+        logic [63:0] x, y;
+        c = int'(r.bcn) - vector_base;
+        if (c < 0 || c >= 64) return;
+        x = vectors[18 + 24*c + 22];
+        y = vectors[18 + 24*c + 23];
+        if (r.roi != x[31:0] || r.mult != x[55:32] || r.flags[3:2] != x[57:56] || r.flags[1:0] != 2'b00
+            || r.ey != y[15:0] || r.ex != y[31:16] || r.et != y[47:32])
+            fail($sformatf("vector case %0d differs from the file: %s", c, result_text(r)));
+        vector_checked++;
+    endfunction
+
+    // accepts, as registered by the design
+    function automatic void take_accept(longint at_edge);
+        Accept a;
+        int m, first;
+        a = new;
+        accept_total = (accept_total + 1) % (1 << 24);
+        a.epoch = epoch;
+        a.ro_epoch = ro_epoch;
+        a.index = accept_total;
+        a.at_edge = at_edge;
+        a.time_at = $realtime;
+        a.crossings = int'(cfg.event_crossings);
+        a.delivered = 0;
+        a.cut = 0;
+        a.reset_ok = !ro_rst_n || ($realtime < ro_release_time + 10.0 * period);
+        a.must_drop = !ro_rst_n || ($realtime < ro_release_time + period);
+        m = record_history.size() - 1;
+        first = m - int'(cfg.accept_latency);
+        if (first < 0) fail("bench accept too early for its latency");
+        else
+            for (int j = 0; j < a.crossings; j++) begin
+                a.words.push_back(record_history[first + j][63:0]);
+                a.words.push_back(record_history[first + j][127:64]);
+            end
+        accepts.push_back(a);
+    endfunction
+
+    // core-side bench process
+    logic l1a_sampled;
+    always @(posedge core_clk) begin
+        cycle++;
+        edge_time[cycle % 1024] = $realtime;
+        l1a_sampled = l1a;
+        if (rebase_value >= 0) begin
+            timeline = rebase_value;
+            rebase_value = -1;
+        end else timeline = (timeline + 1) % PHASES;
+        if (timeline % 2 == 0) crossing_edge[timeline / 2] = cycle;
+        if (bc0_sampled && timeline == 0 && !synced && rst_n && !core_in_reset) begin
+            synced = 1;
+            strict_from = cycle + longint'(cfg.read_delay) + 11;
+        end
+        bc0_sampled = bc0;
+        if (synced && ((timeline - int'(cfg.read_delay) + PHASES) % PHASES) % 2 == 0) begin
+            read_crossing.push_back(((timeline - int'(cfg.read_delay) + PHASES) % PHASES) / 2);
+            read_edge.push_back(cycle + 1);
+        end
+    end
+
+    always @(negedge core_clk) begin
+        if (started) begin
+            if (rst_n && core_in_reset && cycle >= reset_release_cycle + 6) core_in_reset = 0;
+            if (scan_out != '0) fail("scan_out not tied low");
+            check_results();
+            if (l1a_sampled && rst_n && cycle > reset_release_cycle + 1) take_accept(cycle);
+            while (read_edge.size() > 0 && read_edge[0] + 1 <= cycle) begin
+                evaluate_read(read_crossing.pop_front(), read_edge.pop_front());
+            end
+            config_step();
+            bc0 = bc0_force || (bc0_enable && rst_n && timeline == 7126);
+        end
+    end
+
+    // readout link receiver
+    function automatic void link_reset();
+        link_count = 0;
+        event_left = 0;
+        if (event_accept != null) event_accept.cut = 1;
+        event_accept = null;
+    endfunction
+
+    function automatic void take_link_word(logic [63:0] w);
+        Accept a;
+        Readback record;
+        bit found;
+        link_word_time.push_back($realtime);
+        link_word_epoch.push_back(ro_epoch);
+        if (event_left > 0) begin
+            if (event_position < event_accept.words.size() && w != event_accept.words[event_position])
+                fail($sformatf("event %0d word %0d is %016h, expected %016h", event_accept.index,
+                               event_position, w, event_accept.words[event_position]));
+            event_position++;
+            event_left--;
+            if (event_left == 0) event_accept = null;
+            return;
+        end
+        if (w[63:60] == 4'hE) begin
+            found = 0;
+            foreach (accepts[k]) begin
+                a = accepts[k];
+                if (!found && !a.delivered && a.epoch == epoch && a.index == int'(w[55:32])) begin
+                    found = 1;
+                    a.delivered = 1;
+                    a.header_time = $realtime;
+                    a.reported_drops = int'(w[31:16]);
+                    event_accept = a;
+                    if (a.must_drop) fail($sformatf("accept %0d delivered although it met a readout reset", a.index));
+                    for (int j = 0; j < k; j++)
+                        if (accepts[j].epoch == epoch && accepts[j].delivered && accepts[j].index > a.index)
+                            fail("events out of accept order");
+                    if (a.time_at < last_readback_early)
+                        fail($sformatf("event %0d came after a read-back record created later", a.index));
+                    check_rule_two(a);
+                end
+            end
+            if (!found) begin
+                fail($sformatf("event header for unknown accept %0d (%016h)", w[55:32], w));
+                return;
+            end
+            if (int'(w[59:56]) != event_accept.crossings || w[15:0] != 0)
+                fail($sformatf("event header %016h, expected %0d crossings", w, event_accept.crossings));
+            event_left = 2 * int'(w[59:56]);
+            event_position = 0;
+            if (event_left == 0) event_accept = null;
+        end else if (w[63:60] == 4'hB) begin
+            found = 0;
+            while (readback_next < readbacks.size()) begin
+                record = readbacks[readback_next];
+                readback_next++;
+                if (record.word == w) begin
+                    record.matched = 1;
+                    found = 1;
+                    foreach (accepts[k])
+                        if (accepts[k].delivered && accepts[k].epoch == epoch && accepts[k].time_at < record.early)
+                            order_after_event++;
+                    if (record.early > last_readback_early) last_readback_early = record.early;
+                    break;
+                end
+                if (!record.optional) begin
+                    fail($sformatf("read-back record %016h, expected %016h", w, record.word));
+                    found = 1;
+                    break;
+                end
+            end
+            if (!found) fail($sformatf("unexpected read-back record %016h", w));
+        end else fail($sformatf("link word %016h is neither header nor read-back", w));
+    endfunction
+
+    function automatic void check_rule_two(Accept a);
+        bit busy;
+        busy = 0;
+        foreach (accepts[k])
+            if (accepts[k] != a && accepts[k].time_at < a.time_at && accepts[k].time_at > a.time_at - 150.0 * period)
+                busy = 1;
+        if (!rule_two || busy) return;
+        foreach (readbacks[k])
+            if (!readbacks[k].optional && readbacks[k].late + 60.0 * period < a.time_at
+                && readbacks[k].late + 400.0 * period > a.time_at) begin
+                if (readbacks[k].matched) order_before_event++;
+                else fail($sformatf("read-back record %016h still waits behind event %0d", readbacks[k].word, a.index));
+            end
+    endfunction
+
+    always @(negedge ro_clk) begin
+        if (started) begin
+            if (!ro_rst_n || !rst_n) begin
+                link_reset();
+                if ((ro_frame || ro_data != 0) && $realtime > ro_reset_time + 1.0) fail("link not idle in reset");
+            end else if (ro_frame) begin
+                link_word = {link_word[47:0], ro_data};
+                link_count++;
+                if (link_count == 4) begin
+                    take_link_word(link_word);
+                    link_count = 0;
+                end
+            end else begin
+                if (ro_data != 0) fail("ro_data not zero while idle");
+                if (link_count != 0) fail("link word broken off");
+                link_count = 0;
+            end
+        end
+    end
+
+    // reset control
+    function automatic void model_reset();
+        reset_assert_time = $realtime;
+        cfg = config_reset();
+        for (int i = 0; i < LANES; i++) begin
+            for (int v = 0; v < 2; v++) begin
+                lane_model[i][v].reset_rx();
+                lane_model[i][v].aligned = 0;
+            end
+            lane_snapshot[i] = null;
+        end
+        payload_pending = 0;
+        synced = 0;
+        strict_from = 64'h7FFF_FFFF_FFFF_FFFF;
+        loose_until = 0;
+        read_crossing.delete();
+        read_edge.delete();
+        expect_at.delete();
+        record_history.delete();
+        core_in_reset = 1;
+        epoch++;
+        accept_total = 0;
+        readout_reset_marks();
+    endfunction
+
+    function automatic void readout_reset_marks();
+        ro_reset_time = $realtime;
+        ro_epoch++;
+        foreach (accepts[k]) if (!accepts[k].delivered || accepts[k] == event_accept) accepts[k].reset_ok = 1;
+        for (int k = readback_next; k < readbacks.size(); k++) readbacks[k].optional = 1;
+    endfunction
+
+    task automatic block_reset(int read_delay);
+        note($sformatf("block reset, lanes timed for READ_DELAY %0d", read_delay));
+        @(negedge core_clk);
+        rst_n = 0;
+        ro_rst_n = 0;
+        rx_rst_n = '0;
+        l1a = 0;
+        model_reset();
+        repeat (10) @(negedge core_clk);
+        rd_plan = read_delay;
+        rst_n = 1;
+        ro_rst_n = 1;
+        rx_rst_n = '1;
+        ro_release_time = $realtime;
+        reset_release_cycle = cycle;
+        first_result_seen = 0;
+        rebase_value = 6890;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].release_rx(1);
+            lane_model[i][1].release_rx(8);
+        end
+    endtask
+
+    task automatic lane_reset(int lane, real duration);
+        note($sformatf("lane %0d reset for %0.1f ns", lane, duration));
+        rx_rst_n[lane] = 0;
+        lane_reset_start[lane] = $realtime;
+        lane_snapshot[lane] = lane_model[lane][0].copy();
+        snapshot_until[lane] = $realtime + 5.0 * period;
+        for (int v = 0; v < 2; v++) begin
+            lane_model[lane][v].reset_rx();
+            lane_model[lane][v].aligned = 0;
+        end
+        // a payload caught by the reset may or may not be applied
+        if (lane == 0 && payload_pending) begin
+            if (payload_applied && $realtime > payload_apply_time + 30.0 * period) payload_pending = 0;
+            else if (!config_ambiguity_ok) ambiguous("lane 0 reset during a configuration handshake");
+            else begin
+                if (!payload_applied) begin
+                    payload_apply_time = $realtime;
+                    apply_command(payload[127:64], 1);
+                    apply_command(payload[63:0], 1);
+                end
+                payload_pending = 0;
+                for (int k = readback_next; k < readbacks.size(); k++) readbacks[k].optional = 1;
+            end
+        end
+        #(duration);
+        rx_rst_n[lane] = 1;
+        lane_reset_end[lane] = $realtime;
+        lane_model[lane][0].release_rx(1);
+        lane_model[lane][1].release_rx(4);
+    endtask
+
+    task automatic readout_reset(real duration);
+        note($sformatf("readout reset for %0.1f ns", duration));
+        ro_rst_n = 0;
+        readout_reset_marks();
+        #(duration);
+        ro_rst_n = 1;
+        ro_release_time = $realtime;
+    endtask
+
+    // stimulus helpers
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_crossing(int n);
+        do @(negedge core_clk); while (timeline != 2 * n);
+    endtask
+
+    // wait for crossing n unless it passed less than 100 crossings ago
+    task automatic reach_crossing(int n);
+        if (timeline >= 2 * n && timeline < 2 * n + 200) return;
+        wait_crossing(n);
+    endtask
+
+    task automatic pulse_l1a(int length);
+        @(negedge core_clk);
+        l1a = 1;
+        repeat (length) @(negedge core_clk);
+        l1a = 0;
+    endtask
+
+    function automatic void set_lane_offsets(real low, real high);
+        for (int i = 0; i < LANES; i++)
+            lane_offset[i] = low + (high - low) * real'($urandom_range(1000)) / 1000.0;
+    endfunction
+
+    function automatic void add_fault(int lane, int kind, int from, int to);
+        fault_lane.push_back(lane);
+        fault_kind.push_back(kind);
+        fault_from.push_back(from);
+        fault_to.push_back(to);
+    endfunction
+
+    // wait for the link to drain and settle
+    task automatic drain(int max_cycles);
+        int quiet;
+        quiet = 0;
+        for (int k = 0; k < max_cycles && quiet < 200; k++) begin
+            @(negedge core_clk);
+            if (ro_frame || l1a) quiet = 0;
+            else quiet++;
+        end
+    endtask
+
+    // tests
+
+    task automatic wait_applied(int serial);
+        for (int k = 0; k < 800; k++) begin
+            @(negedge core_clk);
+            if (payload_serial != serial && payload_pending && payload_applied
+                && $realtime > payload_apply_time + 16.0 * period) return;
+        end
+        fail("configuration payload not applied by the model within 800 cycles");
+    endtask
+
+    int serial_sent;
+
+    // send one payload as the next lane 0 frame
+    task automatic send_payload(logic [63:0] first, logic [63:0] second);
+        serial_sent = payload_serial;
+        config_out.push_back({first, second});
+        wait (config_out.size() == 0);
+    endtask
+
+    task automatic configure(logic [63:0] commands [$]);
+        logic [63:0] first, second;
+        int k;
+        k = 0;
+        while (k < commands.size()) begin
+            first = commands[k];
+            second = (k + 1 < commands.size()) ? commands[k+1] : 64'd0;
+            k += 2;
+            send_payload(first, second);
+            wait_applied(serial_sent);
+        end
+    endtask
+
+    task automatic start(int read_delay, logic [63:0] commands [$]);
+        block_reset(read_delay);
+        wait_crossing(3451);
+        if (read_delay != 16) commands.push_front(cmd_write(8'h00, 32'(read_delay)));
+        configure(commands);
+        note($sformatf("configured, %0d commands", commands.size()));
+    endtask
+
+    function automatic logic [31:0] random_threshold();
+        return {15'd0, 1'($urandom_range(1)), 2'd0, 14'($urandom_range(20, 700))};
+    endfunction
+
+    function automatic logic [31:0] random_coeff();
+        return {4'd0, 12'($urandom_range(4095)), 4'd0, 12'($urandom_range(4095))};
+    endfunction
+
+    task automatic accepts_every(int count, int spacing);
+        for (int k = 0; k < count; k++) begin
+            repeat (spacing - 1) @(negedge core_clk);
+            pulse_l1a(1);
+            if (k % 10 == 9) note($sformatf("%0d accepts, %0d results checked", k + 1, checked_results));
+        end
+    endtask
+
+    task automatic expect_aligned(logic [10:0] want, string what);
+        if (lane_status() != want)
+            fail($sformatf("%s: model lanes aligned %03h, intended %03h", what, lane_status(), want));
+    endtask
+
+    task automatic test_workload();
+        logic [63:0] cmds [$];
+        int latency;
+        latency = $urandom_range(40, 100);
+        cmds.push_back(cmd_write(8'h03, 32'd4));
+        cmds.push_back(cmd_write(8'h02, 32'(latency)));
+        for (int k = 0; k < 6; k++) cmds.push_back(cmd_write(8'(8'h08 + k), random_threshold()));
+        for (int p = 0; p < 8; p++) cmds.push_back(cmd_write(8'(8'h10 + p), random_coeff()));
+        energy_mode = 1;
+        start(2 * $urandom_range(6, 14), cmds);
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "after crossing 0");
+        accepts_every(55, 80);
+    endtask
+
+    task automatic test_config_reset();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        lane_label_offset[0] = 7;
+        cmds.push_back(cmd_write(8'h08, 32'd100));
+        cmds.push_back(cmd_read(8'h08, 16'h0001));
+        cmds.push_back(cmd_write(8'h21, 32'h1234_5678));
+        cmds.push_back(cmd_read(8'h21, 16'h0002));
+        cmds.push_back(cmd_write(8'h02, 32'd3));
+        cmds.push_back(cmd_read(8'h02, 16'h0003));
+        cmds.push_back(cmd_write(8'h03, 32'd5));
+        cmds.push_back(cmd_read(8'h03, 16'h0004));
+        cmds.push_back({4'd3, 4'd0, 8'h04, 16'h0005, 32'h0000_00FF});
+        cmds.push_back(cmd_read(8'h04, 16'h0006));
+        cmds.push_back(cmd_write(8'h05, 32'h0000_FFFF));
+        cmds.push_back(cmd_read(8'h05, 16'h0007));
+        cmds.push_back(cmd_write(8'h02, 32'd481));
+        cmds.push_back(cmd_read(8'h20, 16'h0008));
+        cmds.push_back(cmd_write(8'h20, 32'h0000_07FF));
+        cmds.push_back(cmd_read(8'h02, 16'h0009));
+        start(16, cmds);
+        wait_crossing(40);
+        expect_aligned(11'h7FE, "lane 0 with its BC0 marker seven crossings off");
+        wait_crossing(300);
+        note("lane 0 labels corrected");
+        lane_label_offset[0] = 0;
+        wait_crossing(600);
+        note("payload sent with the gate closed");
+        config_out.push_back({cmd_write(8'h04, 32'h0000_00FF), cmd_read(8'h04, 16'h0010)});
+        wait (config_out.size() == 0);
+        wait_crossing(620);
+        config_out.push_back({cmd_read(8'h21, 16'h0011), cmd_read(8'h01, 16'h0012)});
+        wait (config_out.size() == 0);
+        wait_crossing(700);
+        note("configuration frame on lane 3");
+        config_lane = 3;
+        config_out.push_back({cmd_read(8'h21, 16'h0333), cmd_write(8'h04, 32'h0000_0001)});
+        wait (config_out.size() == 0);
+        config_lane = 0;
+        wait_crossing(3470);
+        note("gap reached");
+        wait_crossing(3490);
+        configure('{cmd_read(8'h20, 16'h0013), cmd_read(8'h04, 16'h0014)});
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lane 0 after the next crossing 0");
+        wait_crossing(200);
+    endtask
+
+    task automatic test_orbit();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        gap_energy = 1;
+        cmds.push_back(cmd_write(8'h02, 32'd4));
+        cmds.push_back(cmd_write(8'h03, 32'd4));
+        cmds.push_back(cmd_write(8'h08, 32'd30));
+        cmds.push_back(cmd_write(8'h09, 32'h0001_0050));
+        start(16, cmds);
+        for (int n = 300; n < 3500; n += 400) begin
+            wait_crossing(n);
+            pulse_l1a(1);
+        end
+        note("accepts around crossing 0");
+        wait_crossing(3530);
+        accepts_every(4, 12);
+        wait_crossing(3563);
+        pulse_l1a(1);
+        wait_cycles(1);
+        pulse_l1a(1);
+        wait_cycles(1);
+        pulse_l1a(1);
+        accepts_every(8, 12);
+        drain(3000);
+        note("restart with the largest accept latency");
+        cmds.delete();
+        cmds.push_back(cmd_write(8'h02, 32'd480));
+        cmds.push_back(cmd_write(8'h03, 32'd3));
+        start(21, cmds);
+        wait_crossing(380);
+        accepts_every(40, 14);
+    endtask
+
+    task automatic test_framing();
+        logic [63:0] cmds [$];
+        energy_mode = 1;
+        // lock after exactly two good pairs
+        add_fault(2, 2, 3440, 3561);
+        add_fault(4, 2, 3440, 3562);
+        // lose lock after exactly four bad pairs
+        add_fault(6, 1, 3560, 3563);
+        add_fault(8, 1, 3561, 3563);
+        cmds.push_back(cmd_write(8'h09, 32'h0001_0100));
+        cmds.push_back(cmd_write(8'h01, 32'h0000_07AD));
+        start(16, cmds);
+        wait_crossing(40);
+        expect_aligned(11'h7EF & ~11'h040, "framing lock and loss at crossing 0");
+        wait_crossing(50);
+        note("CRC errors on lane 3");
+        add_fault(3, 1, 60, 61);
+        wait_crossing(100);
+        note("slipped word on lane 5");
+        lane_slip[5] = (lane_offset[5] > 7.5 * period) ? 1 : -1;
+        wait_crossing(160);
+        note("all-zero words on lane 7");
+        add_fault(7, 2, 170, 175);
+        wait_crossing(220);
+        note("single CRC error on lane 9");
+        add_fault(9, 1, 230, 230);
+        wait_crossing(300);
+        expect_aligned(11'h7FF & ~11'h2B8 & ~11'h050, "after the faults");
+    endtask
+
+    task automatic test_config_deposit();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        cmds.push_back(cmd_write(8'h04, 32'h0000_00FF));
+        cmds.push_back(cmd_write(8'h08, 32'd50));
+        cmds.push_back(cmd_write(8'h10, 32'h0200_0400));
+        cmds.push_back(cmd_write(8'h11, 32'h0E00_0C00));
+        start(16, cmds);
+        wait_crossing(3430);
+        note("energy next to phi row 0 while lane 0 carries configuration frames");
+        energy_mode = 3;
+        gap_energy = 1;
+        wait_crossing(3450);
+        configure('{{4'd2, 4'd0, 8'h21, 16'hFFFF, 32'hFFFF_FFFF}, {4'd2, 4'd0, 8'h04, 16'hFFFF, 32'hFFFF_FFFF}});
+        reach_crossing(3470);
+        configure('{cmd_read(8'h10, 16'h7F7F), {4'd0, 4'hF, 8'hFF, 16'hFFFF, 32'hFFFF_FFFF}});
+        configure('{cmd_read(8'h08, 16'hFFFF), cmd_read(8'h11, 16'hFFFF)});
+        wait_crossing(3520);
+        energy_mode = 4;
+        wait_crossing(60);
+    endtask
+
+    task automatic test_stopped_clock();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        lane_offset[9] = 7.0 * period + 0.05;
+        lane_jitter[9] = 0.03;
+        cmds.push_back(cmd_write(8'h08, 32'd60));
+        start(16, cmds);
+        wait_crossing(400);
+        note("lane 3 clock stopped");
+        rx_stop[3] = 1;
+        repeat (37) @(negedge core_clk);
+        rx_stop[3] = 1'b0;
+        note("lane 3 clock restarted");
+        wait_crossing(800);
+        note("lane 6 clock stopped for an even count");
+        rx_stop[6] = 1;
+        repeat (40) @(negedge core_clk);
+        rx_stop[6] = 1'b0;
+        wait_crossing(1000);
+        expect_aligned(11'h7FF & ~11'h048, "stopped lanes");
+        wait_crossing(3400);
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "after the next crossing 0");
+        wait_crossing(100);
+    endtask
+
+    task automatic test_derand();
+        logic [63:0] cmds [$];
+        int prior, during;
+        energy_mode = 4;
+        rule_two = 0;
+        cmds.push_back(cmd_write(8'h03, 32'd4));
+        cmds.push_back(cmd_write(8'h02, 32'd8));
+        start(16, cmds);
+        wait_crossing(20);
+        note("two accepts four cycles apart");
+        pulse_l1a(1);
+        wait_cycles(2);
+        pulse_l1a(1);
+        wait_crossing(60);
+        note("burst of ten accepts");
+        prior = accepts.size();
+        pulse_l1a(10);
+        drain(3000);
+        begin
+            int got;
+            got = 0;
+            for (int k = prior; k < accepts.size(); k++) if (accepts[k].delivered) got++;
+            if (got < 5 || got > 6) fail($sformatf("burst of 10 accepts delivered %0d events, expected 5 or 6", got));
+            for (int k = prior; k < prior + 4; k++)
+                if (!accepts[k].delivered) fail("one of the first four accepts of the burst was dropped");
+        end
+        note("readout clock stopped");
+        wait (!ro_clk);
+        ro_stop = 1;
+        prior = accepts.size();
+        accepts_every(62, 20);
+        wait_cycles(50);
+        ro_stop = 0;
+        note("readout clock restarted");
+        drain(6000);
+        during = 0;
+        for (int k = prior; k < accepts.size(); k++) if (accepts[k].delivered) during++;
+        if (during != 56) fail($sformatf("%0d events fitted in the derandomizer, expected 56", during));
+        pulse_l1a(1);
+        drain(400);
+        if (!accepts[accepts.size() - 1].delivered) fail("accept after the overflow not delivered");
+        else if (accepts[accepts.size() - 1].reported_drops != 6)
+            fail($sformatf("header after the overflow reports %0d dropped, expected 6",
+                           accepts[accepts.size() - 1].reported_drops));
+    endtask
+
+    task automatic test_resets_alone();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        cmds.push_back(cmd_write(8'h03, 32'd2));
+        cmds.push_back(cmd_write(8'h02, 32'd20));
+        start(16, cmds);
+        wait_crossing(100);
+        lane_reset(4, 200.0);
+        wait_crossing(140);
+        expect_aligned(11'h7EF, "lane 4 after its reset");
+        lane_reset(0, 150.0);
+        config_out.push_back({cmd_read(8'h21, 16'h0A0A), cmd_read(8'h21, 16'h0B0B)});
+        wait (config_out.size() == 0);
+        wait_crossing(200);
+        accepts_every(3, 30);
+        wait_cycles(7);
+        readout_reset(120.0);
+        @(negedge core_clk);
+        l1a = 1;
+        @(negedge core_clk);
+        l1a = 0;
+        wait_cycles(40);
+        accepts_every(5, 60);
+        wait_crossing(3400);
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lanes 0 and 4 at the next crossing 0");
+        wait_crossing(100);
+        accepts_every(3, 50);
+        note("block reset in mid-traffic, bc0 held high through it");
+        @(negedge core_clk);
+        rst_n = 0;
+        bc0_force = 1;
+        model_reset();
+        #(150.0);
+        @(negedge core_clk);
+        rst_n = 1;
+        l1a = 1;
+        reset_release_cycle = cycle;
+        first_result_seen = 0;
+        rebase_value = 6890;
+        ro_release_time = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].release_rx(1);
+            lane_model[i][1].release_rx(8);
+        end
+        config_out.push_back({cmd_read(8'h21, 16'h0C0C), 64'd0});
+        @(negedge core_clk);
+        l1a = 0;
+        bc0_force = 0;
+        wait (config_out.size() == 0);
+        wait_crossing(3452);
+        configure('{cmd_write(8'h03, 32'd2), cmd_read(8'h21, 16'h0D0D)});
+        wait_crossing(60);
+        accepts_every(4, 40);
+    endtask
+
+    task automatic test_resets_min();
+        energy_mode = 1;
+        for (int segment = 0; segment < 4; segment++) begin
+            block_reset(16);
+            wait_crossing(3452);
+            if (segment == 3) configure('{cmd_write(8'h03, 32'd3), cmd_write(8'h02, 32'd12)});
+            note("lane 0 reset swept over the configuration handshake");
+            reach_crossing(3460);
+            config_ambiguity_ok = 1;
+            for (int step = 0; step < 3; step++) begin
+                int serial, offset;
+                offset = segment * 3 + step;
+                serial = payload_serial;
+                config_out.push_back({cmd_read(8'h21, 16'(16'h1000 + offset)), cmd_read(8'h00, 16'(16'h2000 + offset))});
+                wait (payload_serial != serial);
+                wait_cycles(offset);
+                lane_reset(0, 100.0);
+                wait_cycles(24);
+            end
+            config_ambiguity_ok = 0;
+            configure('{cmd_read(8'h21, 16'(16'h3000 + segment)), cmd_read(8'h03, 16'(16'h4000 + segment))});
+        end
+        wait_crossing(3);
+        wait_cycles(60);
+        note("readout reset swept over a derandomizer transfer");
+        for (int k = 0; k < 16; k++) begin
+            pulse_l1a(1);
+            wait_cycles(k);
+            readout_reset(100.0);
+            wait_cycles(20);
+            pulse_l1a(1);
+            wait_cycles(60);
+        end
+        accepts_every(3, 40);
+        note("lane 5 reset of 100 ns");
+        lane_reset(5, 100.0);
+        wait_cycles(200);
+        note("block reset of 100 ns");
+        @(negedge core_clk);
+        rst_n = 0;
+        model_reset();
+        #(100.0);
+        rst_n = 1;
+        reset_release_cycle = cycle;
+        first_result_seen = 0;
+        rebase_value = 6890;
+        ro_release_time = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].release_rx(1);
+            lane_model[i][1].release_rx(8);
+        end
+        wait_crossing(3452);
+        configure('{cmd_write(8'h03, 32'd3), cmd_write(8'h02, 32'd12)});
+        wait_crossing(50);
+        accepts_every(3, 40);
+        note("all resets together for 100 ns");
+        @(negedge core_clk);
+        rst_n = 0;
+        ro_rst_n = 0;
+        rx_rst_n = '0;
+        model_reset();
+        #(100.0);
+        rst_n = 1;
+        ro_rst_n = 1;
+        rx_rst_n = '1;
+        reset_release_cycle = cycle;
+        first_result_seen = 0;
+        rebase_value = 6890;
+        ro_release_time = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].release_rx(1);
+            lane_model[i][1].release_rx(8);
+        end
+        wait_crossing(3452);
+        configure('{cmd_write(8'h03, 32'd1), cmd_write(8'h02, 32'd10)});
+        wait_crossing(40);
+        accepts_every(3, 40);
+        wait_cycles(80);
+    endtask
+
+    task automatic test_skew();
+        int delays [4];
+        real low;
+        energy_mode = 1;
+        delays = '{20, 23, 0, 47};
+        for (int s = 0; s < 4; s++) begin
+            low = 6.0 * period + 1.5 + (s == 3 ? 7.0 : 0.0);
+            for (int i = 0; i < LANES; i++)
+                lane_offset[i] = low + 25.0 * real'((i * 7 + s * 3) % LANES) / 10.0;
+            if (s == 2) lane_offset[4] = low + 25.0 - 0.02;
+            note($sformatf("READ_DELAY %0d, lanes from %0.2f to %0.2f ns ahead of the read", delays[s], low, low + 25.0));
+            start(delays[s], '{cmd_write(8'h08, 32'd40), cmd_write(8'h09, 32'h0001_0090)});
+            wait_crossing(150);
+            expect_aligned(11'h7FF, "skewed lanes");
+            note($sformatf("latency %0d..%0d cycles so far", latency_min, latency_max));
+        end
+    endtask
+
+    task automatic test_vectors();
+        logic [63:0] cmds [$];
+        $readmemh("tests/cases/model_vectors.hex", vectors);
+        if (vectors[0] !== 64'd64) begin
+            fail($sformatf("model vector file missing or malformed (case count %0h)", vectors[0]));
+            return;
+        end
+        cmds.push_back(cmd_write(8'h04, vectors[1][31:0]));
+        for (int k = 0; k < 8; k++) cmds.push_back(cmd_write(8'(8'h08 + k), vectors[2 + k][31:0]));
+        for (int p = 0; p < 8; p++) cmds.push_back(cmd_write(8'(8'h10 + p), vectors[10 + p][31:0]));
+        energy_mode = 2;
+        vector_base = 10;
+        start(16, cmds);
+        wait_crossing(90);
+        if (vector_checked != 64) fail($sformatf("%0d of 64 vector cases compared", vector_checked));
+        else note("64 vector cases compared");
+    endtask
+
+    task automatic test_readback();
+        logic [63:0] cmds [$];
+        energy_mode = 4;
+        gap_energy = 1;
+        cmds.push_back(cmd_write(8'h03, 32'd2));
+        cmds.push_back(cmd_write(8'h02, 32'd10));
+        start(16, cmds);
+        note("accept, then read-back while its event is copied");
+        pulse_l1a(1);
+        send_payload(cmd_read(8'h21, 16'h0101), cmd_read(8'h03, 16'h0102));
+        wait_applied(serial_sent);
+        wait_cycles(60);
+        start(16, cmds);
+        note("read-back on an idle readout, then an accept");
+        configure('{cmd_read(8'h02, 16'h0201), 64'd0});
+        wait_cycles(70);
+        pulse_l1a(1);
+        wait_cycles(60);
+        start(16, cmds);
+        note("read-back and accept together");
+        send_payload(cmd_read(8'h00, 16'h0301), cmd_read(8'h01, 16'h0302));
+        wait_cycles(3);
+        pulse_l1a(1);
+        wait_applied(serial_sent);
+        note("burst of accepts, then read-back");
+        pulse_l1a(4);
+        configure('{cmd_read(8'h20, 16'h0401), cmd_read(8'h21, 16'h0402)});
+        wait_cycles(10);
+        pulse_l1a(1);
+        configure('{cmd_read(8'h04, 16'h0501), cmd_read(8'h08, 16'h0502)});
+        wait_crossing(20);
+        accepts_every(3, 30);
+        drain(2000);
+        start(16, cmds);
+        note("read-back queue overflow under a stream of accepts");
+        @(negedge core_clk);
+        l1a = 1;
+        readback_hold = 1;
+        wait_cycles(20);
+        send_payload(cmd_read(8'h21, 16'h0601), cmd_read(8'h03, 16'h0602));
+        wait_applied(serial_sent);
+        send_payload(cmd_read(8'h21, 16'h0701), cmd_read(8'h02, 16'h0702));
+        wait_applied(serial_sent);
+        wait_cycles(10);
+        @(negedge core_clk);
+        l1a = 0;
+        wait_cycles(4);
+        readback_hold = 0;
+        readback_waiting = 0;
+        drain(3000);
+        note($sformatf("%0d records seen after earlier accepts, %0d ahead of later accepts",
+                       order_after_event, order_before_event));
+        if (order_after_event == 0 || order_before_event == 0) fail("read-back ordering cases not reached");
+    endtask
+
+    task automatic run_test();
+        case (test_name)
+            "workload":       test_workload();
+            "config_reset":   test_config_reset();
+            "orbit":          test_orbit();
+            "framing":        test_framing();
+            "config_deposit": test_config_deposit();
+            "stopped_clock":  test_stopped_clock();
+            "derand":         test_derand();
+            "resets_alone":   test_resets_alone();
+            "resets_min":     test_resets_min();
+            "skew":           test_skew();
+            "vectors":        test_vectors();
+            "readback":       test_readback();
+            default:          fail($sformatf("unknown test %s", test_name));
+        endcase
+    endtask
+
+    // final checks of the readout
+    function automatic void readout_summary(output int dropped, output int delivered);
+        int lower, upper, reported, occupancy;
+        real words_in;
+        dropped = 0;
+        delivered = 0;
+        reported = 0;
+        foreach (accepts[k]) begin
+            Accept a;
+            a = accepts[k];
+            if (a.delivered) begin
+                delivered++;
+                if (a.cut && !a.reset_ok) fail($sformatf("event %0d cut off", a.index));
+            end else if (a.must_drop) begin
+                dropped++;
+            end else begin
+                bit queue_full, space_full;
+                int recent;
+                dropped++;
+                recent = 0;
+                foreach (accepts[j])
+                    if (j < k && accepts[j].epoch == a.epoch && accepts[j].time_at > a.time_at - 150.0 * period) recent++;
+                queue_full = recent >= 4;
+                occupancy = 0;
+                foreach (accepts[j])
+                    if (accepts[j].delivered && accepts[j].ro_epoch == a.ro_epoch && accepts[j].time_at <= a.time_at)
+                        occupancy += 1 + 2 * accepts[j].crossings;
+                foreach (readbacks[j])
+                    if (readbacks[j].matched && readbacks[j].ro_epoch == a.ro_epoch && readbacks[j].early <= a.time_at)
+                        occupancy++;
+                foreach (link_word_time[j])
+                    if (link_word_epoch[j] == a.ro_epoch && link_word_time[j] < a.time_at - 50.0) occupancy--;
+                space_full = occupancy >= 512 - (1 + 2 * a.crossings) - 3;
+                if (!queue_full && !space_full && !a.reset_ok)
+                    fail($sformatf("accept %0d dropped without cause (recent %0d, derandomizer %0d words)",
+                                   a.index, recent, occupancy));
+            end
+        end
+        // dropped counts in headers
+        foreach (accepts[k]) begin
+            Accept a;
+            a = accepts[k];
+            if (!a.delivered) continue;
+            reported += a.reported_drops;
+            lower = 0;
+            upper = 0;
+            foreach (accepts[j]) begin
+                if (accepts[j].epoch != a.epoch || accepts[j].delivered) continue;
+                if (accepts[j].index < a.index && !accepts[j].reset_ok) lower++;
+                if (accepts[j].time_at < a.header_time) upper++;
+            end
+            if (k > 0) begin
+                int prior;
+                prior = 0;
+                foreach (accepts[j])
+                    if (j < k && accepts[j].epoch == a.epoch && accepts[j].delivered) prior += accepts[j].reported_drops;
+                if (prior + a.reported_drops < lower || prior + a.reported_drops > upper)
+                    fail($sformatf("event %0d reports %0d dropped, %0d before it, allowed total %0d..%0d",
+                                   a.index, a.reported_drops, prior, lower, upper));
+            end else if (a.reported_drops < lower || a.reported_drops > upper)
+                fail($sformatf("event %0d reports %0d dropped, allowed %0d..%0d", a.index, a.reported_drops, lower, upper));
+        end
+        for (int k = readback_next; k < readbacks.size(); k++)
+            if (!readbacks[k].optional && !readbacks[k].matched)
+                fail($sformatf("read-back record %016h never arrived", readbacks[k].word));
+    endfunction
+
+    // watchdog
+    initial begin
+        real limit_us;
+        wait (started);
+        limit_us = 400.0;
+        #(limit_us * 1000.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+    end
+
+    // main sequence
+    initial begin
+        int dropped, delivered;
+        cycle = 0;
+        edge_time[0] = 0;
+        checked_results = 0;
+        ambiguities = 0;
+        payload_serial = 0;
+        payload_pending = 0;
+        config_ambiguity_ok = 0;
+        accept_total = 0;
+        readback_next = 0;
+        link_count = 0;
+        event_left = 0;
+        bc0_sampled = 0;
+        synced = 0;
+        core_in_reset = 1;
+        l1a_sampled = 0;
+        ro_stop = 0;
+        vector_checked = 0;
+        strict_valid_count = 0;
+        last_valid = 0;
+        last_strict = 0;
+        loose_until = 0;
+        reset_release_cycle = 0;
+        ro_release_time = 0;
+        first_result_seen = 1;
+        if (!$value$plusargs("period_ns=%f", period)) period = 12.475;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($urandom(seed));
+        ro_period = 25.0;
+        errors = 0;
+        vector_base = -1;
+        latency_min = 1 << 30;
+        latency_max = -1;
+        first_valid_edge = -1;
+        rebase_value = -1;
+        timeline = 0;
+        epoch = 0;
+        rule_two = 1;
+        config_lane = 0;
+        readback_hold = 0;
+        readback_waiting = 0;
+        order_after_event = 0;
+        order_before_event = 0;
+        last_readback_early = 0;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0] = new(i, 0);
+            lane_model[i][1] = new(i, 1);
+            frame_tag[i] = '{default: -1};
+            lane_jitter[i] = 0.0;
+            lane_slip[i] = 0;
+            lane_label_offset[i] = 0;
+            rx_stop[i] = 0;
+            lane_reset_end[i] = 0;
+        end
+        set_lane_offsets(6.0 * period + 2.0, 9.0 * period - 2.0);
+        energy_mode = 1;
+        gap_energy = 0;
+        bc0_enable = 1;
+        bc0_force = 0;
+        rx_rst_n = '0;
+        rst_n = 0;
+        ro_rst_n = 0;
+        bc0 = 0;
+        l1a = 0;
+        scan_clk = 0;
+        scan_en = 0;
+        test_mode = 0;
+        scan_in = '0;
+        for (int i = 0; i < LANES; i++) rx_word[i] = '0;
+        model_reset();
+        note($sformatf("seed %0d, core period %0.3f ns", seed, period));
+        started = 1;
+        run_test();
+        drain(8000);
+        readout_summary(dropped, delivered);
+        note($sformatf("%0d results checked, %0d events delivered, %0d accepts dropped", checked_results,
+                       delivered, dropped));
+        begin
+            int matched;
+            matched = 0;
+            foreach (readbacks[k]) if (readbacks[k].matched) matched++;
+            note($sformatf("%0d of %0d read-back records arrived", matched, readbacks.size()));
+        end
+        if (test_name == "workload") begin
+            $display("FIGURE cycles_per_crossing %0.2f",
+                     real'(last_valid_edge - first_valid_edge) / real'(strict_valid_count - 1));
+            $display("FIGURE result_latency_cycles %0d", latency_max);
+            $display("FIGURE accepts_dropped %0d", dropped);
+        end
+        if (latency_min != latency_max && latency_max >= 0)
+            fail($sformatf("result latency varied from %0d to %0d", latency_min, latency_max));
+        if (checked_results == 0) fail("no result checked");
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+        $finish;
+    end
+
+endmodule
