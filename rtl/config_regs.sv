@@ -121,12 +121,20 @@ module config_regs (
                     end
                     8'h04: eta_mask <= command_data[7:0];
                     8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F: begin
-                        threshold_value[14*command_addr[2:0] +: 14] <= command_data[13:0];
-                        threshold_select[command_addr[2:0]]         <= command_data[16];
+                        for (int index = 0; index < 8; index++) begin
+                            if (command_addr[2:0] == 3'(index)) begin
+                                threshold_value[14*index +: 14] <= command_data[13:0];
+                                threshold_select[index]         <= command_data[16];
+                            end
+                        end
                     end
                     8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
-                        coeff_cos[12*command_addr[2:0] +: 12] <= command_data[11:0];
-                        coeff_sin[12*command_addr[2:0] +: 12] <= command_data[27:16];
+                        for (int index = 0; index < 8; index++) begin
+                            if (command_addr[2:0] == 3'(index)) begin
+                                coeff_cos[12*index +: 12] <= command_data[11:0];
+                                coeff_sin[12*index +: 12] <= command_data[27:16];
+                            end
+                        end
                     end
                     default: ;
                 endcase
@@ -146,12 +154,18 @@ module config_regs (
             8'h03: read_value = {29'd0, event_crossings};
             8'h04: read_value = {24'd0, eta_mask};
             8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E, 8'h0F: begin
-                read_value = {15'd0, threshold_select[command_addr[2:0]], 2'd0,
-                              threshold_value[14*command_addr[2:0] +: 14]};
+                for (int index = 0; index < 8; index++) begin
+                    if (command_addr[2:0] == 3'(index)) begin
+                        read_value = {15'd0, threshold_select[index], 2'd0, threshold_value[14*index +: 14]};
+                    end
+                end
             end
             8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: begin
-                read_value = {4'd0, coeff_sin[12*command_addr[2:0] +: 12],
-                              4'd0, coeff_cos[12*command_addr[2:0] +: 12]};
+                for (int index = 0; index < 8; index++) begin
+                    if (command_addr[2:0] == 3'(index)) begin
+                        read_value = {4'd0, coeff_sin[12*index +: 12], 4'd0, coeff_cos[12*index +: 12]};
+                    end
+                end
             end
             8'h20: read_value = {21'd0, lane_status};
             8'h21: read_value = ID_VALUE;

@@ -79,22 +79,36 @@ module energy_sum (
     end
 
     // add products in two groups of four
+    logic signed [26:0] product_wide [ROWS];
     logic signed [26:0] group_sum [2];
+
+    always_comb begin
+        for (int row = 0; row < ROWS; row++) begin
+            product_wide[row] = product[row];
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int group = 0; group < 2; group++) begin
-            group_sum[group] <= 27'(product[4*group])   + 27'(product[4*group+1])
-                              + 27'(product[4*group+2]) + 27'(product[4*group+3]);
+            group_sum[group] <= product_wide[4*group] + product_wide[4*group+1]
+                              + product_wide[4*group+2] + product_wide[4*group+3];
         end
     end
 
     // add groups, divide by 1024 and clip
+    logic signed [27:0] group_wide [2];
+    logic signed [27:0] total;
+    logic signed [27:0] total_shifted;
     logic signed [17:0] quotient;
     logic               overflow;
     logic [15:0]        axis_sum;
     logic               axis_clipped;
 
-    assign quotient = 18'((28'(group_sum[0]) + 28'(group_sum[1])) >>> 10);
+    assign group_wide[0]  = group_sum[0];
+    assign group_wide[1]  = group_sum[1];
+    assign total          = group_wide[0] + group_wide[1];
+    assign total_shifted  = total >>> 10;
+    assign quotient       = total_shifted[17:0];
     assign overflow = quotient[17:15] != {3{quotient[15]}};
 
     always_ff @(posedge clk) begin
