@@ -145,3 +145,5 @@ picture: $(OUT)/placed.png
 
 clean:
 	rm -rf $(OUT)
+
+include ci.mk

@@ -43,3 +43,4 @@ report_worst_slack -max
 report_tns
 
 write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -209,3 +209,4 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 global_connect
 
 write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,32 @@
+# Checks that CI runs on every landing
+
+SIGNOFF_CONFIG := signoff/jep_slice.toml
+CI_OUT = $(realpath $(BUILD))/ci
+
+include tools/equiv.mk
+
+# CI takes the flow through global placement and the stitching of the chains
+ci-flow: $(OUT)/scan_stitch.odb
+
+.PHONY: model-test ci-signoff ci-early ci-floorplan ci-equiv ci
+
+model-test:
+	python3 -m pytest -q model/test_jep_model.py
+
+# Lock, design, bench and mutants on the RTL; SIGNOFF OPEN or PARTIAL pass, FAIL and ERROR do not.
+ci-signoff:
+	@mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/rtl
+
+$(OUT)/scan_stitch.def: $(OUT)/scan_stitch.odb
+	@test -f $@
+
+# The constraints and taps on the globally placed layout, chains stitched
+ci-early: $(OUT)/scan_stitch.def
+	@mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/scan_stitch.def --out $(CI_OUT)/early
+
+ci-floorplan: $(OUT)/scan_stitch.def
+	$(CHECK_FLOORPLAN) --def $(OUT)/scan_stitch.def --placed
+
+ci: model-test ci-signoff ci-flow ci-equiv ci-early ci-floorplan
