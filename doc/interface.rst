@@ -176,8 +176,8 @@ any reset.
 While hunting, the receiver examines every word position. A good pair is two
 consecutive words P and Q with P[71] = 1, Q[71] = 0 and a correct CRC. Two
 good pairs in immediate succession lock the receiver. Nothing is written
-while hunting, and the first pair written is the second of the two good
-pairs.
+while hunting, and the first pair written is the pair that follows the second
+good pair.
 
 While locked, the receiver takes words as pairs (A, B) and writes every pair
 to its buffer. Word A is written as received. Word B is written with its CRC
@@ -208,7 +208,9 @@ A[70] is 1 exactly when n = 0.
 At the read of crossing 0 every lane searches its buffer. A candidate is an
 even pointer value q that is between 2 and D - 1 words behind the
 synchronized write pointer, whose slot holds a word with bit 71 = 1, bit 70 =
-1 and bits 68:64 = 0, and whose next slot has both status bits 1. If a
+1 and bits 68:64 = 0, and whose next slot has both status bits 1. Where two
+candidates are found, which of them is taken is not specified; with the lanes
+inside the skew window there is only one. If a
 candidate is found, the lane is aligned from crossing 1 on and reads crossing 1
 at q + 2. If none is found, the lane is not aligned from crossing 1 on.
 Crossing 0 itself is never un-masked by the search, so a lane that was not

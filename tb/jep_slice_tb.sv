@@ -89,7 +89,9 @@ module jep_slice_tb;
     bit      synced;
     longint  strict_from;
     longint  loose_until;
-    longint  crossing_edge [ORBIT];
+    longint  read_start_edge [ORBIT];
+    bit      bc0_early;
+    bit      bc0_jump;
     longint  reset_release_cycle;
     bit      core_in_reset;
 
@@ -97,6 +99,10 @@ module jep_slice_tb;
     int      rd_plan;
     real     lane_offset [LANES];
     real     lane_jitter [LANES];
+    real     lane_target [LANES];
+    real     lane_drift [LANES];
+    bit      lane_hot [LANES];
+    bit      lane_zero [LANES];
     int      lane_slip [LANES];
     int      lane_label_offset [LANES];
     bit      rx_stop [LANES];
@@ -258,6 +264,14 @@ module jep_slice_tb;
             rx_clk[lane] = 0;
             wait (started);
             forever begin
+                // move the lane phase toward its target by a bounded step per cycle
+                if (lane_drift[lane] > 0.0) begin
+                    real step;
+                    step = lane_target[lane] - lane_offset[lane];
+                    if (step > lane_drift[lane]) step = lane_drift[lane];
+                    if (step < -lane_drift[lane]) step = -lane_drift[lane];
+                    lane_offset[lane] += step;
+                end
                 phase = period / 2.0 - lane_offset[lane];
                 m = longint'($ceil(($realtime - phase) / period + 0.25));
                 jitter = lane_jitter[lane] * ((real'($urandom_range(2000)) - 1000.0) / 1000.0);
@@ -302,7 +316,7 @@ module jep_slice_tb;
         logic [127:0] t;
         int c;
         t = '0;
-        if (n >= GAP_FIRST && !gap_energy) return t;
+        if (n >= GAP_FIRST && !gap_energy && energy_mode != 6) return t;
 
         // place eight isolated maxima, falling in scan order, so a multiplicity saturates
         if ((energy_mode == 1 || energy_mode == 4) && n % 97 == 13) begin
@@ -323,6 +337,10 @@ module jep_slice_tb;
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = {8'($urandom_range(120)), 8'($urandom_range(200))};
             4: if ($urandom_range(9) == 0)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
+            // marked lanes saturate every tower, the others stay below 255
+            6: for (int k = 0; k < 8; k++)
+                t[16*k +: 16] = lane_hot[lane] ? 16'h00FF
+                                               : {8'($urandom_range(90)), 8'($urandom_range(120))};
             default: t = '0;
         endcase
         return t;
@@ -349,8 +367,11 @@ module jep_slice_tb;
         end else t = make_towers(lane, n);
         a = {1'b1, label == 0, cfg_flag, 5'(label), t[63:0]};
         b = {1'b0, 7'd0, t[127:64]};
-        b[70:64] = crc7(a, b);
         kind = fault_of(lane, n);
+        if (lane_zero[lane]) kind = 2;
+        if (kind == 3) a[70] = 1'b0;
+        if (kind == 4) a[64] = ~a[64];
+        b[70:64] = crc7(a, b);
         if (kind == 1) b[64] = ~b[64];
         if (kind == 2) begin
             a = '0;
@@ -605,7 +626,7 @@ module jep_slice_tb;
                     checked_results++;
                 end
                 if (res_valid && int'(res_bcn) < ORBIT) begin
-                    lat = cycle - (crossing_edge[res_bcn] + longint'(cfg.read_delay) + 1);
+                    lat = cycle - read_start_edge[res_bcn];
                     if (lat < latency_min) latency_min = lat;
                     if (lat > latency_max) latency_max = lat;
                 end
@@ -675,8 +696,9 @@ module jep_slice_tb;
         if (rebase_value >= 0) begin
             timeline = rebase_value;
             rebase_value = -1;
-        end else timeline = (timeline + 1) % PHASES;
-        if (timeline % 2 == 0) crossing_edge[timeline / 2] = cycle;
+        end else if (bc0_jump) timeline = 0;
+        else timeline = (timeline + 1) % PHASES;
+        bc0_jump = bc0_early && bc0 && rst_n && !core_in_reset;
         if (bc0_sampled && timeline == 0 && !synced && rst_n && !core_in_reset) begin
             synced = 1;
             strict_from = cycle + longint'(cfg.read_delay) + 11;
@@ -685,6 +707,7 @@ module jep_slice_tb;
         if (synced && ((timeline - int'(cfg.read_delay) + PHASES) % PHASES) % 2 == 0) begin
             read_crossing.push_back(((timeline - int'(cfg.read_delay) + PHASES) % PHASES) / 2);
             read_edge.push_back(cycle + 1);
+            read_start_edge[((timeline - int'(cfg.read_delay) + PHASES) % PHASES) / 2] = cycle + 1;
         end
     end
 
@@ -698,7 +721,7 @@ module jep_slice_tb;
                 evaluate_read(read_crossing.pop_front(), read_edge.pop_front());
             end
             config_step();
-            bc0 = bc0_force || (bc0_enable && rst_n && timeline == 7126);
+            bc0 = bc0_force || bc0_early || (bc0_enable && rst_n && timeline == 7126);
         end
     end
 
@@ -872,7 +895,9 @@ module jep_slice_tb;
         rx_rst_n[lane] = 0;
         lane_reset_start[lane] = $realtime;
         lane_snapshot[lane] = lane_model[lane][0].copy();
-        snapshot_until[lane] = $realtime + 5.0 * period;
+        // The core sees the reset within three cycles, and a lane is judged at its word B, so every read that
+        // starts three cycles after the pin is masked.
+        snapshot_until[lane] = $realtime + 3.0 * period;
         for (int v = 0; v < 2; v++) begin
             lane_model[lane][v].reset_rx();
             lane_model[lane][v].aligned = 0;
@@ -1169,6 +1194,9 @@ module jep_slice_tb;
         lane_jitter[9] = 0.03;
         cmds.push_back(cmd_write(8'h08, 32'd60));
         start(16, cmds);
+        wait_crossing(2);
+        note("bc0 stopped, the counter wraps by itself");
+        bc0_enable = 0;
         wait_crossing(400);
         note("lane 3 clock stopped");
         rx_stop[3] = 1;
@@ -1370,12 +1398,160 @@ module jep_slice_tb;
         wait_cycles(80);
     endtask
 
+    task automatic wait_phase(int value);
+        do @(negedge core_clk); while (timeline != value);
+    endtask
+
+    // Raise bc0 ahead of the orbit end at an even phase, so that the lane words keep their A and B order.
+    task automatic early_bc0();
+        do @(negedge core_clk); while (timeline % 2 != 0);
+        #1;
+        bc0_early = 1;
+        bc0 = 1;
+        @(negedge core_clk);
+        #1;
+        bc0_early = 0;
+        bc0 = bc0_force || (bc0_enable && rst_n && timeline == 7126);
+    endtask
+
+    // Repeated crossing-0 searches, each started by an early bc0. Every round moves the frames by one buffer
+    // pair, and each lane gets its own fault pattern ahead of crossing 0. Lanes that must stay masked carry
+    // saturated towers, so any use of them shows in res_flags[2].
+    task automatic search_rounds(int count, int segment);
+        real home [LANES];
+        real edge_offset;
+        int rd, span, over, reset_a, reset_b, pick;
+        int scenario [LANES];
+        logic [10:0] want;
+        rd = int'(cfg.read_delay);
+        span = rd / 2 + 56;
+        while (span % 7 != 1) span++;
+        edge_offset = 9.0 * period - 1.5;
+        for (int i = 0; i < LANES; i++) begin
+            home[i] = lane_offset[i];
+            lane_target[i] = lane_offset[i];
+            lane_drift[i] = 1.0;
+        end
+        energy_mode = 6;
+        for (int r = 0; r < count; r++) begin
+            over = (5 * r + 3 * segment) % LANES;
+            reset_a = (over + 3 + r % 4) % LANES;
+            reset_b = (over + 7) % LANES;
+
+            // pick the frames ahead of crossing 0
+            want = '0;
+            for (int i = 0; i < LANES; i++) begin
+                pick = $urandom_range(99);
+                if (i == over || i == reset_a || i == reset_b) scenario[i] = 0;
+                else if (pick < 22) scenario[i] = 0;
+                else if (pick < 45) scenario[i] = 1;
+                else if (pick < 53) scenario[i] = 2;
+                else if (pick < 61) scenario[i] = 3;
+                else if (pick < 70) scenario[i] = 4;
+                else if (pick < 79) scenario[i] = 5;
+                else if (pick < 85) scenario[i] = 6;
+                else if (pick < 92) scenario[i] = 7;
+                else scenario[i] = 8;
+                want[i] = (scenario[i] inside {0, 2, 3, 5, 6});
+                lane_zero[i] = (scenario[i] == 5);
+            end
+            wait_cycles(24);
+
+            // set the faults of the coming crossing 0, then jump there
+            fault_lane.delete();
+            fault_kind.delete();
+            fault_from.delete();
+            fault_to.delete();
+            for (int i = 0; i < LANES; i++) begin
+                lane_hot[i] = !want[i];
+                case (scenario[i])
+                    1: add_fault(i, 1, 0, 0);
+                    2: add_fault(i, 1, 3562, 3563);
+                    3: add_fault(i, 1, 3561, 3563);
+                    4: add_fault(i, 1, 3560, 3563);
+                    5: begin
+                        add_fault(i, 2, 3500, 3559);
+                        add_fault(i, 1, 3562, 3563);
+                    end
+                    6: begin
+                        add_fault(i, 1, 3559, 3561);
+                        add_fault(i, 1, 3563, 3563);
+                    end
+                    7: add_fault(i, 3, 0, 0);
+                    8: add_fault(i, 4, 0, 0);
+                    default: ;
+                endcase
+            end
+            early_bc0();
+            @(negedge core_clk);
+            for (int i = 0; i < LANES; i++) lane_zero[i] = 0;
+
+            // compare the search outcome with the intent
+            wait_phase(rd + 8);
+            if (lane_status() != want)
+                fail($sformatf("search round %0d: model lanes aligned %03h, intended %03h", r, lane_status(), want));
+            begin
+                string plan;
+                plan = "";
+                for (int i = 0; i < LANES; i++) plan = {plan, $sformatf("%0d", scenario[i])};
+                note($sformatf("search round %0d, faults by lane %s, lanes aligned %03h", r, plan, lane_status()));
+            end
+
+            // draw new lane phases inside the window, so that every lane searches at every distance
+            for (int i = 0; i < LANES; i++) begin
+                home[i] = 6.0 * period + 2.0 + (3.0 * period - 4.0) * real'($urandom_range(1000)) / 1000.0;
+                lane_target[i] = home[i];
+            end
+
+            // bring the reset and overrun lanes to the early edge of the window
+            lane_hot[reset_a] = 1;
+            lane_hot[reset_b] = 1;
+            lane_target[reset_a] = edge_offset;
+            lane_target[reset_b] = edge_offset;
+            lane_target[over] = edge_offset;
+
+            // Reset one lane 4.4 cycles and the other 1.4 cycles ahead of the read of crossing 26, so that
+            // frames written before the reset and the read just after it are both tried.
+            wait_phase(52 + rd - 4);
+            #(0.1 * period);
+            fork
+                lane_reset(reset_a, 10.0 * period);
+                begin
+                    #(3.0 * period);
+                    lane_reset(reset_b, 10.0 * period);
+                end
+            join
+            lane_target[reset_a] = home[reset_a];
+            lane_target[reset_b] = home[reset_b];
+
+            // Move the overrun lane 3 ns earlier just before crossing 35, so that its word A slot is rewritten
+            // before the read. The step skips the range in which the read time decides the outcome.
+            wait_phase(70 + rd);
+            if (lane_offset[over] != edge_offset || !lane_model[over][0].aligned)
+                fail($sformatf("overrun lane %0d not ready (offset %0.2f ns)", over, lane_offset[over]));
+            #0.5;
+            lane_offset[over] += 3.0;
+            lane_target[over] = lane_offset[over];
+            wait_phase(76 + rd);
+            #0.5;
+            lane_offset[over] -= 3.0;
+            lane_target[over] = home[over];
+            wait_phase(2 * span - 24);
+        end
+        fault_lane.delete();
+        fault_kind.delete();
+        fault_from.delete();
+        fault_to.delete();
+        for (int i = 0; i < LANES; i++) lane_hot[i] = 0;
+    endtask
+
     task automatic test_skew();
         int delays [4];
         real low;
-        energy_mode = 1;
         delays = '{20, 23, 0, 47};
         for (int s = 0; s < 4; s++) begin
+            energy_mode = 1;
+            for (int i = 0; i < LANES; i++) lane_drift[i] = 0.0;
             low = 6.0 * period + 1.5 + (s == 3 ? 7.0 : 0.0);
             for (int i = 0; i < LANES; i++)
                 lane_offset[i] = low + 25.0 * real'((i * 7 + s * 3) % LANES) / 10.0;
@@ -1385,7 +1561,30 @@ module jep_slice_tb;
             wait_crossing(150);
             expect_aligned(11'h7FF, "skewed lanes");
             note($sformatf("latency %0d..%0d cycles so far", latency_min, latency_max));
+            if (s != 2) search_rounds(18, s);
         end
+
+        // Frames that land one and a half cycles too late are never present, so every lane stays masked.
+        note("all lanes beyond the late edge of the window");
+        energy_mode = 6;
+        for (int i = 0; i < LANES; i++) begin
+            lane_drift[i] = 0.0;
+            lane_offset[i] = 4.5 * period + 0.05 * real'(i);
+            lane_hot[i] = 1;
+        end
+        start(20, '{cmd_write(8'h08, 32'd40), cmd_write(8'h09, 32'h0001_0090)});
+        wait_crossing(60);
+        expect_aligned(11'h000, "late lanes");
+
+        // repeat the search with crossing 0 at every buffer pair
+        for (int r = 0; r < 8; r++) begin
+            wait_phase(142);
+            early_bc0();
+            wait_phase(28);
+            expect_aligned(11'h000, "late lanes after an early bc0");
+        end
+        wait_phase(100);
+        note("late lanes searched at every buffer pair");
     endtask
 
     task automatic test_vectors();
@@ -1412,6 +1611,10 @@ module jep_slice_tb;
         gap_energy = 1;
         cmds.push_back(cmd_write(8'h03, 32'd2));
         cmds.push_back(cmd_write(8'h02, 32'd10));
+        cmds.push_back(cmd_write(8'h0A, 32'h0001_2AD5));
+        cmds.push_back(cmd_read(8'h0F, 16'h0F0F));
+        cmds.push_back(cmd_read(8'h0A, 16'h0A0A));
+        cmds.push_back(cmd_read(8'h17, 16'h1717));
         start(16, cmds);
         note("accept, then read-back while its event is copied");
         pulse_l1a(1);
@@ -1609,6 +1812,9 @@ module jep_slice_tb;
             lane_model[i][1] = new(i, 1);
             frame_tag[i] = '{default: -1};
             lane_jitter[i] = 0.0;
+            lane_drift[i] = 0.0;
+            lane_hot[i] = 0;
+            lane_zero[i] = 0;
             lane_slip[i] = 0;
             lane_label_offset[i] = 0;
             rx_stop[i] = 0;
@@ -1619,6 +1825,8 @@ module jep_slice_tb;
         gap_energy = 0;
         bc0_enable = 1;
         bc0_force = 0;
+        bc0_early = 0;
+        bc0_jump = 0;
         rx_rst_n = '0;
         rst_n = 0;
         ro_rst_n = 0;
