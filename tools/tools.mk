@@ -1,6 +1,7 @@
 # Tool commands
 
 THREADS := 4
+ROUTE_THREADS := 8
 
 SYNTH_TOOL := gatesyn
 SYNTH := $(SYNTH_TOOL) tools/synth.tcl
