@@ -23,11 +23,18 @@ CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-MACRO_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+MACRO_LEF_SOURCE := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+MACRO_LEF := $(OUT)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+MACRO_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIB_SOURCE := $(SRAM_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB := $(OUT)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 LIB_FILES := $(SLOW_LIB) $(SRAM_LIB)
+FAST_LIB_FILES := $(FAST_LIB) $(SRAM_LIB)
+RCX_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Flops without a scan twin, latches, the plain clock gate and the scan cells themselves are left to the
 # scan swap after the floorplan.
@@ -35,18 +42,32 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_
 	sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dl*
 
 LAYOUT_ENV = NETLIST=$(OUT)/synth.v PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEF=$(MACRO_LEF) \
-	LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FILE) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) REPORTS=$(OUT)/reports
+	LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FILE) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) REPORTS=$(OUT)/reports \
+	FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) FILL_RULES=$(OUT)/fill.json
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) --lef $(SC_LEF) \
 	--lef $(MACRO_LEF)
 
-.PHONY: synth floorplan pdn scan place ci-flow check-floorplan picture clean FORCE
+# the layout that the outputs and reports come from: final, or eco after a repair round
+RESULT ?= final
+
+.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco \
+	ci-flow check-floorplan picture clean FORCE
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 scan: $(OUT)/scan_swap.odb
 place: $(OUT)/placed.odb $(OUT)/check_placed.log $(OUT)/placed.png
+cts: $(OUT)/cts.odb $(OUT)/clock_cts.log
+route-global: $(OUT)/route_global.odb
+route: $(OUT)/routed.odb
+finish: $(OUT)/final.odb
+views: $(OUT)/$(RESULT)_slow.lib $(OUT)/$(RESULT)_fast.lib
+gds: $(OUT)/$(RESULT).gds
+clock-report: $(OUT)/clock_$(RESULT).log
+gray-report: $(OUT)/gray_$(RESULT).log
+eco: $(OUT)/eco.odb
 ci-flow: $(OUT)/place_global.odb $(OUT)/check_floorplan.log
 
 # Each stage keeps a checksum of its inputs, rewritten only when it changes, so that a stage is redone for
@@ -62,6 +83,17 @@ STAGE_INPUTS_place_global = $(OUT)/scan_swap.odb $(SDC_FILE) flow/place_global.t
 STAGE_INPUTS_scan_stitch = $(OUT)/place_global.odb flow/scan_stitch.tcl flow/settings.tcl
 STAGE_INPUTS_placed = $(OUT)/scan_stitch.odb $(SDC_FILE) flow/place_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl
+STAGE_INPUTS_cts = $(OUT)/placed.odb $(SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+	$(PLATFORM_DIR)/setRC.tcl
+STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) flow/route_global.tcl flow/settings.tcl $(LIB_FILES) \
+	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
+	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
+STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
+STAGE_INPUTS_eco = $(OUT)/final.odb $(SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)
 
 $(OUT)/%.sum: FORCE
@@ -70,12 +102,12 @@ $(OUT)/%.sum: FORCE
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
-# run a layout stage: script, input database, output database
+# run a layout stage: script, input database, output database, more settings
 define layout_stage
 	@mkdir -p $(OUT)/logs $(OUT)/reports
 	@echo "$(1): running"
 	@start=$$(date +%s); \
-	$(LAYOUT_ENV) DB_IN=$(2) DB_OUT=$(3) DEF_OUT=$(3:.odb=.def) $(PNR) flow/$(1).tcl > $(OUT)/logs/$(1).log 2>&1 \
+	$(LAYOUT_ENV) DB_IN=$(2) DB_OUT=$(3) DEF_OUT=$(3:.odb=.def) $(4) $(PNR) flow/$(1).tcl > $(OUT)/logs/$(1).log 2>&1 \
 		|| { tail -30 $(OUT)/logs/$(1).log; echo "$(1): failed, see $(OUT)/logs/$(1).log"; exit 1; }; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
@@ -85,7 +117,13 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
 
-$(OUT)/synth.sum: $(SRAM_LIB)
+# SRAM abstract with a gate area on every input, which the kit's LEF leaves out, so that antenna repair
+# protects the nets into the SRAMs
+$(MACRO_LEF): $(MACRO_LEF_SOURCE)
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT *;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+$(OUT)/synth.sum: $(SRAM_LIB) $(MACRO_LEF)
 
 $(OUT)/synth.v: $(OUT)/synth.sum
 	@mkdir -p $(OUT)/logs $(OUT)/reports/synth $(OUT)/synth_stages
@@ -126,6 +164,75 @@ $(OUT)/placed.sum: $(OUT)/scan_stitch.odb
 $(OUT)/placed.odb: $(OUT)/placed.sum
 	$(call layout_stage,place_detail,$(OUT)/scan_stitch.odb,$@)
 	@grep -E '^(Cells|Design area|worst slack|tns)' $(OUT)/logs/place_detail.log
+
+$(OUT)/cts.sum: $(OUT)/placed.odb
+$(OUT)/cts.odb: $(OUT)/cts.sum
+	$(call layout_stage,cts,$(OUT)/placed.odb,$@)
+	@grep -E '^Clock: (core|trunk)' $(OUT)/logs/cts.log
+
+$(OUT)/route_global.sum: $(OUT)/cts.odb
+$(OUT)/route_global.odb: $(OUT)/route_global.sum
+	$(call layout_stage,route_global,$(OUT)/cts.odb,$@)
+
+$(OUT)/routed.sum: $(OUT)/route_global.odb
+$(OUT)/routed.odb: $(OUT)/routed.sum
+	$(call layout_stage,route_detail,$(OUT)/route_global.odb,$@,THREADS=$(ROUTE_THREADS) \
+		$(if $(ROUTE_SLACK_FLOOR),ROUTE_SLACK_FLOOR=$(ROUTE_SLACK_FLOOR)))
+
+# Met5 belongs to the chip grid, so the block's metal fill stops at met4.
+$(OUT)/fill.json: $(PLATFORM_DIR)/fill.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; \
+		json.dump(rules, open(sys.argv[2], "w"), indent=4)' $< $@
+
+$(OUT)/final.sum: $(OUT)/routed.odb $(OUT)/fill.json
+$(OUT)/final.odb: $(OUT)/final.sum
+	$(call layout_stage,finish,$(OUT)/routed.odb,$@)
+	@grep -E '^Finish:' $(OUT)/logs/finish.log
+
+$(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
+$(OUT)/eco.odb: $(OUT)/eco.sum
+	$(call layout_stage,eco,$(OUT)/final.odb,$@)
+
+# Timing views come from one corner each, so that no corner's delays leak into another's view, and from
+# constraints without driving cells, which would count into every arc.
+$(OUT)/views.sdc: $(SDC_FILE)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(OUT)/$(RESULT)_%.lib: $(OUT)/$(RESULT).odb $(OUT)/views.sdc flow/views.tcl
+	@mkdir -p $(OUT)/logs
+	$(LAYOUT_ENV) DB_IN=$(OUT)/$(RESULT).odb VIEW_CORNER=$* VIEW_SDC=$(OUT)/views.sdc \
+		VIEW_SPEF=$(OUT)/$(RESULT)_$*.spef VIEW_LIB_FILES="$(if $(filter fast,$*),$(FAST_LIB_FILES),$(LIB_FILES))" \
+		VIEW_OUT=$@.tmp $(PNR) flow/views.tcl > $(OUT)/logs/views_$*.log 2>&1 && mv $@.tmp $@
+
+$(OUT)/$(RESULT).gds: $(OUT)/$(RESULT).odb scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $(OUT)/$(RESULT).def --lyt $(PLATFORM_DIR)/sky130hd.lyt --lef $(TECH_LEF) \
+		--lef $(SC_LEF) --lef $(MACRO_LEF) --gds $(CELL_GDS) --gds $(MACRO_GDS) --output $@.tmp \
+		| tee $(OUT)/logs/gds.log && mv $@.tmp $@
+
+# clock insertion, skew and pointer crossings, one session for each corner
+CLOCK_REPORT = $(LAYOUT_ENV) DB_IN=$(1) REPORT_SPEF=$(2) REPORT_CORNER=$(3) \
+	REPORT_LIB_FILES="$(if $(filter fast,$(3)),$(FAST_LIB_FILES),$(LIB_FILES))" $(PNR) flow/$(4).tcl
+
+$(OUT)/clock_cts.log: $(OUT)/cts.odb flow/clock_report.tcl flow/settings.tcl
+	( $(call CLOCK_REPORT,$(OUT)/cts.odb,,slow,clock_report); slow=$$?; \
+		$(call CLOCK_REPORT,$(OUT)/cts.odb,,fast,clock_report) && exit $$slow ) > $@.tmp 2>&1 \
+		|| { grep -E '^(Clock|Budget|FAIL)' $@.tmp; exit 1; }
+	@grep -E '^(Clock|Budget|PASS)' $@.tmp; mv $@.tmp $@
+
+$(OUT)/clock_$(RESULT).log: $(OUT)/$(RESULT).odb flow/clock_report.tcl flow/settings.tcl
+	( $(call CLOCK_REPORT,$(OUT)/$(RESULT).odb,$(OUT)/$(RESULT)_slow.spef,slow,clock_report); slow=$$?; \
+		$(call CLOCK_REPORT,$(OUT)/$(RESULT).odb,$(OUT)/$(RESULT)_fast.spef,fast,clock_report) && exit $$slow ) \
+		> $@.tmp 2>&1 \
+		|| { grep -E '^(Clock|Budget|FAIL)' $@.tmp; exit 1; }
+	@grep -E '^(Clock|Budget|PASS)' $@.tmp; mv $@.tmp $@
+
+$(OUT)/gray_$(RESULT).log: $(OUT)/$(RESULT).odb flow/gray_report.tcl flow/settings.tcl
+	( $(call CLOCK_REPORT,$(OUT)/$(RESULT).odb,$(OUT)/$(RESULT)_slow.spef,slow,gray_report); slow=$$?; \
+		$(call CLOCK_REPORT,$(OUT)/$(RESULT).odb,$(OUT)/$(RESULT)_fast.spef,fast,gray_report) && exit $$slow ) \
+		> $@.tmp 2>&1 \
+		|| { grep -E '^(Gray|FAIL)' $@.tmp; exit 1; }
+	@grep -E '^(Gray|PASS)' $@.tmp; mv $@.tmp $@
 
 # floorplan figures, from the netlist after the scan swap
 $(OUT)/check_floorplan.log: $(OUT)/scan_swap.odb scripts/check_floorplan.py flow/settings.tcl

@@ -37,6 +37,57 @@ set aspect_tolerance 0.05
 # repair and scan buffers on top of the floorplan figure
 set utilization_growth 0.05
 
+# clock tree
+set clock_tap_count 8
+set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
+set clock_trunk_segment 1300.0
+set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
+set clock_balance_margin 0.2
+set clock_balance_rounds 4
+set clock_fall_cell sky130_fd_sc_hd__clkbuf_16
+set clock_word_cell sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_rule clock_trunk
+set clock_trunk_layers met3-met4
+set clock_cluster_size 40
+set clock_cluster_diameter 150
+
+# repair after the tree, slow corner for setup and fast for hold
+set setup_margin 0.0
+set hold_margin 0.1
+
+# clock budgets at the slow corner
+set core_spine_budget 1.25
+set core_tree_budget 1.6
+set core_leaf_budget 1.1
+set core_insertion_limit 4.0
+set core_skew_limit 0.8
+set local_insertion_limit 3.0
+set local_skew_limit 0.5
+
+# Gray pointers: register names and bits of each bus, and the name of a first synchronizer stage
+set gray_skew_limit 1.0
+set gray_delay_limit 6.0
+set gray_sources {
+    {^g_lane\[\d+\]\.u_lane\.write_gray\[\d+\]} 4
+    {^u_readout\.write_gray\[\d+\]} 10
+    {^u_readout\.read_gray\[\d+\]} 10
+}
+set gray_first_stage {\.u_sync\.stage\[0\]}
+set gray_bus_count 13
+
+# global route
+set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_ratio_margin 30
+set antenna_diode_cell sky130_fd_sc_hd__diode_2
+
+# detailed route
+set route_slack_floor -0.1
+
+# finish
+set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 proc scan_twin {master_name} {
     regsub {__df} $master_name {__sdf} twin
     return $twin
@@ -62,4 +113,82 @@ proc load_design {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_thread_count $::env(THREADS)
+}
+
+# Read both corners, the slow one for setup and the fast one for hold.
+proc load_corners {} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    read_db $::env(DB_IN)
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_thread_count $::env(THREADS)
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Walk a clock network through muxes, gates, buffers and inverters to the register and macro pins.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[[$inst getMaster] isBlock] || ($pin in {CLK CLK_N} && ![string match *dlclkp* $master])} {
+            lappend sinks $iterm
+        } elseif {![string match *__mux2_* $master] || $pin eq "A0"} {
+            set below [output_net $inst]
+            if {$below ne "NULL"} {
+                lappend sinks {*}[clock_sinks $below]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc timing_pin {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $pin
+}
+
+# Latency of the source edge that triggers a pin, from the rising edge or, behind an inversion, from the
+# falling edge half a period later.
+proc edge_latency {pin transition half_period} {
+    set arrival [get_property $pin arrival_max_$transition]
+    if {$arrival >= $half_period} {
+        set arrival [expr {$arrival - $half_period}]
+    }
+    return $arrival
+}
+
+proc sink_latency {iterm half_period} {
+    set transition [expr {[[$iterm getMTerm] getName] eq "CLK_N" ? "fall" : "rise"}]
+    return [edge_latency [timing_pin $iterm] $transition $half_period]
+}
+
+# worst and total negative slack in ns, max for setup and min for hold
+proc worst_slack {side} {
+    return [expr {[sta::worst_slack_cmd $side] * 1e9}]
+}
+
+proc total_slack {side} {
+    return [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
 }

@@ -1,0 +1,142 @@
+# Clock insertion delay and skew
+
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(REPORT_CORNER)
+foreach lib $::env(REPORT_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    read_spef $::env(REPORT_SPEF)
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement estimate"
+}
+
+# The budgets are for the tree itself, so time it without the on-chip variation derates.
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
+
+set block [ord::get_db_block]
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+    puts "FAIL $message"
+}
+
+# index of the largest or smallest value of a list
+proc extreme {values compare} {
+    set best 0
+    for {set index 1} {$index < [llength $values]} {incr index} {
+        if {[expr "[lindex $values $index] $compare [lindex $values $best]"]} {
+            set best $index
+        }
+    }
+    return $best
+}
+
+proc sink_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A trunk pin carries the rising source edge on one transition and the falling one half a period later.
+# The rising edge clocks nearly every register, so its latency is the one reported.
+proc trunk_latency {name} {
+    set pin [get_pins $name]
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc clock_port {clock} {
+    return [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+}
+
+puts "Clock report: corner $corner, $parasitics, derates 1.0"
+
+# every clock of the functional mode
+foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set port [clock_port $clock]
+    set sinks [clock_sinks [[$block findBTerm $port] getNet]]
+    if {[llength $sinks] == 0} {
+        fail "$clock ($corner): no sinks found from $port"
+        continue
+    }
+    set latencies [lmap iterm $sinks {sink_latency $iterm $half}]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set late_sink [sink_name [lindex $sinks [extreme $latencies >]]]
+    set early_sink [sink_name [lindex $sinks [extreme $latencies <]]]
+    set skew [expr {$latest - $earliest}]
+    if {$clock eq "core_clk"} {
+        set insertion_limit $core_insertion_limit
+        set skew_limit $core_skew_limit
+    } else {
+        set insertion_limit $local_insertion_limit
+        set skew_limit $local_skew_limit
+    }
+    puts [format "Clock %-10s %-4s %5d sinks  insertion %6.3f ns (limit %.1f)  earliest %6.3f ns  skew %6.3f ns (limit %.1f)" \
+        $clock $corner [llength $sinks] $latest $insertion_limit $earliest $skew $skew_limit]
+    puts "Clock $clock $corner latest $late_sink, earliest $early_sink"
+    if {$latest > $insertion_limit} {
+        fail [format "%s (%s): insertion delay %.3f ns over %.1f ns" $clock $corner $latest $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+        fail [format "%s (%s): skew %.3f ns over %.1f ns" $clock $corner $skew $skew_limit]
+    }
+}
+
+# core trunk, segment by segment
+set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set mux_in [trunk_latency u_core_clk_mux.u_mux/A0]
+set mux_out [trunk_latency u_core_clk_mux.u_mux/X]
+if {[$block findInst clock_tree_0_0] eq "NULL"} {
+    fail "core_clk ($corner): no trunk, the clock tree is not built"
+} else {
+    set spine [trunk_latency clock_tree_0_0/A]
+    set tap_latest 0.0
+    set tap_earliest 1e9
+    set leaf_latest 0.0
+    for {set tap 0} {$tap < $clock_tap_count} {incr tap} {
+        set tap_latency [trunk_latency clock_tap_$tap/Y]
+        set tap_latest [expr {max($tap_latest, $tap_latency)}]
+        set tap_earliest [expr {min($tap_earliest, $tap_latency)}]
+        set sinks [clock_sinks [output_net [$block findInst clock_tap_$tap]]]
+        set fall [$block findInst clock_tap_fall_$tap]
+        if {$fall ne "NULL"} {
+            lappend sinks {*}[clock_sinks [output_net $fall]]
+        }
+        set latencies [lmap iterm $sinks {sink_latency $iterm $core_half}]
+        set latest [tcl::mathfunc::max {*}$latencies]
+        set earliest [tcl::mathfunc::min {*}$latencies]
+        set leaf [expr {$latest - $tap_latency}]
+        set leaf_latest [expr {max($leaf_latest, $leaf)}]
+        puts [format "Clock core_clk %-4s tap %d  %5d sinks  tap %6.3f ns  leaves %6.3f to %6.3f ns  %s ... %s" $corner $tap \
+            [llength $sinks] $tap_latency [expr {$earliest - $tap_latency}] $leaf \
+            [sink_name [lindex $sinks [extreme $latencies <]]] \
+            [sink_name [lindex $sinks [extreme $latencies >]]]]
+    }
+    set tree [expr {$tap_latest - $spine}]
+    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns, mux and spine %.3f ns (budget %.2f), tree %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f)" \
+        $corner $mux_in $mux_out $spine $core_spine_budget $tree $core_tree_budget [expr {$tap_latest - $tap_earliest}] \
+        $leaf_latest $core_leaf_budget]
+
+    # The segment budgets hold at the slow corner.
+    if {$corner eq "slow"} {
+        foreach {segment value budget} [list "mux and spine" $spine $core_spine_budget "tree to the taps" $tree \
+                $core_tree_budget leaves $leaf_latest $core_leaf_budget] {
+            if {$value > $budget} {
+                fail [format "core_clk (%s): %s %.3f ns over the budget of %.2f ns" $corner $segment $value $budget]
+            }
+        }
+    }
+}
+
+if {[llength $failures] > 0} {
+    error "[llength $failures] clock limits broken at the $corner corner"
+}
+puts "PASS clock limits at the $corner corner"
