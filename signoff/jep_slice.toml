@@ -1,9 +1,10 @@
-include = "signoff/jep_slice.limits.toml"
+include = ["signoff/jep_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/jep_slice/synth.v"
-def = "build/jep_slice/placed.def"
+def = "build/jep_slice/final.def"
+gds = "build/jep_slice/final.gds"
 
 # Modes
 [[mode]]
@@ -17,6 +18,8 @@ sdc = ["constraints/shift.sdc"]
 # Pipeline and derandomizer memories
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# run-time copy of the kit's abstract with an antenna gate area on every input, so that the router protects them
+lef = "build/jep_slice/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { ss_100C_1v60 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", tt_025C_1v80 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", ff_n40C_1v95 = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[timing.macro_pin]]
