@@ -436,18 +436,19 @@ drop at the centre is
    V = (0.0358 / W) x (15 mA x 402 um + 10 mA x 743 um + 5 mA x 743 um
    + 7.8 mA x 2,442 um / 2) = 0.955 V um / W.
 
-For 36 mV that needs W >= 26.5 um. The block uses five straps a rail, each
-6.0 um wide at a 200 um pitch, with the VDD and VSS straps interleaved 100 um
-apart and the group of ten centred on the core height. That gives W = 30 um
-and an estimated 32 mV. If a fifth of the logic current were drawn at the
-centre instead of spread along the length, the drop would rise to 34 mV, still
-inside the share.
+For 36 mV that needs W >= 26.5 um. The block uses straps 8.0 um wide at a
+160 um pitch a rail, with the VDD and VSS straps interleaved 80 um apart over
+the 1,036 um core height, which gives seven VDD straps and six VSS straps
+(W = 56 um and 48 um) and an estimated 20 mV on the narrower rail. The extra
+width over the minimum covers a logic power above the estimate and current
+drawn at the centre instead of along the length.
 
 Met4 and met1
 -------------
 
-The block's met4 straps run north to south and are fed by met5 of their own
-rail every 200 um. With the logic current concentrated four times over its
+The block's met4 straps run north to south, 1.6 um wide at a 27.14 um pitch,
+and are fed by met5 of their own rail every 160 um. The figures below take
+the sparser case of one met4 strap a rail every 200 um. With the logic current concentrated four times over its
 average density (23 nA/um\ :sup:`2`), a 1.6 um met4 strap at a 200 um pitch a
 rail drops about 0.8 mV between met5 straps and about 1.6 mV in the 140 um
 run beyond the outermost strap of its rail. A 0.48 um met1 rail between met4 straps
