@@ -101,9 +101,9 @@ First review
        targets are at 1.60 V, where 3% is 48 mV. Fed from both ends, 9.6 um of
        met5 a rail drops about 51 mV for the SRAMs alone.
      - High
-     - Drop judged at the slow corner. Met5 is five 6.0 um straps a rail at a
-       200 um pitch, and the 48 mV is shared between met5 and the block's own
-       grid.
+     - Drop judged at the slow corner. Met5 is six or seven 8.0 um straps a
+       rail at a 160 um pitch, and the 48 mV is shared between met5 and the
+       block's own grid.
      - IR drop check at the slow corner
    * - 11
      - The SRAMs have pins on all four edges, and the row had no end margins.

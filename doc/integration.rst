@@ -88,16 +88,16 @@ the direction west to east, to the following rule.
 
    * - Item
      - Value
-   * - Straps a rail (VDD, VSS)
-     - 5
+   * - Straps a rail
+     - 7 VDD, 6 VSS
    * - Width
-     - 6.0 um
+     - 8.0 um
    * - Pitch of one rail
-     - 200 um
+     - 160 um
    * - Offset between VDD and VSS
-     - 100 um
-   * - Placement
-     - Group of ten centred on the core height
+     - 80 um
+   * - First strap (VDD) centre
+     - 45.44 um above the die's south edge
 
 The straps must land exactly on the met5 power pins of the LEF view, where the
 block has its via4 arrays down to its own met4 straps and to the SRAMs' met4
