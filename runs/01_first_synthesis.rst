@@ -8,7 +8,7 @@ the low end of its range, at the slow corner without constraints.
 
    Note: [FLOW-040] 46715 cells, 13801 of them registers, area 2284269.2
 
-The standard cells take about 577,000 um2 before scan. The plan's 38,000 cells
+The standard cells take 577,038 um2 before scan (the area less the six macros). The plan's 38,000 cells
 are already exceeded at depth 7, so the parameter stays at 7, its smallest
 legal value, which is also the depth that the skew window needs (about 35 ns
 against 25 ns; depth 6 gives about 23 ns). Depth 8 would add one 72-bit word,

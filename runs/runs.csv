@@ -1,5 +1,5 @@
 run,commit,stage reached,wns_ss_ns,tns_ss_ns,hold_ff_ns,overflow,drc,cell_area_um2,cells,record
-R1,acb9236,synthesis,,,,,,576000,46715,01_first_synthesis.rst
+R1,acb9236,synthesis,,,,,,577038,46715,01_first_synthesis.rst
 R2,4257143,detailed placement,-4.20,-34.87,,,,713772,68274,02_placement_constraints.rst
 R3,eb822c9,detailed placement,-1.32,-3.62,,,,802646,68341,02_placement_constraints.rst
 R4,bc85bcd,detailed placement,-0.35,-0.41,,,,807925,69412,02_placement_constraints.rst
