@@ -1,0 +1,9 @@
+# Simulator commands
+
+SIM_TOOL := poppy
+SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)
+
+# Cell models run as plain logic without timing, in four states from an unknown start.
+SIM_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --threads $(THREADS)
+SCAN_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_shift_tb
+RESET_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top reset_x_tb
