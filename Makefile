@@ -254,3 +254,5 @@ clean:
 	rm -rf $(OUT)
 
 include ci.mk
+include signoff.mk
+include release.mk
