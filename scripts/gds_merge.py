@@ -2,6 +2,7 @@
 """GDS of the routed block from its DEF and the cell and SRAM layouts."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -12,6 +13,36 @@ FILL = {"met1": 36, "met2": 41, "met3": 34, "met4": 51, "met5": 59}
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 FILL_DATATYPE = 28
+
+
+def block_masters(lef_files):
+    """Names of the LEF macros of class BLOCK."""
+    masters = set()
+    for lef in lef_files:
+        name = None
+        with open(lef) as source:
+            for line in source:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                    masters.add(name)
+    return masters
+
+
+def macro_placements(def_file, masters, dbu):
+    """Lower-left corners, in database units, of the components of the given masters."""
+    corners = set()
+    pattern = re.compile(r"^\s*-\s+\S+\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = 1000
+    with open(def_file) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = pattern.match(line)
+            if match and match.group(1) in masters:
+                corners.add((round(int(match.group(2)) / units / dbu), round(int(match.group(3)) / units / dbu)))
+    return corners
 
 
 def main():
@@ -78,6 +109,25 @@ def main():
     if missing:
         print(f"gds: {len(missing)} cells have no layout: {' '.join(missing[:20])}", file=sys.stderr)
         return 1
+
+    # A mirrored block comes in placed about its DEF location rather than from it, because its abstract has no
+    # extent when the DEF is read. Move each one so that its lower-left corner is the DEF location.
+    blocks = block_masters(args.lef)
+    placements = macro_placements(args.def_file, blocks, merged.dbu)
+    corners = set()
+    for instance in list(merged_top.each_inst()):
+        if instance.cell.name not in blocks:
+            continue
+        box = instance.bbox()
+        if instance.trans.is_mirror():
+            shift = instance.trans.disp.x - box.left
+            instance.transform(db.Trans(db.Vector(shift, 0)))
+            box = instance.bbox()
+        corners.add((box.left, box.bottom))
+    if corners != placements:
+        print(f"gds: blocks at {sorted(corners)}, the DEF places them at {sorted(placements)}", file=sys.stderr)
+        return 1
+    print(f"gds: {len(corners)} blocks at their DEF locations")
 
     # Copy the block's pin shapes to the drawing layers, where the router's wires end.
     copied = 0
