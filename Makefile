@@ -90,6 +90,7 @@ STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) flow/route_global.tcl flo
 STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
 STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
+STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_INPUTS_eco = $(OUT)/final.odb $(SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
@@ -192,7 +193,7 @@ $(OUT)/final.odb: $(OUT)/final.sum
 
 $(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
 $(OUT)/eco.odb: $(OUT)/eco.sum
-	$(call layout_stage,eco,$(OUT)/final.odb,$@)
+	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS))
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.

@@ -6,7 +6,9 @@ load_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
 set block [ord::get_db_block]
 
-# time on the extracted parasitics of the final layout
+# Time on the extracted parasitics of the final layout. Nets that the repair makes are estimated from the
+# slow corner's extraction rules.
+set_extraction_rules_file $::env(RCX_SLOW)
 foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $::env(DB_IN)]_$corner.spef
 }
@@ -37,7 +39,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -92,18 +94,79 @@ dict for {name net} $touched {
 puts "ECO: [llength $moved] cells new, resized or moved, $rewired nets to route again"
 global_route -end_incremental
 
-# route, with another antenna round for rerouted long nets
-repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer $signal_layer_min \
-    -top_routing_layer $signal_layer_max -verbose 1
+# Antenna repair waits for the detailed route. On the global routes it judged the old wires by guides,
+# and the diodes it put onto them were never routed.
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+set drc_report $::env(REPORTS)/eco_drc.rpt
+proc route_eco {} {
+    detailed_route -output_drc $::drc_report -bottom_routing_layer $::signal_layer_min \
+        -top_routing_layer $::signal_layer_max -verbose 1
+}
+
+# nets named in the router's violations, the power nets aside
+proc violation_nets {} {
+    set names {}
+    if {![file exists $::drc_report]} {
+        return $names
+    }
+    set file [open $::drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [$::block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
+proc violation_count {} {
+    if {![file exists $::drc_report]} {
+        return 0
+    }
+    set file [open $::drc_report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+route_eco
+
+# Wires of the nets in a violation and of their neighbours are taken off and routed again.
+for {set round 1} {$round <= $eco_route_rounds && [violation_count] > 0} {incr round} {
+    set names [violation_nets]
+    puts "ECO: round $round, [violation_count] router violations on [llength $names] nets, routed again"
+    global_route -start_incremental
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    route_eco
+}
+
+# Rerouted long nets can break the antenna rules again.
 set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
-if {$antennas > 0} {
+for {set round 1} {$round <= $eco_route_rounds && $antennas > 0} {incr round} {
+    puts "ECO: antenna round $round, $antennas violations"
     repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bottom_routing_layer $signal_layer_min \
-        -top_routing_layer $signal_layer_max -verbose 1
+    route_eco
     set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
 }
-puts "ECO: $antennas antenna violations"
+set violations [violation_count]
+puts "ECO: $violations router violations, $antennas antenna violations"
+if {$violations > 0 || $antennas > 0} {
+    error "the repaired layout has $violations router and $antennas antenna violations"
+}
+set_thread_count $::env(THREADS)
 
 # fill again, next to the tie cells too
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0

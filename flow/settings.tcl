@@ -80,9 +80,13 @@ set gray_bus_count 13
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_ratio_margin 30
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
+# The repair after routing keeps some slew in hand for the wires and diodes it adds.
+set route_slew_margin 10
+set route_cap_margin 10
 
 # detailed route
 set route_slack_floor -0.1
+set eco_route_rounds 3
 
 # finish
 set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
