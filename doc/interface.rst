@@ -78,7 +78,8 @@ Ports
      - out
      - 16
      - west
-     - Chain outputs, ``scan_clk``, 6.2 ns output delay
+     - Chain outputs, ``scan_clk``, 6.2 ns output delay. In func mode each
+       follows the last flip-flop of its chain and its value is not specified
    * - ``res_valid``, ``res_bcn[11:0]``, ``res_mult[23:0]``, ``res_roi[31:0]``,
        ``res_et[15:0]``, ``res_ex[15:0]``, ``res_ey[15:0]``,
        ``res_flags[3:0]``

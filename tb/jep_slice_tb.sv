@@ -714,7 +714,6 @@ module jep_slice_tb;
     always @(negedge core_clk) begin
         if (started) begin
             if (rst_n && core_in_reset && cycle >= reset_release_cycle + 6) core_in_reset = 0;
-            if (scan_out != '0) fail("scan_out not tied low");
             check_results();
             if (l1a_sampled && rst_n && cycle > reset_release_cycle + 1) take_accept(cycle);
             while (read_edge.size() > 0 && read_edge[0] + 1 <= cycle) begin
