@@ -4,9 +4,9 @@ jep_slice integration notes
 
 ``jep_slice`` is a flat hard block with a long, narrow outline of 5:1 that
 sits between the link receivers to its north and the result merger to its
-south. The outline is about 4,884 um by 977 um. The floorplan script derives it
-from the synthesized cell area at every run, so take the final size from the
-LEF view. Signals use met1 to met4 inside the block, and met5 over the block
+south. The die is 5,198 um by 1,047 um in the current layout. The floorplan
+script derives it from the synthesized cell area at every run, so take the
+final size from the LEF view. Signals use met1 to met4 inside the block, and met5 over the block
 belongs to the chip grid. The port list and the timing of every port are given
 in the interface description.
 
@@ -21,7 +21,7 @@ Pins
      - Pins
    * - North
      - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of each lane lie
-       over that lane's tile, about 444 um wide. The tiles run in phi order,
+       over that lane's tile, about 472 um wide. The tiles run in phi order,
        lane 0 at the west end and lane 10 at the east end.
    * - West
      - ``core_clk``, ``rst_n``, ``bc0``, ``l1a``, ``scan_clk``, ``scan_en``,
@@ -29,7 +29,7 @@ Pins
    * - South
      - The result bus (``res_valid`` and every ``res_`` field), ``ro_clk``,
        ``ro_rst_n``, ``ro_data[15:0]`` and ``ro_frame``, all within the
-       span of the centre gap of the SRAM row, about 425 um wide.
+       span of the centre gap of the SRAM row, about 727 um wide.
    * - East
      - No pins.
 

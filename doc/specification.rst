@@ -367,8 +367,11 @@ the standard cells after scan insertion plus the six SRAMs, each 683.1 um x
    * - Lane tile width (one eleventh)
      - 444 um
 
-The cell area above is an estimate. The floorplan script computes the outline
-from the synthesized cell area at every run and reports the figure.
+The cell area above is the plan's estimate. The floorplan script computes the
+outline from the synthesized cell area after scan at every run and reports the
+figure. With the full design (713,772 um\ :sup:`2` of cells after scan, run R2
+in the run records) the core is 5,187 um x 1,036 um, the lane tiles are 472 um
+wide and the centre gap of the SRAM row is about 727 um.
 
 Placement
 ---------
@@ -378,7 +381,8 @@ row of six SRAMs and a logic strip of about 500 um. The SRAM row reads from
 west to east ``u_pipe0``, ``u_pipe1``, ``u_derand0``, the centre gap,
 ``u_derand1``, ``u_pipe2``, ``u_pipe3``. Neighbours are 60 um apart and the
 row ends 60 um or more from each edge. The six macros and five gaps use
-4,459 um of the width, which leaves a centre gap of about 425 um.
+4,459 um of the width, which leaves a centre gap of about 425 um on the
+planned outline (727 um on the built one).
 
 The west three macros are placed R0 and the east three MY. In R0 the read
 port's data, clock and low address bits are on the north edge, so the
@@ -390,8 +394,9 @@ reached through the gaps and the channel. Mirroring the east group puts
 
 The logic strip holds eleven lane tiles in phi order, lane 0 at the west end.
 A tile holds its lane's capture register, CRC check and buffer at the north
-edge and, below them, the element adders, window logic and multiplier of its
-phi row. The window couples a row only to its neighbours, so no frame data
+edge. The plan puts the element adders, window logic and multiplier of its phi
+row below them; the flat netlist keeps no lane grouping for these, so the
+placer gathers them near the centre (see the run records). The window couples a row only to its neighbours, so no frame data
 crosses more than two tiles. Multiplicity counts, RoI bits and the energy
 partial sums run along the length to the centre, where the result register,
 the readout logic and the derandomizer control sit above the centre gap. The
