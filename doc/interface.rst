@@ -214,7 +214,9 @@ candidates are found, which of them is taken is not specified; with the lanes
 inside the skew window there is only one. If a
 candidate is found, the lane is aligned from crossing 1 on and reads crossing 1
 at q + 2. If none is found, the lane is not aligned from crossing 1 on.
-Crossing 0 itself is never un-masked by the search, so a lane that was not
+A lane reset (and the block reset) clears the marker and status bits of every
+buffer word, so the search never takes a word written before the reset, or
+left from power-up, for a frame. Crossing 0 itself is never un-masked by the search, so a lane that was not
 aligned before it stays masked in crossing 0. An aligned lane whose own
 crossing-0 read passed its checks stays aligned.
 

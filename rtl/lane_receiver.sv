@@ -228,7 +228,8 @@ module lane_receiver #(
 
     for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
         logic        gated_clk;
-        logic [71:0] stored;
+        logic [7:0]  stored_marks;
+        logic [63:0] stored_towers;
 
         clock_gate u_gate (
             .clk         (rx_clk),
@@ -237,11 +238,21 @@ module lane_receiver #(
             .gated_clk   (gated_clk)
         );
 
-        always_ff @(posedge gated_clk) begin
-            stored <= write_word;
+        // Clear the marker and status bits with the lane reset, so that the crossing-0 search never takes a
+        // word left from power-up or from before the reset for a frame.
+        always_ff @(posedge gated_clk or negedge rx_reset_n) begin
+            if (!rx_reset_n) begin
+                stored_marks <= '0;
+            end else begin
+                stored_marks <= write_word[71:64];
+            end
         end
 
-        assign buffer[slot] = stored;
+        always_ff @(posedge gated_clk) begin
+            stored_towers <= write_word[63:0];
+        end
+
+        assign buffer[slot] = {stored_marks, stored_towers};
     end
 
     // rx reset as seen by the core

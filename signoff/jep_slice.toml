@@ -73,13 +73,13 @@ reason = "Request and acknowledge of the four-phase handshake that carries a con
 
 [[crossing]]
 scheme = "other"
-from = ["g_lane[*].u_lane.g_slot[*].stored"]
+from = ["g_lane[*].u_lane.g_slot[*].stored_*"]
 to = ["g_lane[*].u_lane.header_flags", "g_lane[*].u_lane.status_flags"]
 reason = "At the read of crossing 0 the search flags of every slot are taken at once. Only the flags of slots that the synchronized write pointer shows as written and not yet rewritten are used, and the bench covers the search."
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_lane.g_slot[*].stored"]
+from = ["g_lane[*].u_lane.g_slot[*].stored_*"]
 reason = "Buffer words are read by the core only from slots that the synchronized write pointer shows as written, and a slot is not rewritten for several lane cycles after that."
 
 [[crossing]]
