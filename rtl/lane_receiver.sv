@@ -101,6 +101,27 @@ module lane_receiver #(
         return crc;
     endfunction
 
+    // column masks of the linear CRC, one a CRC bit
+    function automatic logic [71:0] head_mask(int bit_index);
+        logic [71:0] mask;
+        logic [6:0]  crc;
+        for (int index = 0; index < 72; index++) begin
+            crc = crc_carry(crc_of_head(72'(1) << index));
+            mask[index] = crc[bit_index];
+        end
+        return mask;
+    endfunction
+
+    function automatic logic [71:0] tail_mask(int bit_index);
+        logic [71:0] mask;
+        logic [6:0]  crc;
+        for (int index = 0; index < 72; index++) begin
+            crc = crc_of_tail(72'(1) << index);
+            mask[index] = crc[bit_index];
+        end
+        return mask;
+    endfunction
+
     localparam logic [3:0] GRAY_RESET = gray_encode('0);
 
     // rx reset: lane pin and forwarded block reset
@@ -144,16 +165,28 @@ module lane_receiver #(
     end
 
     // The CRC is linear, so word A's share is carried across the 65 bits of word B in its own register.
+    // Each CRC bit is written as one parity over a constant mask, so that it becomes a balanced tree and not
+    // the serial chain of the definition.
+    logic [6:0] head_next;
+    logic [6:0] tail_crc;
     logic [6:0] head_crc;
     logic       head_marker;
     logic [6:0] pair_crc;
 
+    for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_crc
+        localparam logic [71:0] HEAD_MASK = head_mask(bit_index);
+        localparam logic [71:0] TAIL_MASK = tail_mask(bit_index);
+
+        assign head_next[bit_index] = ^(rx_word & HEAD_MASK);
+        assign tail_crc[bit_index]  = ^(rx_word & TAIL_MASK);
+    end
+
     always_ff @(posedge rx_clk) begin
-        head_crc    <= crc_carry(crc_of_head(rx_word));
+        head_crc    <= head_next;
         head_marker <= rx_word[71];
     end
 
-    assign pair_crc = head_crc ^ crc_of_tail(rx_word);
+    assign pair_crc = head_crc ^ tail_crc;
 
     // check the pair ending with this word
     logic crc_ok;
