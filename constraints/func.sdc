@@ -89,8 +89,13 @@ set_false_path -hold -from [get_clocks ro_clk] -to [get_clocks core_clk]
 # Asynchronous resets
 # The resets have no clock of their own and enter through reset synchronizers, so bound the flight
 # from the pin and drop the hold check, which has no edge to refer to.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n[*] ro_rst_n}]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rx_rst_n[*] ro_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rx_rst_n[*] ro_rst_n}]
+
+# The block reset is bounded to the core reset synchronizer, its only functional load. Its test-mode
+# branch to every domain's bypass mux runs the block's length and is cut below; without the -to, the
+# antenna diodes that routing puts on that branch became endpoints of the bound.
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_core_reset_sync*/RESET_B]
 
 # Test-mode reset bypass
 # Each domain's reset mux passes rst_n only when test_mode is 1, and test_mode is 0 in this mode, so the

@@ -30,6 +30,28 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     puts [format "Lane tile %d: %d cells in a band of %.1f um" $lane [llength $members] [expr {$band / 1000.0}]]
 }
 
+# Keep the core reset synchronizer at the middle of the logic strip. Its output resets core flops from
+# one end of the block to the other, and from the west pin the recovery paths to the east lanes were
+# 0.3 ns short of a period after global routing.
+set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reset_box_size 100.0
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {[$core yMax] - round(($core_reset_depth) * $::dbu)}]
+set half [expr {round($reset_box_size / 2 * $::dbu)}]
+set region [odb::dbRegion_create $block core_reset]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] \
+    [expr {$centre_y + $half}]
+set group [odb::dbGroup_create $region core_reset]
+set reset_count 0
+foreach inst [$block getInsts] {
+    if {[string match {u_core_reset_sync*} [$inst getName]]} {
+        $group addInst $inst
+        incr reset_count
+    }
+}
+puts [format "Core reset: %d cells at x %.1f um" $reset_count [expr {$centre_x / double($::dbu)}]]
+
 # Time at the slow corner with ideal clocks. The SRAMs have only a typical view, so paths through them
 # are an estimate here.
 set place_density 0.55

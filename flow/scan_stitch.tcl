@@ -129,7 +129,10 @@ for {set part 0} {$part < $scan_core_chains} {incr part} {
     set first [expr {$part * [llength $core_rise] / $scan_core_chains}]
     set last [expr {($part + 1) * [llength $core_rise] / $scan_core_chains - 1}]
     set chain [lrange $core_rise $first $last]
-    if {$part == 0} {
+    # The falling-edge flops of the SRAM inputs run west to east along the macro row, so they lead the
+    # chain of the east quarter: their last link to a rising-edge flop then stays short, which matters
+    # because functional timing also times the scan data pins.
+    if {$part == $scan_core_chains - 1} {
         set chain [concat $core_fall $chain]
     }
     lappend chains $chain

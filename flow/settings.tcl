@@ -24,6 +24,9 @@ set signal_layer_max met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
+# core reset synchronizer, its depth below the north edge
+set core_reset_depth 300.0
+
 # scan
 set scan_chains 16
 set scan_core_chains 4

@@ -120,8 +120,11 @@ def main():
             continue
         box = instance.bbox()
         if instance.trans.is_mirror():
-            shift = instance.trans.disp.x - box.left
-            instance.transform(db.Trans(db.Vector(shift, 0)))
+            width = box.width()
+            for shift in (0, width, -width):
+                if (box.left + shift, box.bottom) in placements:
+                    instance.transform(db.Trans(db.Vector(shift, 0)))
+                    break
             box = instance.bbox()
         corners.add((box.left, box.bottom))
     if corners != placements:
