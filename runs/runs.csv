@@ -4,3 +4,5 @@ R2,4257143,detailed placement,-4.20,-34.87,,,,713772,68274,02_placement_constrai
 R3,eb822c9,detailed placement,-1.32,-3.62,,,,802646,68341,02_placement_constraints.rst
 R4,bc85bcd,detailed placement,-0.35,-0.41,,,,807925,69412,02_placement_constraints.rst
 R5,bc85bcd,detailed route and GDS,+0.034,0.00,+0.087,0,0,,,03_first_route.rst
+R6,8caaed5,detailed route and GDS,+0.034,0.00,+0.087,0,0,,,03_first_route.rst
+R7,c140ec6+,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and_crc.rst
