@@ -291,7 +291,8 @@ foreach port $local_ports {
         set inst [$iterm getInst]
         if {[string match *dlclkp* [[$inst getMaster] getName]]} {
             set gated [output_net $inst]
-            set name [string map {. _ [ _ ] _} [$inst getName]]
+            # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
+            set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
             insert_buffer -buffer_cell $clock_word_cell -net [$gated getName] -buffer_name ${name}_word \
                 -net_name ${name}_word_net
         }
