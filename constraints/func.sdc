@@ -95,7 +95,13 @@ set_false_path -hold -from [get_ports {rst_n rx_rst_n[*] ro_rst_n}]
 # The block reset is bounded to the core reset synchronizer, its only functional load. Its test-mode
 # branch to every domain's bypass mux runs the block's length and is cut below; without the -to, the
 # antenna diodes that routing puts on that branch became endpoints of the bound.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins *u_core_reset_sync*/RESET_B]
+set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage*/RESET_B]
+
+# Lane core resets
+# Each lane takes the core reset through a reset synchronizer of its own. Its two stages accept the
+# release on any core edge, a late one only leaving reset a cycle later, so the release that runs across
+# the block to them carries no recovery or removal check. The lane's own flops are timed from it.
+set_false_path -to [get_pins *u_lane.u_core_reset_sync.stage*/RESET_B]
 
 # Test-mode reset bypass
 # Each domain's reset mux passes rst_n only when test_mode is 1, and test_mode is 0 in this mode, so the

@@ -30,12 +30,12 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     puts [format "Lane tile %d: %d cells in a band of %.1f um" $lane [llength $members] [expr {$band / 1000.0}]]
 }
 
-# Keep the core reset synchronizer at the middle of the logic strip. Its output resets core flops from
-# one end of the block to the other, and from the west pin the recovery paths to the east lanes were
-# 0.3 ns short of a period after global routing.
+# Keep the core reset synchronizer between the west pin and the core logic near the centre. Its input
+# comes from the west pin under a 6.0 ns bound and its output resets the core logic. The lanes take it
+# through their own synchronizers.
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reset_box_size 100.0
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_x [expr {[$core xMin] + round(([$core xMax] - [$core xMin]) * $core_reset_x_fraction)}]
 set centre_y [expr {[$core yMax] - round(($core_reset_depth) * $::dbu)}]
 set half [expr {round($reset_box_size / 2 * $::dbu)}]
 set region [odb::dbRegion_create $block core_reset]

@@ -24,7 +24,8 @@ set signal_layer_max met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
-# core reset synchronizer, its depth below the north edge
+# core reset synchronizer: share of the core width from the west edge, depth below the north edge
+set core_reset_x_fraction 0.3
 set core_reset_depth 300.0
 
 # scan

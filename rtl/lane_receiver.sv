@@ -124,12 +124,25 @@ module lane_receiver #(
 
     localparam logic [3:0] GRAY_RESET = gray_encode('0);
 
+    // core reset of this lane's core side
+    // The lane takes the core reset through a synchronizer of its own in its tile, so that the release
+    // needs no recovery timing across the block's length.
+    logic lane_core_rst_n;
+
+    reset_sync u_core_reset_sync (
+        .clk        (core_clk),
+        .rst_in_n   (core_rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n),
+        .rst_out_n  (lane_core_rst_n)
+    );
+
     // rx reset: lane pin and forwarded block reset
     logic reset_forward;
     logic rx_reset_n;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge lane_core_rst_n) begin
+        if (!lane_core_rst_n) begin
             reset_forward <= 1'b0;
         end else begin
             reset_forward <= 1'b1;
@@ -305,7 +318,7 @@ module lane_receiver #(
         .RESET_VALUE (1'b0)
     ) u_reset_seen (
         .clk   (core_clk),
-        .rst_n (core_rst_n),
+        .rst_n (lane_core_rst_n),
         .d     (rx_running),
         .q     (rx_ready)
     );
@@ -321,7 +334,7 @@ module lane_receiver #(
             .RESET_VALUE (GRAY_RESET[index])
         ) u_sync (
             .clk   (core_clk),
-            .rst_n (core_rst_n),
+            .rst_n (lane_core_rst_n),
             .d     (write_gray[index]),
             .q     (gray_seen[index])
         );
@@ -398,8 +411,8 @@ module lane_receiver #(
     end
 
     // read pointer, presence and search result
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge lane_core_rst_n) begin
+        if (!lane_core_rst_n) begin
             read_pointer   <= '0;
             present        <= 1'b0;
             found          <= 1'b0;
@@ -490,7 +503,7 @@ module lane_receiver #(
             .RESET_VALUE (1'b0)
         ) u_request_sync (
             .clk   (core_clk),
-            .rst_n (core_rst_n),
+            .rst_n (lane_core_rst_n),
             .d     (request),
             .q     (request_seen)
         );
@@ -498,8 +511,8 @@ module lane_receiver #(
         // The payload register is stable from the request until the acknowledge is seen.
         assign load = !rx_reset && !cfg_take && request_seen && !acknowledge && !cfg_valid;
 
-        always_ff @(posedge core_clk or negedge core_rst_n) begin
-            if (!core_rst_n) begin
+        always_ff @(posedge core_clk or negedge lane_core_rst_n) begin
+            if (!lane_core_rst_n) begin
                 cfg_valid   <= 1'b0;
                 acknowledge <= 1'b0;
             end else if (rx_reset) begin
