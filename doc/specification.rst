@@ -221,7 +221,12 @@ Reset structure
 ``rst_n`` asserts asynchronously everywhere, and its release is synchronized
 in each domain by a ``reset_sync`` placed in that domain's area. It reaches the
 lane and readout domains through core-domain forwarding registers in their
-areas, so no raw reset runs along the block. ``rx_rst_n[i]`` and ``ro_rst_n``
+areas, so no raw reset runs along the block. The core domain spans the whole
+block, so each lane's core side takes the core reset through a ``reset_sync``
+of its own in the lane's tile. Its release then needs no recovery timing
+across the block, and a lane's core side leaves reset up to two cycles after
+the central core logic, long before its first crossing-0 search.
+``rx_rst_n[i]`` and ``ro_rst_n``
 reset one domain alone. The core sees each of them through a two-stage
 synchronizer that synchronizes assertion as well as release, and uses the
 result as a synchronous control. The core first masks the lane or stops event
