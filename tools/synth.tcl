@@ -24,6 +24,11 @@ set_design_rules -same_polarity
 read_slang -top [setting DESIGN_TOP] {*}[setting RTL_FILES]
 read_sdc -read_dir [setting SDC_HELPER_DIR] [setting SYNTH_SDC]
 
+# The layout estimate falls about 1 ns short of the routed delays at the slow corner on the window and
+# lane paths (runs R7 and R8), so synthesis keeps that much more in hand on the 80 MHz clocks.
+set synthesis_setup_margin 1.2
+set_clock_uncertainty -setup $synthesis_setup_margin [get_clocks {core_clk rx_clk_*}]
+
 synthesize -stages [setting SYNTH_STAGES]
 
 report_results
