@@ -13,10 +13,10 @@ ci-flow: $(OUT)/scan_stitch.odb
 model-test:
 	python3 -m pytest -q model/test_jep_model.py
 
-# Lock, design, bench and mutants on the RTL; SIGNOFF OPEN or PARTIAL pass, FAIL and ERROR do not.
+# Lock, design, bench, mutants and coverage on the RTL; SIGNOFF OPEN or PARTIAL pass, FAIL and ERROR do not.
 ci-signoff:
 	@mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/rtl
 
 $(OUT)/scan_stitch.def: $(OUT)/scan_stitch.odb
 	@test -f $@

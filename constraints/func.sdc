@@ -103,11 +103,6 @@ set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_
 # the block to them carries no recovery or removal check. The lane's own flops are timed from it.
 set_false_path -to [get_pins *u_lane.u_core_reset_sync.stage*/RESET_B]
 
-# Test-mode reset bypass
-# Each domain's reset mux passes rst_n only when test_mode is 1, and test_mode is 0 in this mode, so the
-# raw rst_n that runs the block's length to every bypass input carries no functional reset here.
-set_false_path -from [get_ports rst_n] -through [get_pins *u_bypass/A1]
-
 # Scan data in
 # Lane chains start on falling-edge capture flops, so a rising-edge budget on scan_in leaves no time in this
 # mode. Scan data only moves in shift mode, and the tester holds scan_in low during functional operation.

@@ -47,14 +47,28 @@ set_input_delay {*}$scan_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 6.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
 
-# Functional ports, driven and strobed by the tester like the scan ports
+# Functional ports, driven by the tester like the scan ports
+# Their outputs carry nothing during shift and are not strobed, so they hold for 2 ns less than the scan
+# outputs. They change at every shift edge as the chains move.
 set_input_delay {*}$scan_edge -max 6.2 [get_ports {bc0 l1a rx_data_*}]
 set_input_delay {*}$scan_edge -min 0.0 [get_ports {bc0 l1a rx_data_*}]
 set_output_delay {*}$scan_edge -max 6.2 [get_ports {res_* ro_data[*] ro_frame}]
-set_output_delay {*}$scan_edge -min 0.0 [get_ports {res_* ro_data[*] ro_frame}]
+set_output_delay {*}$scan_edge -min -2.0 [get_ports {res_* ro_data[*] ro_frame}]
 
 # Asynchronous resets
 # The partial resets still reach their synchronizers, now clocked by scan_clk, so keep the
 # same bound on their flight as in functional mode and drop the hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rx_rst_n[*] ro_rst_n}]
 set_false_path -hold -from [get_ports {rx_rst_n[*] ro_rst_n}]
+
+# Functional crossings during shift
+# scan_en is 1, so every scan flip-flop takes its scan input. The functional data paths between clock
+# domains, which all run on scan_clk here through trees of unequal delay, are not captured in this mode,
+# and their hold checks are dropped at the crossings' receiving registers.
+set_false_path -hold -to [get_pins {*u_lane.word*/D *cfg_payload*/D *header_flags*/D *status_flags*/D}]
+set_false_path -hold -to [get_pins {*u_sync.stage*/D *u_reset_seen.stage*/D *u_request_sync.stage*/D}]
+
+# Reset synchronizers during shift
+# test_mode is 1, so each domain's reset mux passes rst_n and the synchronizer stages drive nothing. Their
+# clear from the forwarded reset is not timed.
+set_false_path -to [get_pins *reset_sync.stage*/RESET_B]

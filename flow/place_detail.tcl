@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 load_design
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# Put a buffer at every port, so that no port meets logic or a register pin directly.
+buffer_ports -inputs -outputs
+
 # Buffer scan_en and test_mode too, although the constraints hold them constant.
 estimate_parasitics -placement
 repair_design -case_ports

@@ -35,7 +35,7 @@ input_ns = [0.0, 6.2]
 [[timing.port]]
 name = ["res_*", "ro_data*", "ro_frame"]
 modes = ["shift"]
-output_ns = [0.0, 6.2]
+output_ns = [-2.0, 6.2]
 
 # Scan outputs in functional mode, timed against the clock of each chain's domain
 [[timing.port]]
