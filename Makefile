@@ -89,6 +89,9 @@ STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) flow/route_global.tcl flo
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
 STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+# Global-route estimates ran pessimistic on the lane read paths: run R11 stood at -0.672 ns before detailed
+# routing and at +0.147 ns after it, so detailed routing may start from that far below zero.
+ROUTE_SLACK_FLOOR ?= -0.8
 STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
 STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \

@@ -6,3 +6,7 @@ R4,bc85bcd,detailed placement,-0.35,-0.41,,,,807925,69412,02_placement_constrain
 R5,bc85bcd,detailed route and GDS,+0.034,0.00,+0.087,0,0,,,03_first_route.rst
 R6,8caaed5,detailed route and GDS,+0.034,0.00,+0.087,0,0,,,03_first_route.rst
 R7,c140ec6+,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and_crc.rst
+R8,898c4a8,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and_crc.rst
+R9,b9aba2a,detailed route and GDS,-0.172,-0.38,+0.093,0,0,,,06_closing_runs.rst
+R10,768dcfb,detailed route and GDS,+0.104,0.00,+0.095,0,0,904576,80109,06_closing_runs.rst
+R11,(this commit),detailed route and GDS,+0.147,0.00,+0.095,0,0,912169,82827,06_closing_runs.rst
