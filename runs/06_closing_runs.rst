@@ -23,7 +23,7 @@ delays on those paths. R10 gives synthesis 1.2 ns of setup uncertainty on the
      - -0.040
      - -0.172
      - +0.093
-     - 56,084
+     - 54,748
    * - R10
      - +0.020
      - +0.104
