@@ -471,6 +471,9 @@ The IR drop check of sign-off gives the measured drop on the routed database.
 Verification
 ============
 
+The RTL is frozen at commit b9aba2a. A later change needs a reason from a report, a review or a
+failing test.
+
 The testbench ``jep_slice_tb`` computes its expected values from an equivalent
 model inside the testbench, written from this specification and the interface
 description. One run (``vectors``) instead compares the result bus and the

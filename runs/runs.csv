@@ -9,4 +9,4 @@ R7,c140ec6+,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and
 R8,898c4a8,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and_crc.rst
 R9,b9aba2a,detailed route and GDS,-0.172,-0.38,+0.093,0,0,,,06_closing_runs.rst
 R10,768dcfb,detailed route and GDS,+0.104,0.00,+0.095,0,0,904576,80109,06_closing_runs.rst
-R11,(this commit),detailed route and GDS,+0.147,0.00,+0.095,0,0,912169,82827,06_closing_runs.rst
+R11,7fdbc17,detailed route and GDS,+0.147,0.00,+0.095,0,0,912169,82827,06_closing_runs.rst
