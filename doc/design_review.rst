@@ -95,7 +95,7 @@ First review
      - Medium
      - While ``test_mode`` is 1 every domain's reset is ``rst_n`` alone.
      - Scan shift simulation through every chain with ``rx_rst_n`` and
-       ``ro_rst_n`` low
+       ``ro_rst_n`` low (``make signoff-scan``, passes on run R11)
    * - 10
      - The drop limit was taken as 54 mV at the typical corner, but the
        targets are at 1.60 V, where 3% is 48 mV. Fed from both ends, 9.6 um of
