@@ -70,5 +70,5 @@ set_false_path -hold -to [get_pins {*u_sync.stage*/D *u_reset_seen.stage*/D *u_r
 
 # Reset synchronizers during shift
 # test_mode is 1, so each domain's reset mux passes rst_n and the synchronizer stages drive nothing. Their
-# clear from the forwarded reset is not timed.
-set_false_path -to [get_pins *reset_sync.stage*/RESET_B]
+# clear from the forwarded block reset is not timed; the lane and readout reset pins keep their bound.
+set_false_path -from [get_cells *reset_forward*] -to [get_pins *reset_sync.stage*/RESET_B]

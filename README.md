@@ -62,9 +62,10 @@ Every open item stands in `signoff/pending` with its figure.
   behind each word's clock gate drives 72 flip-flops.
 - Core clock insertion: 4.668 ns against 4.0 ns at ss. The mux and spine and
   the leaf clusters are over their budgets; two tree designs have been tried.
-- Shift mode: the functional outputs' hold (-2.970 ns), the skew of the scan
-  port registers (6.0 ns), and the bound of the partial resets, each with its
-  cause in the pending list.
+- Shift mode: the functional outputs' hold (-2.970 ns) and the skew of the
+  scan port registers (6.0 ns), each with its cause in the pending list. The
+  bound of the partial resets in shift, lost in R11's constraints, is back
+  (the early run passes it); the whole run has not been repeated since.
 - `scan_in[11]` has no port buffer.
 - Size: 55,149 cells synthesized and 82,827 placed, against 38,000 planned.
 - Not built yet: the scan capture simulation. Written but not run to its end:
