@@ -106,7 +106,7 @@ report, a review or a failing test.
 | `model/` | Python reference model and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | One layout script per stage |
-| `scripts/` | The project's own checks and helpers |
+| `scripts/` | The project's own checks and flow utilities |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `doc/` | Specification, interface, design review and integration notes |
