@@ -18,7 +18,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Size the core for the cell area after scan, so count each flop that will be swapped at its twin's area.
+# Report utilization against the fixed core, counting each flop that will be swapped at its twin's area
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -46,9 +46,6 @@ foreach lib [$db getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_target * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_target / $core_width / $row_height)}]
 set core_x0 [expr {$site_width * round($core_margin / $site_width)}]
 set core_y0 [expr {$row_height * round($core_margin / $row_height)}]
 set core_x1 [expr {$core_x0 + $core_width}]

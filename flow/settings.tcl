@@ -1,9 +1,13 @@
 # Layout settings
 
 # core
+# The outline was fixed at RTL freeze from 45% utilization of the cells after scan at 5:1, which gives a
+# die of 5,190.64 um x 1,047.36 um. It no longer follows the cell area.
+set core_width 5179.60
+set core_height 1036.32
+set core_margin 5.52
 set core_utilization 0.45
 set core_aspect 5.0
-set core_margin 5.52
 
 # macro row
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8

@@ -189,6 +189,10 @@ def check_core(design, settings, masters, placed, checker):
     print("  %d cells of %.0f um2, macros %.0f um2" % (cells, cell_area, macro_area))
     checker.expect(low <= utilization <= high,
                    "utilization %.2f%% within %.1f%% to %.1f%%" % (100 * utilization, 100 * low, 100 * high))
+    if "core_width" in settings:
+        checker.expect(abs(width - settings["core_width"]) < 0.01 and abs(height - settings["core_height"]) < 0.01,
+                       "core %.2f x %.2f um is the fixed outline %.2f x %.2f um" % (
+                           width, height, settings["core_width"], settings["core_height"]))
     aspect = width / height
     checker.expect(abs(aspect - settings["core_aspect"]) <= settings["aspect_tolerance"] * settings["core_aspect"],
                    "core aspect %.3f:1 near %.1f:1" % (aspect, settings["core_aspect"]))

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "sky130hd"
 
-# Planned 38,000 cells as placed; the ceiling is twice that
+# Planned size, twice the 38,000 cells estimated as placed, because synthesis settings alone move the count by half
 cells = 76000
 
 [limits]
@@ -118,3 +118,8 @@ max = 12
 [[goal]]
 figure = "bench_accepts_dropped"
 max = 0
+
+# Outline fixed at RTL freeze, from the 45% starting utilization at 5:1 (5,198 um x 1,047 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5450000
