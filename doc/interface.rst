@@ -307,6 +307,44 @@ with zeros from masked lanes, starting no later than ``READ_DELAY`` + 14 core
 cycles after the release. Every ``res_`` output is 0 while the core is in
 reset.
 
+After a reset
+-------------
+
+The core leaves reset at the second rising ``core_clk`` edge after the
+release of ``rst_n``, with c at 6888 and ``READ_DELAY`` at 16. No lane is
+aligned before the first crossing-0 search, so every result up to and
+including that of the first crossing 0 is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Output
+     - Before the first result
+     - Each result up to crossing 0
+   * - ``res_valid``
+     - 0
+     - 1 in the cycle after the load, 0 in the next
+   * - ``res_bcn``
+     - 0
+     - The crossing read, 3436 first
+   * - ``res_mult``, ``res_roi``, ``res_et``, ``res_ex``, ``res_ey``
+     - 0
+     - 0
+   * - ``res_flags``
+     - 0
+     - Bit 0 is 1 if any ``LANE_ENABLE`` bit is 1, bits 3:1 are 0
+
+The first result is that of crossing 3436 and loads at the 13th rising edge
+after the release. From then on the crossings follow the read counter, and
+between results every ``res_`` output holds its value. Note that a ``bc0``
+moves c, and a write of ``READ_DELAY`` moves r at once, so either can skip
+crossings or read one twice in this window.
+
+The readout link stays idle, with ``ro_data`` and ``ro_frame`` at 0, unless
+you send an accept or a read-back command in this window. An event accepted
+then carries these empty results for the crossings loaded since the release.
+
 Configuration
 =============
 

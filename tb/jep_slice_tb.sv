@@ -119,6 +119,14 @@ module jep_slice_tb;
     logic [127:0] config_out [$];
     int      config_lane;
 
+    // late core release of one lane, driven by jep_late_release_tb
+    localparam int COMPARED_CYCLES = 700;
+    int      late_lane;
+    int      release_edges [LANES];
+    bit      capture;
+    logic [127:0] round_results [$];
+    logic [63:0]  round_link [$];
+
     // vectors
     localparam int VECTOR_WORDS = 18 + 24 * 64;
     logic [63:0] vectors [0:VECTOR_WORDS-1];
@@ -160,7 +168,16 @@ module jep_slice_tb;
     result_t last_result;
     bit      last_valid;
     bit      last_strict;
-    bit      first_result_seen;
+
+    // reset window, from the release of rst_n to the result of the first crossing-0 read
+    bit      window_open;
+    int      window_count [1024];
+    result_t window_held;
+    int      window_results;
+    longint  window_first_cycle;
+    int      read_delay_before;
+    bit      read_delay_moved;
+    bit      enable_before;
     realtime reset_assert_time;
     realtime ro_reset_time;
     longint  latency_min, latency_max;
@@ -312,6 +329,18 @@ module jep_slice_tb;
         return {had, em};
     endfunction
 
+    // tower from a hash of lane, crossing and eta, so that repeated rounds carry the same frames
+    function automatic logic [15:0] hashed_tower(int lane, int n, int k);
+        logic [31:0] h;
+        h = 32'(lane * 8 + k + 1) * 32'h9E3779B1 ^ 32'(n + 1) * 32'h85EBCA77;
+        h = h ^ (h >> 15);
+        h = h * 32'hC2B2AE3D;
+        h = h ^ (h >> 13);
+        if (h[9:0] < 10'd600) return {6'd0, h[11:10], 6'd0, h[13:12]};
+        if (h[9:0] < 10'd990) return {2'd0, h[21:16], 2'd0, h[27:22]};
+        return {8'(h[23:16] % 8'd200), 8'(h[31:24] % 8'd200)};
+    endfunction
+
     function automatic logic [127:0] make_towers(int lane, int n);
         logic [127:0] t;
         int c;
@@ -337,6 +366,7 @@ module jep_slice_tb;
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = {8'($urandom_range(120)), 8'($urandom_range(200))};
             4: if ($urandom_range(9) == 0)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
+            7: for (int k = 0; k < 8; k++) t[16*k +: 16] = hashed_tower(lane, n, k);
             // marked lanes saturate every tower, the others stay below 255
             6: for (int k = 0; k < 8; k++)
                 t[16*k +: 16] = lane_hot[lane] ? 16'h00FF
@@ -455,6 +485,11 @@ module jep_slice_tb;
         addr = command[55:48];
         if (op == 4'd1) begin
             prior = config_read(cfg, addr, lane_status());
+            if (addr == 8'h00) begin
+                read_delay_before = int'(cfg.read_delay);
+                read_delay_moved = 0;
+            end
+            if (addr == 8'h01) enable_before = |cfg.lane_enable;
             if (config_write(cfg, addr, command[31:0])) begin
                 for (int i = 0; i < LANES; i++)
                     for (int v = 0; v < 2; v++) lane_model[i][v].aligned = 0;
@@ -577,11 +612,62 @@ module jep_slice_tb;
         expect_at[s_edge + 10] = e;
     endfunction
 
+    // Expected outputs in a cycle of the reset window, for one READ_DELAY. Every lane is masked until the
+    // first crossing-0 search, so each result is empty apart from its crossing number and res_flags[0].
+    function automatic bit window_expect(int count, int delay, output result_t want);
+        int r;
+        want = window_held;
+        if (count < 0) return 0;
+        r = (count - delay + PHASES) % PHASES;
+        if (r % 2 != 0) return 0;
+        want = '0;
+        want.bcn = 12'(r / 2);
+        want.flags[0] = |cfg.lane_enable;
+        return 1;
+    endfunction
+
+    function automatic bit window_match(result_t now_res, bit valid, result_t want);
+        if (res_valid != valid) return 0;
+        if (now_res == want) return 1;
+        want.flags[0] = enable_before;
+        return valid && now_res == want;
+    endfunction
+
+    // check one cycle of the reset window
+    // A READ_DELAY write in the window moves the read counter once, at a cycle that the handshake
+    // decides, so the old delay is taken until the first cycle that only the new one explains.
+    function automatic void check_window(result_t now_res);
+        int count;
+        bit valid_old, valid_new;
+        result_t want_old, want_new;
+        count = (cycle - 11 >= reset_release_cycle + 2) ? window_count[(cycle - 11) % 1024] : -1;
+        valid_old = window_expect(count, read_delay_before, want_old);
+        valid_new = window_expect(count, int'(cfg.read_delay), want_new);
+        if (read_delay_moved || !window_match(now_res, valid_old, want_old)) begin
+            if (window_match(now_res, valid_new, want_new)) read_delay_moved = 1;
+            else begin
+                fail($sformatf("reset window, %0d cycles after the release: valid %0d %s", cycle - reset_release_cycle,
+                               res_valid, result_text(now_res)));
+                if (errors <= 30) $display("    expected valid %0d %s", valid_new, result_text(want_new));
+            end
+        end
+        if (res_valid) begin
+            if (window_results == 0) window_first_cycle = cycle;
+            window_results++;
+            window_held = now_res;
+        end
+        if (res_valid && now_res.bcn == 0) begin
+            window_open = 0;
+            note($sformatf("reset window checked, %0d results, the first %0d cycles and crossing 0 %0d cycles after the release",
+                           window_results, window_first_cycle - reset_release_cycle, cycle - reset_release_cycle));
+        end
+    endfunction
+
     // result checks, every core cycle
     function automatic void check_results();
         result_t now_res;
         Expect e;
-        bit strict, match;
+        bit strict, match, in_window;
         longint lat;
         now_res.bcn = res_bcn;
         now_res.mult = res_mult;
@@ -590,23 +676,16 @@ module jep_slice_tb;
         now_res.ex = res_ex;
         now_res.ey = res_ey;
         now_res.flags = res_flags;
-        if (!rst_n || core_in_reset) begin
-            if (!rst_n && $realtime > reset_assert_time + 1.0 && (res_valid || now_res != '0))
+        if (!rst_n) begin
+            if ($realtime > reset_assert_time + 1.0 && (res_valid || now_res != '0))
                 fail("result outputs not zero in reset");
             last_valid = 0;
             last_strict = 0;
             last_result = now_res;
             return;
         end
-        if (res_valid && !first_result_seen) begin
-            if (int'(res_bcn) < 3436 || int'(res_bcn) > 3440)
-                fail($sformatf("first result after reset is crossing %0d, expected 3436 to 3440", res_bcn));
-            first_result_seen = 1;
-        end
-        else if (!first_result_seen && cycle > reset_release_cycle + 16 + 14 + 1) begin
-            fail("no result within READ_DELAY + 14 cycles of the reset release");
-            first_result_seen = 1;
-        end
+        in_window = window_open;
+        if (in_window) check_window(now_res);
         strict = synced && cycle >= strict_from && cycle >= loose_until;
         if (strict && last_strict && last_valid && now_res != last_result) fail("result outputs did not hold for two cycles");
         if (strict) begin
@@ -635,12 +714,13 @@ module jep_slice_tb;
                 strict_valid_count++;
             end else if (res_valid) fail($sformatf("unexpected res_valid (bcn %0d)", res_bcn));
             if (vector_base >= 0 && res_valid) check_vector(now_res);
-        end else if (res_valid) begin
+        end else if (res_valid && !in_window) begin
             if (now_res.mult != 0 || now_res.roi != 0 || now_res.et != 0 || now_res.ex != 0 || now_res.ey != 0
                 || now_res.flags[3:1] != 0 || int'(now_res.bcn) >= ORBIT)
                 fail($sformatf("result while settling not empty: %s", result_text(now_res)));
         end
         if (expect_at.exists(cycle)) expect_at.delete(cycle);
+        if (capture && cycle - reset_release_cycle < COMPARED_CYCLES) round_results.push_back({res_valid, now_res});
         if (res_valid) record_history.push_back(record_of(now_res));
         last_strict = strict;
         last_valid = res_valid;
@@ -704,6 +784,13 @@ module jep_slice_tb;
             strict_from = cycle + longint'(cfg.read_delay) + 11;
         end
         bc0_sampled = bc0;
+
+        // The core leaves reset two edges after the release, with c at 6888, and the bench timeline runs
+        // three phases ahead of c until bc0 first moves c.
+        if (window_open && rst_n && cycle >= reset_release_cycle + 2)
+            window_count[cycle % 1024] = synced ? timeline : (timeline - 3 + PHASES) % PHASES;
+        else window_count[cycle % 1024] = -1;
+
         if (synced && ((timeline - int'(cfg.read_delay) + PHASES) % PHASES) % 2 == 0) begin
             read_crossing.push_back(((timeline - int'(cfg.read_delay) + PHASES) % PHASES) / 2);
             read_edge.push_back(cycle + 1);
@@ -738,6 +825,7 @@ module jep_slice_tb;
         bit found;
         link_word_time.push_back($realtime);
         link_word_epoch.push_back(ro_epoch);
+        if (capture) round_link.push_back(w);
         if (event_left > 0) begin
             if (event_position < event_accept.words.size() && w != event_accept.words[event_position])
                 fail($sformatf("event %0d word %0d is %016h, expected %016h", event_accept.index,
@@ -854,6 +942,7 @@ module jep_slice_tb;
         expect_at.delete();
         record_history.delete();
         core_in_reset = 1;
+        window_open = 0;
         epoch++;
         accept_total = 0;
         readout_reset_marks();
@@ -864,6 +953,26 @@ module jep_slice_tb;
         ro_epoch++;
         foreach (accepts[k]) if (!accepts[k].delivered || accepts[k] == event_accept) accepts[k].reset_ok = 1;
         for (int k = readback_next; k < readbacks.size(); k++) readbacks[k].optional = 1;
+    endfunction
+
+    // bookkeeping at the release of rst_n
+    function automatic void block_release();
+        reset_release_cycle = cycle;
+        rebase_value = 6890;
+        ro_release_time = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+            lane_model[i][0].release_rx(1);
+            lane_model[i][1].release_rx(8);
+        end
+        round_results.delete();
+        round_link.delete();
+        for (int i = 0; i < LANES; i++) release_edges[i] = 0;
+        window_open = 1;
+        window_held = '0;
+        window_results = 0;
+        read_delay_before = int'(cfg.read_delay);
+        read_delay_moved = 0;
+        enable_before = |cfg.lane_enable;
     endfunction
 
     task automatic block_reset(int read_delay);
@@ -879,14 +988,7 @@ module jep_slice_tb;
         rst_n = 1;
         ro_rst_n = 1;
         rx_rst_n = '1;
-        ro_release_time = $realtime;
-        reset_release_cycle = cycle;
-        first_result_seen = 0;
-        rebase_value = 6890;
-        for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
-        end
+        block_release();
     endtask
 
     task automatic lane_reset(int lane, real duration);
@@ -1298,14 +1400,7 @@ module jep_slice_tb;
         @(negedge core_clk);
         rst_n = 1;
         l1a = 1;
-        reset_release_cycle = cycle;
-        first_result_seen = 0;
-        rebase_value = 6890;
-        ro_release_time = $realtime;
-        for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
-        end
+        block_release();
         config_out.push_back({cmd_read(8'h21, 16'h0C0C), 64'd0});
         @(negedge core_clk);
         l1a = 0;
@@ -1360,14 +1455,7 @@ module jep_slice_tb;
         model_reset();
         #(100.0);
         rst_n = 1;
-        reset_release_cycle = cycle;
-        first_result_seen = 0;
-        rebase_value = 6890;
-        ro_release_time = $realtime;
-        for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
-        end
+        block_release();
         wait_crossing(3452);
         configure('{cmd_write(8'h03, 32'd3), cmd_write(8'h02, 32'd12)});
         wait_crossing(50);
@@ -1382,14 +1470,7 @@ module jep_slice_tb;
         rst_n = 1;
         ro_rst_n = 1;
         rx_rst_n = '1;
-        reset_release_cycle = cycle;
-        first_result_seen = 0;
-        rebase_value = 6890;
-        ro_release_time = $realtime;
-        for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
-        end
+        block_release();
         wait_crossing(3452);
         configure('{cmd_write(8'h03, 32'd1), cmd_write(8'h02, 32'd10)});
         wait_crossing(40);
@@ -1663,6 +1744,72 @@ module jep_slice_tb;
         if (order_after_event == 0 || order_before_event == 0) fail("read-back ordering cases not reached");
     endtask
 
+    // check the release edges that the wrapper measured in this round
+    function automatic void check_release_edges(int round);
+        int normal, want;
+        normal = release_edges[late_lane == 0 ? 1 : 0];
+        if (normal > 2) fail($sformatf("round %0d: lane core sides left reset %0d edges after the core", round, normal));
+        for (int i = 0; i < LANES; i++) begin
+            want = normal + ((i == late_lane) ? 1 : 0);
+            if (release_edges[i] == 0)
+                fail($sformatf("round %0d: lane %0d release not measured, run this test in jep_late_release_tb", round, i));
+            else if (release_edges[i] != want)
+                fail($sformatf("round %0d: lane %0d core side left reset %0d edges after the core, expected %0d", round, i,
+                               release_edges[i], want));
+        end
+        note($sformatf("round %0d: lane core sides left reset %0d edges after the core, late lane %0d %0d", round, normal,
+                       late_lane, late_lane >= 0 ? release_edges[late_lane] : normal));
+    endfunction
+
+    // Compare one round with the round that had no late lane, cycle by cycle on the result bus and word by
+    // word on the link, whose clock has another phase in every round.
+    function automatic void compare_round(int round, logic [127:0] reference_results [$], logic [63:0] reference_link [$]);
+        if (round_results.size() != COMPARED_CYCLES)
+            fail($sformatf("round %0d captured %0d result cycles", round, round_results.size()));
+        foreach (round_results[k])
+            if (k < reference_results.size() && round_results[k] != reference_results[k]) begin
+                fail($sformatf("round %0d differs from the round without a late lane %0d cycles after the release", round, k));
+                break;
+            end
+        if (round_link != reference_link)
+            fail($sformatf("round %0d: %0d link words, %0d without a late lane, or they differ", round,
+                           round_link.size(), reference_link.size()));
+    endfunction
+
+    task automatic test_late_release();
+        logic [63:0] cmds [$];
+        logic [127:0] reference_results [$];
+        logic [63:0]  reference_link [$];
+        energy_mode = 7;
+        capture = 1;
+        cmds.push_back(cmd_write(8'h03, 32'd4));
+        cmds.push_back(cmd_write(8'h02, 32'd8));
+        cmds.push_back(cmd_write(8'h08, 32'd40));
+        cmds.push_back(cmd_write(8'h09, 32'h0001_0090));
+        cmds.push_back(cmd_write(8'h10, 32'h0200_0400));
+        cmds.push_back(cmd_write(8'h11, 32'h0E00_0C00));
+        cmds.push_back(cmd_write(8'h12, 32'h03F0_0100));
+        cmds.push_back(cmd_write(8'h13, 32'h0C10_0F00));
+        for (int round = -1; round < LANES; round++) begin
+            late_lane = round;
+            start(16, cmds);
+            wait_crossing(24);
+            expect_aligned(11'h7FF, $sformatf("late release of lane %0d", round));
+            accepts_every(3, 40);
+            wait_crossing(200);
+            drain(3000);
+            check_release_edges(round);
+            if (round < 0) begin
+                reference_results = round_results;
+                reference_link = round_link;
+                if (round_results.size() != COMPARED_CYCLES || round_link.size() == 0)
+                    fail($sformatf("reference round captured %0d result cycles and %0d link words", round_results.size(),
+                                   round_link.size()));
+            end else compare_round(round, reference_results, reference_link);
+        end
+        late_lane = -1;
+    endtask
+
     task automatic run_test();
         case (test_name)
             "workload":       test_workload();
@@ -1677,6 +1824,7 @@ module jep_slice_tb;
             "skew":           test_skew();
             "vectors":        test_vectors();
             "readback":       test_readback();
+            "late_release":   test_late_release();
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
     endtask
@@ -1785,7 +1933,9 @@ module jep_slice_tb;
         loose_until = 0;
         reset_release_cycle = 0;
         ro_release_time = 0;
-        first_result_seen = 1;
+        window_open = 0;
+        late_lane = -1;
+        capture = 0;
         if (!$value$plusargs("period_ns=%f", period)) period = 12.475;
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
