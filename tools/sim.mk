@@ -7,3 +7,4 @@ SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)
 SIM_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --threads $(THREADS)
 SCAN_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_shift_tb
 RESET_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top reset_x_tb
+CAPTURE_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_capture_tb
