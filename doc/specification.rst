@@ -346,6 +346,87 @@ queue holds. The copy engine writes a word every core cycle, eight times as
 fast as the link reads, so bursts pile up in the derandomizer and not in the
 accept queue.
 
+Planned size
+------------
+
+The statement of work estimated the block at about 38,000 cells as placed.
+The design is larger than that at the smallest legal buffer depth, so the plan
+below is the size measured on run R?, with no margin added and nothing left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Statement of work
+     - Plan (run R?)
+   * - Cells after synthesis, six SRAMs included
+     -
+     - 55,149
+   * - Registers after synthesis
+     -
+     - 13,956
+   * - Cells as placed (sign-off count)
+     - 38,000
+     - 82,827
+
+Three things take the design past the estimate:
+
+* Lane buffers. At ``BUFFER_DEPTH`` = 7, the smallest depth that holds 25 ns
+  of lane skew (see Lane skew and BUFFER_DEPTH), each lane buffers 7 words of
+  72 bits, which makes 11 x 7 x 72 = 5,544 flip-flops for the eleven lanes.
+  That is 40% of all registers and 504 of the 783 registers of a lane. With
+  the rest of the receiver logic, the eleven lane receivers come to 21,016
+  cells, more than half of the estimate on their own.
+* Scan. After the floorplan, 13,896 flip-flops are swapped for their scan
+  twins. Only the 60 reset synchronizer and reset forwarding flip-flops stay
+  as they are. The swap keeps the cell count but raises the cell area from
+  620,200 um\ :sup:`2` to 707,380 um\ :sup:`2` (14%). Stitching adds a
+  buffer at each scan output, and the scan enable and scan data nets get
+  buffer trees of their own during repair (counted below the tables).
+* Layout. Repair, clock trees and port buffers add 28,827 cells, and repair
+  takes out or rebuilds a few synthesized ones, so the placed count is 50%
+  above the synthesized one.
+
+The tables below give the split. Logic from synthesis is two thirds of the
+placed count and repair buffers are 30%. The clock trees, port buffers, hold
+buffers and antenna cells together add about 3%. The window stage is the
+largest single unit.
+
+The sign-off count leaves out tap, fill and decap cells and the SRAMs, and it
+counts the antenna diodes. In the DEF, the filler placement gives fill cells
+and decap cells the same names (``FILLER_*``), but only the fill cells have
+the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
+therefore tells them apart by master. The floorplan check reports the same
+82,827 cells for this layout.
+
+Synthesis flattens the design. Registers and a few other cells keep the
+hierarchical name of their source (``g_lane[3].u_lane...``,
+``u_readout...``), but about 41,000 cells have no name. Such a cell is counted
+with the unit of the named net it drives, or else with the units of the cells
+it drives, so the logic in front of a register counts with that register's
+unit. A cell that drives more than one unit is listed as shared. The wrappers
+row holds only the wrappers at the top level, and a wrapper inside a unit
+counts with that unit. Lane 0 is larger than the other lanes because it also
+decodes configuration packets.
+
+Each placed instance is classified by the name that the layout scripts, or
+the tool commands they call, give to the cells they add (the last table). An
+instance that fits no rule or more than one, or whose master has another LEF
+class than the rule expects, stops the count with an error. A flow that adds
+cells under a new name therefore needs a rule for it before its layouts can be
+counted.
+
+You regenerate the tables from a build folder with the command below. It
+reads the synthesized netlist and the final DEF and prints its progress.
+
+::
+
+   python3 scripts/cell_count.py --build build/jep_slice --rst doc/cell_count.rst
+
+.. include:: cell_count.rst
+
 Floorplan
 =========
 
