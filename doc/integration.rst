@@ -1,169 +1,308 @@
 ===========================
-jep_slice integration notes
+jep_slice integration guide
 ===========================
 
-``jep_slice`` is a flat hard block with a long, narrow outline of 5:1 that
-sits between the link receivers to its north and the result merger to its
-south. The die is 5,198 um by 1,047 um in the current layout. The floorplan
-script derives it from the synthesized cell area at every run, so take the
-final size from the LEF view. Signals use met1 to met4 inside the block, and met5 over the block
-belongs to the chip grid. The port list and the timing of every port are given
-in the interface description.
+``jep_slice`` is a flat hard block in sky130hd with a long, narrow outline of
+5:1. It sits between the link receivers to its north and the result merger to
+its south. Its signals route on met1 to met4, and its met5 carries only the
+power straps that your chip grid ties into. The behaviour and timing of every
+port are specified in the interface description.
 
-Pins
-====
+Figures marked ``R?`` come from the run that the hand-off is built from, and
+are filled in from its reports.
+
+Outline and pins
+================
+
+The die is 5,190.64 um x 1,047.20 um (DEF of run ``R?``). Every signal pin
+sits on the north, south or west edge, and the east edge carries only the ends
+of the met5 straps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 10 46 8 10 26
 
    * - Edge
      - Pins
+     - Count
+     - Layer
+     - Span along the edge (um, run ``R?``)
    * - North
-     - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of each lane lie
-       over that lane's tile, about 472 um wide. The tiles run in phi order,
-       lane 0 at the west end and lane 10 at the east end.
-   * - West
-     - ``core_clk``, ``rst_n``, ``bc0``, ``l1a``, ``scan_clk``, ``scan_en``,
-       ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``.
+     - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of the eleven
+       lanes
+     - 814
+     - met2
+     - ``R?`` to ``R?``
    * - South
      - The result bus (``res_valid`` and every ``res_`` field), ``ro_clk``,
-       ``ro_rst_n``, ``ro_data[15:0]`` and ``ro_frame``, all within the
-       span of the centre gap of the SRAM row, about 727 um wide.
-   * - East
-     - No pins.
+       ``ro_rst_n``, ``ro_data[15:0]`` and ``ro_frame``
+     - 140
+     - met2
+     - ``R?`` to ``R?``
+   * - West
+     - ``core_clk``, ``rst_n``, ``bc0``, ``l1a``, ``test_mode``,
+       ``scan_clk``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
+     - 39
+     - met3
+     - ``R?`` to ``R?``
+   * - West and east
+     - Ends of the met5 straps, ``VDD`` and ``VSS``
+     - 13 each
+     - met5
+     - See Power
 
-The exact position of every pin is in the LEF view. Route each lane's links to
-its own tile, because the lane's capture register, buffer and clock tree stay
-inside the tile.
-
-Clocks
-======
-
-``core_clk`` (80.16 MHz) enters at the west edge. Its insertion delay inside
-the block is at most 4.0 ns at the slow corner, with 0.8 ns of skew. The
-budgets of ``bc0``, ``l1a`` and the result bus count from the mean clock
-arrival at the block's registers, so the chip clock tree must balance
-``core_clk`` to those registers, using the insertion delay that the Liberty
-view gives.
-
-Each ``rx_clk[i]`` comes from its link receiver at 80.16 MHz, and its data
-timing counts from the clock at the pin. The lanes may have any phase to the
-core clock and to one another. The spread of word arrival across the eleven
-lanes, including any difference between the lanes' ``rx_clk`` insertion
-delays, must stay within 25 ns, and you set ``READ_DELAY`` so that the lanes
-sit inside the read window that the specification derives.
-
-``ro_clk`` (40 MHz) comes from the readout serializer, and ``scan_clk``
-(25 MHz) is used only for scan shift. Every ``rx_clk`` tree and the ``ro_clk``
-tree have at most 3.0 ns of insertion delay and 0.5 ns of skew.
-
-The block was timed with inputs driven by ``sky130_fd_sc_hd__buf_4``, clock
-inputs driven by ``sky130_fd_sc_hd__clkbuf_8`` and 20 fF on every output.
-Drive the pins at least that well.
-
-Resets
-======
-
-``rst_n`` must be asserted once after power-up with every clock running.
-Assertion is asynchronous, and each domain synchronizes the release itself, so
-the chip need not time the release. ``rx_rst_n[i]`` can be driven by lane i's
-link receiver alone, and ``ro_rst_n`` by the readout serializer alone. Hold
-every reset low for the minimum length that the interface description gives,
-with the clocks of its domains and ``core_clk`` running. During scan, keep
-``rst_n`` high, since it is then the only reset of every domain.
+Each lane's pins lie over that lane's tile, lane 0 at the west end and lane 10
+at the east end, and the south pins lie over the centre gap of the SRAM row.
+Route each lane's links to its own tile, because its capture register, buffer
+and clock tree stay inside the tile. The pin order file of the hand-off gives
+every pin's edge, its place in the order along that edge, its layer and its
+position.
 
 Power
 =====
 
-Met5 straps
------------
-
-The chip grid must draw its met5 straps across the full width of the block, in
-the direction west to east, to the following rule.
+The met5 straps run west to east across the whole block, 8.0 um wide, with a
+pitch of 160 um for each rail. VDD and VSS alternate 80 um apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 15 15 70
 
-   * - Item
-     - Value
-   * - Straps a rail
-     - 7 VDD, 6 VSS
-   * - Width
-     - 8.0 um
-   * - Pitch of one rail
-     - 160 um
-   * - Offset between VDD and VSS
-     - 80 um
-   * - First strap (VDD) centre
-     - 45.44 um above the die's south edge
+   * - Rail
+     - Straps
+     - Centres above the die's south edge (um)
+   * - VDD
+     - 7
+     - 45.44, 205.44, 365.44, 525.44, 685.44, 845.44, 1,005.44
+   * - VSS
+     - 6
+     - 125.44, 285.44, 445.44, 605.44, 765.44, 925.44
 
-The straps must land exactly on the met5 power pins of the LEF view, where the
-block has its via4 arrays down to its own met4 straps and to the SRAMs' met4
-power pins. The block's analysis feeds each strap only at the block's west and
-east edges, and keeps its own static drop within 48 mV a rail (3% of 1.60 V at
-the slow corner). Any drop in the chip grid up to those edges adds to it, and
-the chip must budget for it separately.
+The LEF view obstructs met5 over the whole block apart from these straps, so
+your grid meets them at the block's west and east edges, where each strap has
+a pin shape 1.6 um deep. Draw your met5 straps at exactly these centres and
+width up to both edges. The block's straps then carry your grid across it, and
+the block feeds its met4 straps and the SRAMs' met4 power pins from them
+through its own via4 arrays. Two further VSS straps on met5, at 18.70 um from
+x = 59.00 um to 2,258.94 um and from 2,935.84 um to 5,135.78 um, belong to the
+block's own grid and reach no edge. Leave them unconnected.
 
-Power figures
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Load at 1.60 V, slow corner
-     - Power
-     - Current a rail
-   * - SRAMs, 6 x 8 mW
-     - 48 mW
-     - 30 mA
-   * - Logic, estimate
-     - 25 mW
-     - 15.6 mA
-   * - Total, estimate
-     - 73 mW
-     - 45.6 mA
-
-The SRAM figure is the value agreed for IR analysis. The logic figure is an
-estimate that the specification derives, and the power analysis at sign-off,
-with the activity of the testbench's workload run, will replace it.
-
-Hand-off views
-==============
-
-The Makefile builds every hand-off view from the routed database.
+The block's static drop is analysed with every strap fed at its two ends only,
+as your grid feeds it. The limit is 48 mV on each rail (3% of 1.60 V at the
+slow corner), and any drop in your grid up to the block's edges comes on top
+of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 30 30
 
-   * - View
-     - Contents
-   * - GDS
-     - Full layout with the six SRAMs merged
-   * - LEF
-     - Outline, pins, met5 power pins and routing obstructions on met1 to met4
-   * - Liberty
-     - Timing model of the block at the slow, typical and fast corners.
-       Timing through the SRAMs rests on their typical-only Liberty view with
-       a 10% derate and is an estimate.
-   * - Netlist
-     - Gate-level Verilog after routing, with the scan chains stitched
-   * - SPEF
-     - Extracted parasitics of the routed database
-   * - SDC
-     - One constraint file for each mode, ``func`` and ``shift``
+   * - Figure at ss, 1.60 V
+     - VDD
+     - VSS
+   * - Static IR drop (run ``R?``)
+     - ``R?``
+     - ``R?``
+   * - Power with the workload's activity (run ``R?``)
+     - ``R?``
+     -
 
-Scan
-====
+Both figures are estimates, because each SRAM counts a fixed 8 mW (see
+Estimates).
 
-Scan is full, with 16 chains, and each chain stays in one clock domain.
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 12 8 22 22 22
+
+   * - Clock
+     - Frequency
+     - Edge
+     - Limit at ss: insertion / skew (ns)
+     - Run ``R?`` at ss: insertion / skew (ns)
+     - Run ``R?`` at ff: insertion / skew (ns)
+   * - ``core_clk``
+     - 80.16 MHz
+     - West
+     - 4.0 / 0.8
+     - ``R?`` / ``R?``
+     - ``R?`` / ``R?``
+   * - ``rx_clk[i]``
+     - 80.16 MHz
+     - North
+     - 3.0 / 0.5
+     - ``R?`` / ``R?`` (worst lane)
+     - ``R?`` / ``R?`` (worst lane)
+   * - ``ro_clk``
+     - 40 MHz
+     - South
+     - 3.0 / 0.5
+     - ``R?`` / ``R?``
+     - ``R?`` / ``R?``
+   * - ``scan_clk``
+     - 25 MHz
+     - West
+     - Shift only
+     -
+     -
+
+The lane clocks come from the link receivers and may have any phase to the
+core clock and to one another. Keep the spread of word arrival across the
+eleven lanes, including any difference between their ``rx_clk`` insertion
+delays, within 25 ns, and set ``READ_DELAY`` so that the lanes fall inside the
+read window that the specification derives.
+
+The budgets of ``bc0``, ``l1a``, the result bus and the readout link count from
+the mean clock arrival at the block's registers, which the table below gives
+for each corner. Balance your ``core_clk`` and ``ro_clk`` trees to it. The
+Liberty views give the earliest and latest arrival at the block's registers as
+the clock tree delay of each clock pin, and the mean lies between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Mean register arrival (ns, run ``R?``)
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``
+     - ``R?``
+     - ``R?``
+     - ``R?``
+   * - ``ro_clk``
+     - ``R?``
+     - ``R?``
+     - ``R?``
+
+Resets
+======
+
+Assert ``rst_n`` once after power-up with every clock running. Each reset
+asserts asynchronously, and each domain synchronizes the release itself, so
+you need not time the release. Hold every reset low for at least 100 ns (8
+``core_clk`` cycles, 4 ``ro_clk`` cycles), with the clocks of the domains that
+it clears running and with ``core_clk`` running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Reset
+     - Driven by
+     - Clears
+   * - ``rst_n``
+     - The chip's reset
+     - Every domain
+   * - ``rx_rst_n[i]``
+     - Lane i's link receiver
+     - Lane i's receiver. The core masks the lane until the first successful
+       crossing-0 search after the reset.
+   * - ``ro_rst_n``
+     - The readout serializer
+     - The link side. Events accepted meanwhile are dropped and counted.
+
+The core sees ``rx_rst_n[i]`` and ``ro_rst_n`` two to three core cycles after
+the pin at both edges, and ignores ``bc0`` and ``l1a`` while it is in reset.
+The first result appears no later than ``READ_DELAY`` + 14 core cycles after
+``rst_n`` is released. While ``test_mode`` is 1, ``rst_n`` alone resets every
+domain.
+
+Port timing
+===========
+
+The hand-off checks every budget below through the views at all three
+corners. Input and output delays are given at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 26 14 14
+
+   * - Ports
+     - Clock
+     - Counted from
+     - Max (ns)
+     - Min (ns)
+   * - ``bc0``, ``l1a`` (in)
+     - ``core_clk``
+     - Mean register arrival
+     - 6.2
+     - 0.0
+   * - ``res_*`` (out)
+     - ``core_clk``
+     - Mean register arrival
+     - 5.0
+     - 0.0
+   * - ``ro_data[15:0]``, ``ro_frame`` (out)
+     - ``ro_clk``
+     - Mean register arrival
+     - 11.0
+     - 0.0
+   * - ``rx_data_ii[71:0]`` (in)
+     - ``rx_clk[i]``
+     - Clock at the pin, captured on the falling edge
+     - 5.0
+     - 0.6
+   * - ``scan_out[15:0]`` (out, functional mode)
+     - The clock of the chain's domain
+     - Mean register arrival
+     - 6.2
+     - 0.0
+
+The views also carry a setup check from each reset pin to the clock of its
+domain, which comes from the first stage of the reset synchronizer. The block
+synchronizes every release itself, so treat the resets as asynchronous inputs
+and leave these checks untimed. The block was timed with data inputs driven by ``sky130_fd_sc_hd__buf_4``, clock
+inputs by ``sky130_fd_sc_hd__clkbuf_8`` and 20 fF on every output. Drive the
+pins at least that well.
+
+The Liberty views leave on-chip variation out of their delay arcs but include
+it in their setup and hold checks. Apply your cell-delay derates to the block
+as to any cell (the block's own constraints use 0.95 early and 1.05 late), and
+do not derate its checks. With those derates the views give the layout's port
+slack to within 25 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Worst port slack through the views (ns, run ``R?``)
+     - ss
+     - tt
+     - ff
+   * - Setup
+     - ``R?``
+     - ``R?``
+     - ``R?``
+   * - Hold
+     - ``R?``
+     - ``R?``
+     - ``R?``
+
+Gray pointer buses
+==================
+
+Eleven lane write pointers cross from ``rx_clk[i]`` into ``core_clk``, and the
+derandomizer's write and read pointers cross between ``core_clk`` and
+``ro_clk``. Each bit runs from its launch register to its first synchronizer
+stage, which is placed beside it. The limits are 6.0 ns for that delay and
+1.0 ns for the skew between the bits of a bus, at ss with on-chip variation.
+
+The table of run ``R?`` goes here (``R?``). You write it from the Gray report
+of that run with
+``python3 scripts/gray_table.py --run R? build/jep_slice/gray_final.log``.
+
+Test mode
+=========
+
+Scan is full, with 16 chains, and each chain stays in one clock domain. The
+reset synchronizers and the reset-forwarding registers are in no chain, and
+the clock gates open for shift through their scan enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
    * - Chains
      - Domain
@@ -175,24 +314,102 @@ Scan is full, with 16 chains, and each chain stays in one clock domain.
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``ro_clk``
 
-The chains are stitched in the layout, so the RTL ties ``scan_out`` to 0 and
-only the routed netlist has working chains. The reset synchronizers and the
-reset-forwarding registers are not in any chain. The clock gates open for
-shift through their scan enable.
+The chains are stitched in the layout, so only the routed netlist has working
+chains, and the RTL ties ``scan_out`` to 0.
 
-To shift, hold ``rst_n`` high, set ``test_mode`` and ``scan_en`` to 1 and
-clock ``scan_clk`` at up to 25 MHz. In this mode ``scan_clk`` clocks every
-domain.
+To shift, hold ``rst_n``, ``rx_rst_n`` and ``ro_rst_n`` high, hold ``bc0``,
+``l1a`` and every ``rx_data`` input at 0, set ``test_mode`` and ``scan_en`` to 1
+and clock ``scan_clk`` at up to 25 MHz. ``scan_clk`` then clocks every domain
+through a spine along the north edge, delayed ahead of each domain's clock mux
+so that the registers of all domains see it at the same mean time. The scan
+ports have 6.2 ns of input and output delay from that mean arrival. The result
+and readout outputs follow the chains during shift. Do not compare them, or
+strobe them in the scan outputs' window.
 
 To capture, follow these steps:
 
-1. Stop ``scan_clk`` and hold every clock low.
+1. Stop ``scan_clk`` and hold every clock low. ``rx_rst_n`` and ``ro_rst_n``
+   must have been high for at least the last two shift cycles, because a low
+   partial reset clears its synchronizer even in test mode, and with
+   ``test_mode`` at 0 the domain then captures in reset.
 2. Set ``test_mode`` and ``scan_en`` to 0, with ``rst_n``, ``rx_rst_n`` and
    ``ro_rst_n`` high.
-3. Pulse the clock of one domain once (``core_clk``, one ``rx_clk[i]``
-   or ``ro_clk``).
-4. With every clock low again, set ``test_mode`` and ``scan_en`` back to 1
-   and shift the result out.
+3. Pulse the clock of one domain once (``core_clk``, one ``rx_clk[i]`` or
+   ``ro_clk``).
+4. With every clock low again, set ``test_mode`` and ``scan_en`` back to 1 and
+   shift the result out.
 
-Capture one domain at a time. Paths between domains are not timed for
-capture, so a pattern must not rely on them.
+Capture one domain at a time. Paths between domains are not timed for capture,
+so a pattern must not rely on them. One pulse clocks a domain's falling-edge
+registers after its rising-edge ones (72 capture registers in each lane, 292
+SRAM input registers in the core and 20 in the readout domain). The chains
+cannot set the SRAMs' read data, so mask the registers that capture it:
+``u_readout.pipe_row[127:0]`` and ``u_readout.u_derand0/1.macro_wr_data`` in
+the core domain, and ``u_readout.hold_word[63:0]`` in the readout domain.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views from the routed database to
+``build/jep_slice/handoff``, reads each one back and compares it with the
+layout. The target fails if a view disagrees or a read-back cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``jep_slice.gds``
+     - Full layout with the six SRAMs merged
+   * - ``jep_slice.lef``
+     - Outline, pins, the met5 straps as ``VDD`` and ``VSS`` pins, and
+       obstructions over the whole block on every layer up to met5
+   * - ``jep_slice_pin_order.csv``
+     - Every pin shape on an edge, with its order along the edge, layer and
+       centre
+   * - ``jep_slice_ss_100C_1v60.lib``, ``jep_slice_tt_025C_1v80.lib``,
+       ``jep_slice_ff_n40C_1v95.lib``
+     - Timing view of each corner, each written with only that corner loaded
+   * - ``jep_slice_ss_100C_1v60.spef``, ``jep_slice_tt_025C_1v80.spef``,
+       ``jep_slice_ff_n40C_1v95.spef``
+     - Parasitics from the kit's maximum, nominal and minimum rules
+   * - ``jep_slice.v``, ``jep_slice_power.v``
+     - Routed netlist, without and with supply pins, chains stitched
+   * - ``func.sdc``, ``shift.sdc``
+     - The constraints of each mode as delivered. They source the sign-off
+       helper that places the port budgets at the mean register arrival.
+   * - ``corners.txt``
+     - The Liberty, SPEF and kit files of each corner
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Read-back
+     - Compared with the layout
+   * - LEF
+     - Size against the die, every pin's shapes, direction and use against the
+       DEF, the met5 straps of the DEF among the supply pin shapes,
+       obstructions on met1 to met4, and the pin order file against the edge
+       shapes
+   * - GDS
+     - Top cell and its box against the die, placed cells of each master
+       against the DEF components, and a label on every pin
+   * - Netlists, SDC, SPEF
+     - Cells of each master and ports against the DEF, each mode's clocks read
+       without a warning, and the same drivers left without parasitics as when
+       the router read that SPEF on the layout
+   * - Liberty
+     - Setup and hold slack at every budgeted port through the view, against
+       the layout timed with the same budgets at that corner
+
+Estimates
+=========
+
+The SRAMs have a typical view only (1.8 V, 25 C), so the same file stands for
+them at every corner, derated by 10%. Every slack on a path that starts or
+ends at an SRAM pin is therefore an estimate. The power figure and the IR drop
+count a fixed 8 mW for each SRAM, the figure agreed for the analysis, and are
+estimates too. No port path passes through an SRAM, so the port timing above
+does not rest on that view.

@@ -1,6 +1,11 @@
 # Gray pointer crossings
 
-source [file join [file dirname [info script]] settings.tcl]
+# GRAY_SETTINGS names another settings file, to try the report on other limits or patterns.
+set settings [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(GRAY_SETTINGS)] && $::env(GRAY_SETTINGS) ne ""} {
+    set settings $::env(GRAY_SETTINGS)
+}
+source $settings
 set corner $::env(REPORT_CORNER)
 foreach lib $::env(REPORT_LIB_FILES) {
     read_liberty $lib
@@ -59,7 +64,7 @@ proc first_stages {net} {
     return $found
 }
 
-puts "Gray report: corner $corner, $parasitics, with the constraints' derates"
+puts "Gray report: corner $corner, $parasitics, with the constraints' derates, settings $settings"
 
 # group the Gray registers into buses
 set buses [dict create]
@@ -117,4 +122,4 @@ foreach bus [lsort -dictionary [dict keys $buses]] {
 if {[llength $failures] > 0} {
     error "[llength $failures] Gray pointer limits broken at the $corner corner"
 }
-puts "PASS Gray pointer limits at the $corner corner"
+puts "PASS Gray pointer limits at the $corner corner, [dict size $buses] buses"
