@@ -81,12 +81,13 @@ signoff-utilization: $(MACRO_LEF)
 	@failed=""; $(call own_check,utilization,UTILIZATION_CHECK); [ -z "$$failed" ]
 
 # Run every check even when one fails, and fail at the end.
-signoff-own: $(MACRO_LEF)
+signoff-own: $(MACRO_LEF) $(SRAM_LIB)
 	@failed=""; \
 	$(call own_check,scan,SCAN_CHECK); \
 	$(call own_check,capture,CAPTURE_CHECK); \
 	$(call own_check,exceptions,EXCEPTIONS_CHECK); \
 	$(call own_check,late-release,LATE_RELEASE_CHECK); \
+	$(call own_check,latency,LATENCY_CHECK); \
 	$(call own_check,reset,RESET_CHECK); \
 	$(call own_check,utilization,UTILIZATION_CHECK); \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAILED:$$failed"; exit 1; fi; \
