@@ -7,6 +7,9 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds rst_n released for the whole shift, so the reset pins carry no edge in this mode
 set_case_analysis 1 [get_ports rst_n]
 
+# The tester holds bc0, l1a and the lane data at 0 for the whole shift, so they carry no edge in this mode.
+set_case_analysis 0 [get_ports {bc0 l1a rx_data_*}]
+
 # Clock
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
@@ -47,13 +50,11 @@ set_input_delay {*}$scan_edge -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_edge -max 6.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0.0 [get_ports {scan_out[*]}]
 
-# Functional ports, driven by the tester like the scan ports
-# Their outputs carry nothing during shift and are not strobed, so they hold for 2 ns less than the scan
-# outputs. They change at every shift edge as the chains move.
-set_input_delay {*}$scan_edge -max 6.2 [get_ports {bc0 l1a rx_data_*}]
-set_input_delay {*}$scan_edge -min 0.0 [get_ports {bc0 l1a rx_data_*}]
+# Functional outputs during shift
+# The result and readout outputs follow the chains at every shift edge. The tester does not compare them
+# in shift; if it strobes all outputs at once, they keep the scan outputs' window.
 set_output_delay {*}$scan_edge -max 6.2 [get_ports {res_* ro_data[*] ro_frame}]
-set_output_delay {*}$scan_edge -min -2.0 [get_ports {res_* ro_data[*] ro_frame}]
+set_output_delay {*}$scan_edge -min 0.0 [get_ports {res_* ro_data[*] ro_frame}]
 
 # Asynchronous resets
 # The partial resets still reach their synchronizers, now clocked by scan_clk, so keep the
