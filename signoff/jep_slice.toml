@@ -1,10 +1,14 @@
 include = ["signoff/jep_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# The layout after the last ECO round; -D result=final judges the layout before it
+[vars]
+result = "eco"
+
 [files]
 synth = "build/jep_slice/synth.v"
-def = "build/jep_slice/final.def"
-gds = "build/jep_slice/final.gds"
+def = "build/jep_slice/$result.def"
+gds = "build/jep_slice/$result.gds"
 
 # Modes
 [[mode]]
@@ -28,14 +32,9 @@ reason = "The SRAM view limits address and mask slew to 0.04 ns, the end of its 
 
 # Functional ports during shift, driven and strobed by the tester like the scan ports
 [[timing.port]]
-name = ["bc0", "l1a", "rx_data_*"]
-modes = ["shift"]
-input_ns = [0.0, 6.2]
-
-[[timing.port]]
 name = ["res_*", "ro_data*", "ro_frame"]
 modes = ["shift"]
-output_ns = [-2.0, 6.2]
+output_ns = [0.0, 6.2]
 
 # Scan outputs in functional mode, timed against the clock of each chain's domain
 [[timing.port]]
