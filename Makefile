@@ -13,6 +13,7 @@ include tools/tools.mk
 # sources
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 SDC_HELPER_DIR ?= /opt/signoff
 
 # kit
@@ -42,14 +43,14 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_
 	sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dl*
 
 LAYOUT_ENV = NETLIST=$(OUT)/synth.v PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEF=$(MACRO_LEF) \
-	LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FILE) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) REPORTS=$(OUT)/reports \
+	LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) REPORTS=$(OUT)/reports \
 	FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) FILL_RULES=$(OUT)/fill.json
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) --lef $(SC_LEF) \
 	--lef $(MACRO_LEF)
 
-# the layout that the outputs and reports come from: final, or eco after a repair round
-RESULT ?= final
+# the layout that the outputs and reports come from: eco, the repaired layout, or final before the repair
+RESULT ?= eco
 
 .PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco \
 	ci-flow check-floorplan picture clean FORCE
@@ -83,20 +84,21 @@ STAGE_INPUTS_place_global = $(OUT)/scan_swap.odb $(SDC_FILE) flow/place_global.t
 STAGE_INPUTS_scan_stitch = $(OUT)/place_global.odb flow/scan_stitch.tcl flow/settings.tcl
 STAGE_INPUTS_placed = $(OUT)/scan_stitch.odb $(SDC_FILE) flow/place_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl
-STAGE_INPUTS_cts = $(OUT)/placed.odb $(SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_cts = $(OUT)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl
-STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) flow/route_global.tcl flow/settings.tcl $(LIB_FILES) \
+STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route_global.tcl flow/settings.tcl $(LIB_FILES) \
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
-STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
+STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
-# Global-route estimates ran pessimistic on the lane read paths: run R11 stood at -0.672 ns before detailed
-# routing and at +0.147 ns after it, so detailed routing may start from that far below zero.
-ROUTE_SLACK_FLOOR ?= -0.8
+# Global-route estimates run pessimistic on lane 0's read paths, whose guides go round the crowded north-west
+# corner while the detailed routes do not: run R11 stood at -0.672 ns before detailed routing and +0.147 ns
+# after it, run R15 at -2.045 ns and +0.020 ns. Detailed routing may start from that far below zero.
+ROUTE_SLACK_FLOOR ?= -2.5
 STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
 STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
-STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
-STAGE_INPUTS_eco = $(OUT)/final.odb $(SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)
 
@@ -196,7 +198,7 @@ $(OUT)/final.odb: $(OUT)/final.sum
 
 $(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
 $(OUT)/eco.odb: $(OUT)/eco.sum
-	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK))
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.
@@ -260,3 +262,4 @@ clean:
 include ci.mk
 include signoff.mk
 include release.mk
+include latency.mk

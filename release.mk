@@ -149,6 +149,9 @@ readme-picture: $(OUT)/$(RESULT).odb flow/picture.tcl
 power-sources: $(OUT)/$(RESULT).odb
 	python3 scripts/power_sources.py $(OUT)/$(RESULT).def signoff/power_sources.toml
 
+# options of the sign-off command, such as --record to renew runs/signoff.csv
+SIGNOFF_OPTIONS ?=
+
 # The whole sign-off: every stage to GDS, the reports, the project's own scripts and the command. Every
 # part runs even when an earlier one fails, and the target fails if any did.
 signoff: $(OUT)/$(RESULT).gds handoff power-sources
@@ -156,5 +159,6 @@ signoff: $(OUT)/$(RESULT).gds handoff power-sources
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory gray-report || failed="$$failed gray-report"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
-	signoff run signoff/jep_slice.toml --out $(realpath $(BUILD))/signoff/$(DESIGN) || failed="$$failed signoff"; \
+	signoff run signoff/jep_slice.toml -D result=$(RESULT) $(SIGNOFF_OPTIONS) --out $(realpath $(BUILD))/signoff/$(DESIGN) \
+		|| failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -130,13 +130,14 @@ puts [format "Clock: core_clk from %s, %d sinks and %d behind %d inverters" [$co
 set heights [lsort -integer [lmap iterm [concat $sinks $inverted_sinks] {lindex [iterm_xy $iterm] 1}]]
 set trunk_y [lindex $heights [expr {[llength $heights] / 2}]]
 
-# Put the mux beside the clock pin.
+# Put the mux beside the clock pin, sized to drive the spine's first inverter.
+$core_mux swapMaster [$db findMaster $clock_mux_cell]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 place_cell $core_mux [expr {$core_x0 + 2 * $dbu}] $pin_y
 
-# The spine starts on a buffer, which loads the mux lightly, and goes on in inverters like the tree. Its
-# length in stages keeps the taps in phase with the pin.
+# The spine is a few long inverter stages, since the stage delay and not the wire sets its pace (see the
+# specification's clock budget). Its length in stages keeps the taps in phase with the pin.
 set centre_x [expr {$core_x0 + $core_width / 2.0}]
 set segment [expr {$clock_trunk_segment * $dbu}]
 set levels [expr {round(log($clock_tap_count) / log(2))}]
@@ -146,8 +147,9 @@ for {set level 1} {$level <= $levels} {incr level} {
 }
 set spine_length [expr {$centre_x - $core_x0 + abs($pin_y - $trunk_y)}]
 set spine_stages [expr {max(1, int(ceil($spine_length / $segment)))}]
-# Every stage but the first of the spine inverts, and so do the centre and each branch stage.
-if {($spine_stages + [tcl::mathop::+ {*}$branch_stages]) % 2} {
+# The spine's inverters, the centre and each branch stage invert, and the taps must come out in phase.
+set first_inverts [string match *inv* $clock_spine_cell]
+if {($spine_stages - 1 + $first_inverts + 1 + [tcl::mathop::+ {*}$branch_stages]) % 2} {
     incr spine_stages
 }
 
@@ -265,6 +267,68 @@ foreach net $trunk_nets {
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
 }
 
+# Scan clock
+# In shift every domain's tree hangs off scan_clk through its clock mux. Take out the repair buffers on
+# scan_clk and give it a spine along the block below the lane bands, with each mux on the stage at or
+# west of it. The spine keeps to default wires, because it runs through the crowded west corner. The stages are balanced against the domains' trees below, once these are built.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_muxes {}
+set old_buffers {}
+set nets [list $scan_port_net]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__mux2_* $master] && [[$iterm getMTerm] getName] eq "A1"} {
+            lappend scan_muxes $iterm
+        } elseif {[string match *buf* $master]} {
+            lappend old_buffers $inst
+            lappend nets [output_net $inst]
+        } else {
+            error "scan_clk reaches [$inst getName] ($master), not a clock mux"
+        }
+    }
+}
+foreach inst $old_buffers {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+foreach iterm $scan_muxes {
+    $iterm connect $scan_port_net
+}
+
+set pin_box [[$block findBTerm scan_clk] getBBox]
+set scan_pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set mux_x [lmap iterm $scan_muxes {lindex [iterm_xy $iterm] 0}]
+set scan_segment [expr {$scan_spine_segment * $dbu}]
+set scan_stages [expr {1 + int(ceil(([tcl::mathfunc::max {*}$mux_x] - $core_x0) / double($scan_segment)))}]
+set scan_spine_y [expr {[$core yMax] - round($scan_spine_depth * $dbu)}]
+set scan_stage_nets {}
+set scan_nets {}
+set net $scan_port_net
+for {set index 0} {$index < $scan_stages} {incr index} {
+    set x [expr {$core_x0 + 2 * $dbu + $index * $scan_segment}]
+    set y [expr {$index == 0 ? $scan_pin_y : $scan_spine_y}]
+    set inst [add_cell $scan_spine_cell scan_clock_spine_$index $x $y $net]
+    set net [output_net $inst]
+    lappend trunk_insts $inst
+    lappend scan_stage_nets $net
+    lappend scan_nets $net
+}
+foreach iterm $scan_muxes x $mux_x {
+    set stage [expr {min($scan_stages - 1, max(0, int(floor(($x - $core_x0) / double($scan_segment)))))}]
+    $iterm disconnect
+    $iterm connect [lindex $scan_stage_nets $stage]
+}
+puts [format "Clock: scan_clk spine of %d stages at %.0f um for %d clock muxes, %d repair buffers taken out" \
+    $scan_stages $scan_spine_segment [llength $scan_muxes] [llength $old_buffers]]
+
 # legalize the trunk and hold it
 detailed_placement
 foreach inst $trunk_insts {
@@ -282,22 +346,41 @@ set local_ports [list ro_clk]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend local_ports "rx_clk\[$lane\]"
 }
-# The lane and readout trees are built from their roots only, so that the tree builder balances the
-# gated words against the other registers. A buffer behind each gate drives its word.
+# The lane and readout trees are built from their roots, so that the tree builder balances the gated words
+# against the other registers. Behind each word's gate, sized up, a few buffers side by side drive the word
+# in groups along x, one level deep like the leaves, so that each register clock pin sees a light load
+# (one buffer for all 72 gave 437 ps at tt in run R11, and three clkbuf_8 226 ps in run R13).
+set word_buffers 0
 foreach port $local_ports {
     lassign [clock_root $port] mux net
+    $mux swapMaster [$db findMaster $clock_mux_cell]
     lappend leaf_nets $net
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-            set gated [output_net $inst]
-            # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
-            set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
-            insert_buffer -buffer_cell $clock_word_cell -net [$gated getName] -buffer_name ${name}_word \
-                -net_name ${name}_word_net
+        if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        $inst swapMaster [$db findMaster $clock_word_gate_cell]
+        set loads [lmap load [[output_net $inst] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        set loads [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] 0]}]]
+        set groups [expr {int(ceil([llength $loads] / double($clock_word_group)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
+        set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
+        # The buffers stand beside the gate, which then drives a short net: spread over the word, they gave
+        # the gate's output 0.64 ns of slew at ss in run R15.
+        set gate_xy [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set pins [lmap member [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                timing_pin [lindex $member 0]
+            }]
+            insert_buffer -buffer_cell $clock_word_cell -load_pins $pins -location $gate_xy \
+                -buffer_name ${name}_word_$group -net_name ${name}_word_${group}_net
+            incr word_buffers
         }
     }
 }
+puts "Clock: $word_buffers buffers behind the word clock gates"
 set leaf_nets [lsort -unique [lmap net $leaf_nets {$net getName}]]
 puts "Clock: [llength $leaf_nets] leaf nets"
 
@@ -313,7 +396,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew 0 -no_timing
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set roots [concat $tap_nets $inverted_nets]
 proc root_latest {net} {
-    return [tcl::mathfunc::max {*}[lmap iterm [clock_sinks $net] {sink_latency $iterm $::core_half}]]
+    return [tcl::mathfunc::max {*}[lmap iterm [clock_sinks $net] {sink_latency $iterm $::core_half slow}]]
 }
 estimate_parasitics -placement
 set target 0.0
@@ -341,11 +424,65 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
+# In shift, delay the scan clock ahead of each domain whose registers are early, one cell a round, until
+# every domain's mean arrival comes within a margin of the latest, so that the ports' registers of all
+# domains meet the shift clock within their bar.
+set_mode shift
+set scan_half [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+set_mode func
+proc domain_mean {mux_iterm} {
+    set sinks [clock_sinks [output_net [$mux_iterm getInst]]]
+    set total 0.0
+    foreach iterm $sinks {
+        set total [expr {$total + [sink_latency $iterm $::scan_half shift_slow]}]
+    }
+    return [expr {$total / [llength $sinks]}]
+}
+estimate_parasitics -placement
+for {set round 1} {$round <= $scan_balance_rounds} {incr round} {
+    set means [lmap iterm $scan_muxes {domain_mean $iterm}]
+    set target [tcl::mathfunc::max {*}$means]
+    set earliest [tcl::mathfunc::min {*}$means]
+    set delayed 0
+    foreach iterm $scan_muxes mean $means {
+        set gap [expr {$target - $mean}]
+        if {$gap <= $scan_balance_margin} {
+            continue
+        }
+        set cell [lindex $scan_delay_cells end 1]
+        foreach {cell_gap name} [concat {*}$scan_delay_cells] {
+            if {$gap >= $cell_gap} {
+                set cell $name
+                break
+            }
+        }
+        set mux [$iterm getInst]
+        set name [string map [list "\\" "" . _ \[ _ \] _] [$mux getName]]
+        insert_buffer -buffer_cell $cell -load_pins [timing_pin $iterm] -buffer_name ${name}_scan_delay_$round \
+            -net_name ${name}_scan_delay_$round
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend trunk_insts [$driver getInst]
+            }
+        }
+        incr delayed
+    }
+    puts [format "Clock: scan balance round %d, domain means %.3f to %.3f ns, %d delayed" $round $earliest $target \
+        $delayed]
+    if {$delayed == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+foreach iterm $scan_muxes mean [lmap iterm $scan_muxes {domain_mean $iterm}] {
+    puts [format "Clock: shift %-34s mean arrival %.3f ns" [[$iterm getInst] getName] $mean]
+}
+
 set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 # Port budgets follow the tree, so read the constraints again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 estimate_parasitics -placement
 report_clock_latency
 

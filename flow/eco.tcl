@@ -9,9 +9,7 @@ set block [ord::get_db_block]
 # Time on the extracted parasitics of the final layout. Nets that the repair makes are estimated from the
 # slow corner's extraction rules.
 set_extraction_rules_file $::env(RCX_SLOW)
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $::env(DB_IN)]_$corner.spef
-}
+read_parasitics [file rootname $::env(DB_IN)]
 puts [format "ECO: before, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]
 
 # Take out fill and the filler and decap cells, which would block new cells and wires.
@@ -27,146 +25,167 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $fillers filler and decap cells taken out"
 
-# note every net's pins and every cell's place and size
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
-foreach net [$block getNets] {
-    set pins_before([$net getName]) [net_pins $net]
-}
-foreach inst [$block getInsts] {
-    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+buffer_bare_ports
+free_test_ports {func shift}
 
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Only new and resized cells move: lock the others around legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName] && \
-            [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The tool's own routed repair, where the tools give one, takes the place of the round below.
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+    if {[info exists ::env(ROUTE_THREADS)]} {
+        set_thread_count $::env(ROUTE_THREADS)
     }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Drop the wires of nets whose pins changed or whose cells moved, so that they are routed again.
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists cell_before($name)] || [lrange $cell_before($name) 0 1] ne \
-            [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend moved $inst
+    source $::env(ECO_REPAIR_HOOK)
+    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
+    detailed_route -check_only -output_drc $::env(REPORTS)/eco_drc.rpt
+    set violations [regexp -all -line {^violation type:} [read [open $::env(REPORTS)/eco_drc.rpt]]]
+    puts "ECO: $violations router violations, $antennas antenna violations"
+    if {$violations > 0 || $antennas > 0} {
+        error "the repaired layout has $violations router and $antennas antenna violations"
     }
-}
-set touched [dict create]
-foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    set_thread_count $::env(THREADS)
+} else {
+    # note every net's pins and every cell's place and size
+    proc net_pins {net} {
+        return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    }
+    foreach net [$block getNets] {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+    foreach inst [$block getInsts] {
+        set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Only new and resized cells move: lock the others around legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists cell_before($name)] && [lindex $cell_before($name) 0] eq [[$inst getMaster] getName] && \
+                [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-        dict set touched $name $net
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-set rewired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rewired
-    }
-}
-puts "ECO: [llength $moved] cells new, resized or moved, $rewired nets to route again"
-global_route -end_incremental
 
-# Antenna repair waits for the detailed route. On the global routes it judged the old wires by guides,
-# and the diodes it put onto them were never routed.
-if {[info exists ::env(ROUTE_THREADS)]} {
-    set_thread_count $::env(ROUTE_THREADS)
-}
-set drc_report $::env(REPORTS)/eco_drc.rpt
-proc route_eco {} {
-    detailed_route -output_drc $::drc_report -bottom_routing_layer $::signal_layer_min \
-        -top_routing_layer $::signal_layer_max -verbose 1
-}
-
-# nets named in the router's violations, the power nets aside
-proc violation_nets {} {
-    set names {}
-    if {![file exists $::drc_report]} {
-        return $names
+    # Drop the wires of nets whose pins changed or whose cells moved, so that they are routed again.
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists cell_before($name)] || [lrange $cell_before($name) 0 1] ne \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend moved $inst
+        }
     }
-    set file [open $::drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-                set net [$::block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    lappend names $name
-                }
+    set touched [dict create]
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
             }
         }
     }
-    close $file
-    return [lsort -unique $names]
-}
-
-proc violation_count {} {
-    if {![file exists $::drc_report]} {
-        return 0
-    }
-    set file [open $::drc_report]
-    set count [regexp -all -line {^violation type:} [read $file]]
-    close $file
-    return $count
-}
-
-route_eco
-
-# Wires of the nets in a violation and of their neighbours are taken off and routed again.
-for {set round 1} {$round <= $eco_route_rounds && [violation_count] > 0} {incr round} {
-    set names [violation_nets]
-    puts "ECO: round $round, [violation_count] router violations on [llength $names] nets, routed again"
-    global_route -start_incremental
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+            dict set touched $name $net
         }
     }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "ECO: [llength $moved] cells new, resized or moved, $rewired nets to route again"
     global_route -end_incremental
+
+    # Antenna repair waits for the detailed route. On the global routes it judged the old wires by guides,
+    # and the diodes it put onto them were never routed.
+    if {[info exists ::env(ROUTE_THREADS)]} {
+        set_thread_count $::env(ROUTE_THREADS)
+    }
+    set drc_report $::env(REPORTS)/eco_drc.rpt
+    proc route_eco {} {
+        detailed_route -output_drc $::drc_report -bottom_routing_layer $::signal_layer_min \
+            -top_routing_layer $::signal_layer_max -verbose 1
+    }
+
+    # nets named in the router's violations, the power nets aside
+    proc violation_nets {} {
+        set names {}
+        if {![file exists $::drc_report]} {
+            return $names
+        }
+        set file [open $::drc_report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {^\s*srcs:} $line]} {
+                foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+                    set net [$::block findNet $name]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend names $name
+                    }
+                }
+            }
+        }
+        close $file
+        return [lsort -unique $names]
+    }
+
+    proc violation_count {} {
+        if {![file exists $::drc_report]} {
+            return 0
+        }
+        set file [open $::drc_report]
+        set count [regexp -all -line {^violation type:} [read $file]]
+        close $file
+        return $count
+    }
+
     route_eco
+
+    # Wires of the nets in a violation and of their neighbours are taken off and routed again.
+    for {set round 1} {$round <= $eco_route_rounds && [violation_count] > 0} {incr round} {
+        set names [violation_nets]
+        puts "ECO: round $round, [violation_count] router violations on [llength $names] nets, routed again"
+        global_route -start_incremental
+        foreach name $names {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        route_eco
+    }
+
+    # Rerouted long nets can break the antenna rules again.
+    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
+    for {set round 1} {$round <= $eco_route_rounds && $antennas > 0} {incr round} {
+        puts "ECO: antenna round $round, $antennas violations"
+        repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
+        route_eco
+        set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
+    }
+    set violations [violation_count]
+    puts "ECO: $violations router violations, $antennas antenna violations"
+    if {$violations > 0 || $antennas > 0} {
+        error "the repaired layout has $violations router and $antennas antenna violations"
+    }
+    set_thread_count $::env(THREADS)
 }
 
-# Rerouted long nets can break the antenna rules again.
-set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
-for {set round 1} {$round <= $eco_route_rounds && $antennas > 0} {incr round} {
-    puts "ECO: antenna round $round, $antennas violations"
-    repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-    route_eco
-    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
-}
-set violations [violation_count]
-puts "ECO: $violations router violations, $antennas antenna violations"
-if {$violations > 0 || $antennas > 0} {
-    error "the repaired layout has $violations router and $antennas antenna violations"
-}
-set_thread_count $::env(THREADS)
+read_modes
 
 # fill again, next to the tie cells too
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
@@ -185,7 +204,5 @@ foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
     extract_parasitics -ext_model_file $rules
     write_spef [file rootname $::env(DB_OUT)]_$corner.spef
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $::env(DB_OUT)]_$corner.spef
-}
+read_parasitics [file rootname $::env(DB_OUT)]
 puts [format "ECO: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]

@@ -30,11 +30,11 @@ foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
 }
 
 # timing on the extracted parasitics, setup at the slow corner and hold at the fast one
-foreach corner {slow fast} {
-    read_spef -corner $corner [file rootname $::env(DB_OUT)]_$corner.spef
-}
+read_parasitics [file rootname $::env(DB_OUT)]
 report_checks -path_delay max -scenes slow -format end -group_path_count 5 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -scenes fast -format end -group_path_count 5 -endpoint_path_count 1 -digits 3
+report_checks -path_delay min -scenes {shift_slow shift_fast} -format end -group_path_count 5 -endpoint_path_count 1 \
+    -digits 3
 report_checks -path_delay max -sort_by_slack -group_path_count 3 -digits 3 -fields {fanout cap slew} \
     > $::env(REPORTS)/final_paths.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count 3 -digits 3 -fields {fanout cap slew} \

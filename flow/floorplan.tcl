@@ -146,8 +146,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         -pin_names [concat "rx_clk\[$lane\] rx_rst_n\[$lane\]" [get_ports [format "rx_data_%02d*" $lane]]]
 }
 
-# west edge: clocks, timing signals, reset and scan, beside the logic strip
-set_io_pin_constraint -region left:[expr {$macro_top + 10.0}]-[expr {$core_y1 - 10.0}] \
+# West edge: clocks, timing signals, reset and scan, beside the logic strip. The pins keep clear of the
+# north corner, where lane 0's receiver band is the most crowded part of the block.
+set_io_pin_constraint -region left:[expr {$macro_top + 10.0}]-[expr {$core_y1 - $west_pin_clearance}] \
     -pin_names [get_ports {core_clk rst_n bc0 l1a scan_clk scan_en test_mode scan_in* scan_out*}]
 
 # south edge below the centre gap: result bus and readout link

@@ -4,12 +4,103 @@ source [file join [file dirname [info script]] settings.tcl]
 load_design
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# Use the kit's via resistances from here on.
+set_kit_via_resistance
+
 # Put a buffer at every port, so that no port meets logic or a register pin directly.
 buffer_ports -inputs -outputs
 
-# Buffer scan_en and test_mode too, although the constraints hold them constant.
+# Port buffering leaves out inputs under case analysis, such as the scan inputs in functional mode.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+buffer_bare_ports
+
+# The test controls reach every tile of the block. Each gets a spine of buffers along the block, with a
+# tap buffer for the loads of each stretch, ahead of repair, which then builds the local trees.
+proc port_buffer_net {port} {
+    set net [[$::block findBTerm $port] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    return [output_net $buffer]
+}
+
+proc add_buffer {name x y input_net} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $::control_buffer_cell] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block ${name}_net]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    return $net
+}
+
+set db [ord::get_db]
+set core [$block getCoreArea]
+set stretch [expr {double([$core dx]) / $control_stretches}]
+set spine_y [expr {[$core yMin] + [$core dy] / 2}]
+foreach port $control_ports {
+    # Take out the buffers that synthesis put on the net, and collect the loads behind them.
+    set root [port_buffer_net $port]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach iterm [$root getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match *__buf_* [[$inst getMaster] getName]]} {
+                set below [output_net $inst]
+                if {[llength [$below getBTerms]] > 0} {
+                    error "$port reaches an output port through [$inst getName]"
+                }
+                foreach load [$below getITerms] {
+                    if {[$load isInputSignal]} {
+                        $load disconnect
+                        $load connect $root
+                    }
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $below
+                incr removed
+                set found 1
+            }
+        }
+    }
+    set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+        $iterm disconnect
+        lassign [$iterm getAvgXY] found x y
+        dict lappend by_stretch($port) [expr {min($control_stretches - 1, max(0, int(($x - [$core xMin]) / $stretch)))}] \
+            [list $iterm $x $y]
+    }
+    set net $root
+    for {set index 0} {$index < $control_stretches} {incr index} {
+        set x [expr {[$core xMin] + ($index + 0.5) * $stretch}]
+        set net [add_buffer ${port}_spine_$index $x $spine_y $net]
+        if {![dict exists $by_stretch($port) $index]} {
+            continue
+        }
+        set members [dict get $by_stretch($port) $index]
+        set tap_x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set tap_y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+        set tap [add_buffer ${port}_tap_$index $tap_x $tap_y $net]
+        foreach member $members {
+            [lindex $member 0] connect $tap
+        }
+    }
+    puts [format "Ports: %s spine of %d stretches for %d loads, %d buffers from synthesis taken out" $port \
+        $control_stretches [llength $loads] $removed]
+}
+
+# Repair slew and load with some in hand for the detailed routes, and buffer the test controls'
+# local trees too, although the constraints hold them constant.
+free_test_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+read_sdc $::env(SDC_FILE)
 
 # Tie cells next to some cells break the poly rule npc.2, so give them room.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -18,9 +18,12 @@ report_worst_slack -min -digits 3
 # repair on the global routes
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
+free_test_ports {func shift}
 repair_design
+read_modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 

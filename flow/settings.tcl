@@ -2,7 +2,7 @@
 
 # core
 # The outline was fixed at RTL freeze from 45% utilization of the cells after scan at 5:1, which gives a
-# die of 5,190.64 um x 1,047.36 um. It no longer follows the cell area.
+# die of 5,190.64 um x 1,047.20 um. It no longer follows the cell area.
 set core_width 5179.60
 set core_height 1036.32
 set core_margin 5.52
@@ -27,6 +27,7 @@ set signal_layer_min met1
 set signal_layer_max met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set west_pin_clearance 200.0
 
 # core reset synchronizer: share of the core width from the west edge, depth below the north edge
 set core_reset_x_fraction 0.3
@@ -39,6 +40,15 @@ set scan_flop_pattern sky130_fd_sc_hd__df*
 # Reset synchronizers and reset-forwarding registers stay out of the chains.
 set scan_exclude {*reset_sync* *reset_forward*}
 
+# ports and test controls
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set control_ports {test_mode scan_en}
+set control_buffer_cell sky130_fd_sc_hd__buf_8
+set control_stretches 8
+# Repair before routing keeps a share of each slew and load limit in hand for detours and coupling.
+set place_slew_margin 10
+set place_cap_margin 10
+
 # checks
 set utilization_tolerance 0.02
 set aspect_tolerance 0.05
@@ -47,16 +57,27 @@ set utilization_growth 0.05
 
 # clock tree
 set clock_tap_count 8
-set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
+set clock_mux_cell sky130_fd_sc_hd__mux2_4
+set clock_spine_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_trunk_segment 1300.0
+set clock_trunk_segment 1800.0
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.2
 set clock_balance_rounds 4
 set clock_fall_cell sky130_fd_sc_hd__clkbuf_16
+set clock_word_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_word_cell sky130_fd_sc_hd__clkbuf_16
+set clock_word_group 18
 set clock_trunk_rule clock_trunk
 set clock_trunk_layers met3-met4
+# scan clock spine, and the delay cells that balance it in shift, each for a gap of at least so many ns
+set scan_spine_cell sky130_fd_sc_hd__clkbuf_16
+set scan_spine_segment 500.0
+set scan_spine_depth 150.0
+set scan_balance_rounds 8
+set scan_balance_margin 0.25
+set scan_delay_cells {{1.2 sky130_fd_sc_hd__clkdlybuf4s50_1} {0.75 sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {0.0 sky130_fd_sc_hd__clkbuf_2}}
 set clock_cluster_size 40
 set clock_cluster_diameter 150
 
@@ -127,19 +148,87 @@ proc load_design {} {
     set_thread_count $::env(THREADS)
 }
 
-# Read both corners, the slow one for setup and the fast one for hold.
+# Time both modes at both corners: setup at the slow corner and hold at the fast one, scan shift as well
+# as functional operation, so that repair sees the shift paths too.
 proc load_corners {} {
-    define_corners slow fast
-    foreach lib $::env(LIB_FILES) {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $::env(FAST_LIB_FILES) {
-        read_liberty -corner fast $lib
+    set libs {}
+    foreach lib [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+        if {$lib ni $libs} {
+            lappend libs $lib
+            read_liberty $lib
+        }
     }
     read_db $::env(DB_IN)
-    read_sdc $::env(SDC_FILE)
+    read_modes
+    define_scene slow -mode func -liberty $::env(LIB_FILES)
+    define_scene fast -mode func -liberty $::env(FAST_LIB_FILES)
+    define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    set_mode func
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_kit_via_resistance
     set_thread_count $::env(THREADS)
+}
+
+proc read_modes {} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+}
+
+# extracted parasitics of a layout, for each corner of both modes
+proc read_parasitics {prefix} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+        read_spef -corner shift_$corner ${prefix}_$corner.spef
+    }
+}
+
+# The kit's resistance of one cut of each via layer, in ohms, which the platform's figures for via3 and via4
+# fall well short of
+set kit_via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+proc set_kit_via_resistance {} {
+    dict for {layer ohms} $::kit_via_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# Put a buffer behind every data port that meets anything but a single buffer, which repair may have left.
+proc buffer_bare_ports {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *clk* [$bterm getName]]} {
+            continue
+        }
+        set others [lmap iterm [$net getITerms] {
+            expr {[string match *__buf_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+        }]
+        if {[llength [$net getITerms]] == 1 && [llength $others] == 0} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -buffer_name ${name}_port -net_name ${name}_port
+        puts "Ports: buffer added at [$bterm getName]"
+    }
+}
+
+# Repair leaves nets under case analysis alone, yet sign-off holds them to the slew limit too. The scan
+# enable and scan data nets are freed for the repairs and held again by reading the constraints once more.
+set repair_free_ports {scan_en scan_in*}
+
+proc free_test_ports {{modes {}}} {
+    foreach mode [expr {$modes eq "" ? [list {}] : $modes}] {
+        if {$mode ne ""} {
+            set_mode $mode
+        }
+        foreach port [get_ports $::repair_free_ports] {
+            catch {unset_case_analysis $port}
+        }
+    }
+    if {$modes ne ""} {
+        set_mode [lindex $modes 0]
+    }
 }
 
 proc output_net {inst} {
@@ -191,8 +280,29 @@ proc edge_latency {pin transition half_period} {
     return $arrival
 }
 
-proc sink_latency {iterm half_period} {
+# Latency in one scene, where several modes are loaded and the pin's properties give the latest of all.
+# The arrival from the falling source edge counts from half a period.
+proc scene_latency {pin transition half_period scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 4 $pin
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\((\S+) ([\^v])\) r (\S+) f (\S+)} $line all clock edge rise fall]} {
+            set value [expr {$transition eq "rise" ? $rise : $fall}]
+            if {$value ne "---:---"} {
+                set late [lindex [split $value :] 1]
+                return [expr {$edge eq "v" ? $late - $half_period : $late}]
+            }
+        }
+    }
+    error "no $transition arrival at [get_full_name $pin] in scene $scene"
+}
+
+proc sink_latency {iterm half_period {scene {}}} {
     set transition [expr {[[$iterm getMTerm] getName] eq "CLK_N" ? "fall" : "rise"}]
+    if {$scene ne ""} {
+        return [scene_latency [timing_pin $iterm] $transition $half_period $scene]
+    }
     return [edge_latency [timing_pin $iterm] $transition $half_period]
 }
 
