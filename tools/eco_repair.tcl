@@ -1,0 +1,9 @@
+# Repair of the routed layout
+
+# Repair setup, hold, slew and load on extracted wires of the slow corner's rules, route each round and
+# keep only the rounds that gain. Metal fill goes back in after the repair and cost the SRAM read paths up to
+# 0.26 ns in run R13, so 2% of the period is kept in hand for it. Sourced by flow/eco.tcl.
+repair_routed_timing -rounds 4 -fill_share 0.02 -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_SLOW)] \
+    -design_args [list -slew_margin $::route_slew_margin -cap_margin $::route_cap_margin] \
+    -route_args [list -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max]
