@@ -182,7 +182,7 @@ Second review
      - Capture in func mode, one domain's own clock at a time with every
        clock low while the mode changes. Reset synchronizers and forwarding
        registers stay out of the chains and released during shift.
-     - Capture simulation, not built yet
+     - Scan capture check of the own sign-off scripts
    * - 5
      - An accept that arrives while an event is being copied waits at least
        five cycles. A read address formed when the copy starts has moved on

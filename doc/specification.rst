@@ -598,6 +598,17 @@ that the two models are checked against each other.
    * - ``readback``
      - Writes and read-back of every register, read-back against events.
 
+Every run checks each cycle from a release of ``rst_n`` to the result of the
+first crossing 0 against the window that the interface description gives.
+
+A separate bench top, ``jep_late_release_tb``, runs ``late_release``. It holds
+each lane's core reset synchronizer one core cycle past the block's release,
+lane by lane, and requires the result bus and the readout stream to match the
+model and a round with no late lane cycle for cycle. This is the proof of the
+false path to those synchronizers in the functional constraints. It forces a
+register inside the design, so it runs with the own sign-off scripts and not
+in the sign-off command's bench.
+
 Timing through the SRAMs rests on the macros' typical-only Liberty view
 (1.8 V, 25 C) used at every corner with a 10% derate. Every slack on a path
 that starts or ends at an SRAM pin is therefore an estimate. This holds in
