@@ -10,3 +10,9 @@ R8,898c4a8,detailed route and GDS,-0.090,-0.21,+0.088,0,0,,,04_reset_search_and_
 R9,b9aba2a,detailed route and GDS,-0.172,-0.38,+0.093,0,0,,,06_closing_runs.rst
 R10,768dcfb,detailed route and GDS,+0.104,0.00,+0.095,0,0,904576,80109,06_closing_runs.rst
 R11,7fdbc17,detailed route and GDS,+0.147,0.00,+0.095,0,0,912169,82827,06_closing_runs.rst
+R12,230cf76,detailed route and GDS,+0.276,0.00,+0.090,0,,912169,82827,09_closure.rst
+R13,230cf76+,ECO round and GDS,+0.181,0.00,+0.096,0,,923741,84943,09_closure.rst
+R14,230cf76+,ECO round and GDS,+0.345,0.00,+0.099,0,,947286,89899,09_closure.rst
+R15,230cf76+,ECO round and GDS,-0.093,-0.09,+0.096,0,,952706,87381,09_closure.rst
+R16,c785015,ECO round and GDS,+0.196,0.00,+0.093,0,,954180,87976,09_closure.rst
+R17,c785015+,ECO round and GDS,-0.146,,+0.056,0,,,,09_closure.rst
