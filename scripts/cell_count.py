@@ -55,13 +55,14 @@ RULES = [
     ("``remapN``", "setup repair, rebuilt logic", "logic", r"remap\d+", "CORE"),
     ("``clock_spine_N``, ``clock_tree_*``, ``clock_tap_N``, ``clock_tap_fall_N``", "clock tree script, core trunk",
      "clock", r"clock_(spine_\d+|tree_\d+_\d+(_\d+)?|tap_\d+|tap_fall_\d+)", "CORE"),
+    ("``scan_clock_spine_N``", "clock tree script, scan clock spine", "clock", r"scan_clock_spine_\d+", "CORE"),
     ("``clock_tap_*_net_delay_*``", "clock tree script, root balance", "clock", r"clock_tap_(fall_)?\d+_net_delay_\d+",
      "CORE"),
     ("``<clock gate>_word*``", "clock tree script, word buffers", "clock", "word", "CORE"),
     ("``<clock mux>_scan_delay_*``", "clock tree script, shift balance", "clock", "scan delay", "CORE"),
     ("``clkbuf_*``, ``clkload*``", "clock tree synthesis", "clock", r"clkbuf_(leaf_)?\d+(_\d+)*_.+|clkload\d+", "CORE"),
     ("``inputN``, ``outputN``", "port buffering", "port", r"(input|output)\d+", "CORE"),
-    ("``<input>_port*``", "port buffering, inputs under case analysis", "port", "port", "CORE"),
+    ("``<port>_port*``", "port buffering, ports that repair left bare", "port", "port", "CORE"),
     ("``<input>_spine_N``, ``<input>_tap_N``", "test control spines", "port", "control", "CORE"),
     ("``scan_out_buffer_N``", "scan stitching", "port", r"scan_out_buffer_\d+", "CORE"),
     ("``load_slewN``, ``max_capN``, ``wireN``", "design repair", "design", r"(load_slew|max_cap|wire)\d+", "CORE"),
@@ -182,11 +183,11 @@ def read_netlist(path, cells):
     inputs = set()
     for statement in text.split(";"):
         tokens = [next(group for group in match.groups() if group is not None) for match in token.finditer(statement)]
-        if not tokens or tokens[0] in ("module", "endmodule", "output", "inout", "wire"):
+        if not tokens or tokens[0] in ("module", "endmodule", "inout", "wire"):
             continue
         if tokens[0] == "assign":
             raise CountError("%s: assign statements are not read" % path)
-        if tokens[0] == "input":
+        if tokens[0] in ("input", "output"):
             if tokens[1] == "[":
                 high, low = int(tokens[2]), int(tokens[4])
                 inputs.update("%s[%d]" % (tokens[6], bit) for bit in range(min(high, low), max(high, low) + 1))
@@ -347,7 +348,7 @@ def rule_tests(instances, inputs, masters):
     special = {
         "synthesized": lambda name, master: name in synthesized and masters[master]["class"] != "BLOCK",
         "macro": lambda name, master: name in synthesized and masters[master]["class"] == "BLOCK",
-        "word": lambda name, master: base_in(r"(.+)_word\d*", name, gates),
+        "word": lambda name, master: base_in(r"(.+)_word(?:_\d+)?", name, gates),
         "scan delay": lambda name, master: base_in(r"(.+)_scan_delay_\d+", name, mangled),
         "port": lambda name, master: base_in(r"(.+)_port\d*", name, ports),
         "control": lambda name, master: base_in(r"(.+)_(?:spine|tap)_\d+", name, inputs),
