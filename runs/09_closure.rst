@@ -1,7 +1,7 @@
-Closure runs R12 to R17
+Closure runs R12 to R19
 =======================
 
-Runs R12 to R17 take the layout of R11 class by class through the misses of
+Runs R12 to R19 take the layout of R11 class by class through the misses of
 its sign-off run. R12 is R11 rebuilt at the fixed outline (the same die,
 5,190.64 um x 1,047.20 um) and gave the same figures. Each later run put in
 every fix that the previous one justified. The figures below are from the
@@ -105,21 +105,56 @@ was not taken: the extracted round of the ECO stage does that work instead.
    * - R16
      - 1
      - 0.508 ns, root of a falling-edge leaf tree
-   * - R17
-     - R17_SLEW
-     - R17_SLEW_WORST
+   * - R18
+     - 1
+     - 0.508 ns, the same pin
 
 Clock-pin slew at tt
 --------------------
 
 One ``clkbuf_16`` behind each lane word's clock gate drove all 72 registers
 of the word (436.9 ps at tt in R11, 5,554 pins over 150 ps). The gate is now
-a ``sdlclkp_4`` and drives a few buffers beside it, each for a group of
-registers along the word. Three ``clkbuf_8`` for 24 registers each gave
-226.4 ps (R13). Four ``clkbuf_16`` for 18 each met the limit (R15), but spread
-over the word they loaded the gate to 0.641 ns of slew at ss. Placed beside
-the gate (R16) they met both. The lane trees stayed within their bars: in
-R16 insertion 1.82 ns to 2.63 ns and skew 0.20 ns to 0.32 ns at ss.
+a ``sdlclkp_4`` and drives a few buffers, each for a group of registers along
+the word. The registers of one word spread over some 130 um x 80 um of the
+lane band, so where the buffers stand decides which net is long:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Word buffers
+     - Clock-pin slew at tt
+     - Slew at the gate output at ss
+   * - R11
+     - one clkbuf_16 for 72
+     - 436.9 ps, 5,554 pins over
+     - met
+   * - R13
+     - three clkbuf_8 for 24, among their registers
+     - 226.4 ps, 5,545 pins over
+     - met
+   * - R15
+     - four clkbuf_16 for 18, among their registers
+     - met (123.3 ps)
+     - 0.641 ns, 350 pins over
+   * - R16, R18
+     - four clkbuf_16 for 18, beside the gate
+     - 181.8 ps, 1,156 pins over
+     - met
+   * - R19
+     - six clkbuf_16 for 12, beside the gate
+     - 163.6 ps, 231 pins over
+     - met
+
+Among their registers the buffers load the gate with the wire to every group,
+and beside the gate each buffer's net carries that wire to its registers
+(80 fF to 110 fF in R18). R19 also left three other pins over the slew limit
+at ss (0.708 ns on lane 0's reset bypass select, a ``test_mode`` net that
+repair leaves alone under case analysis) and was not taken, since a whole
+run could not follow it in the time left. The next step is a two-level word
+tree, balanced against the plain lane registers by delaying their leaves.
+The lane trees stayed within their bars in every run: in R18 insertion
+1.84 ns to 2.63 ns and skew 0.20 ns to 0.32 ns at ss.
 
 Port buffers
 ------------
@@ -167,7 +202,8 @@ The driver and not the wire sets the pace, so the spine is now two
      - 1.480 ns
      - 4.275 / 0.449 ns
 
-The spine now nearly meets its budget. What is left is the eighths around the
+R18 repeats R16 (4.274 ns, 1.358 ns, 1.783 ns and 1.480 ns), and R19 gave
+4.187 ns. The spine now nearly meets its budget. What is left is the eighths around the
 centre: tap 2 drives 1,943 registers and taps 3 and 4 about 1,500 each, since
 the window and energy logic sits at the centre, so their leaf trees are one
 level deeper, and tap 2's own stage comes 0.2 ns to 0.3 ns after its sibling.
@@ -232,6 +268,16 @@ detailed router takes them straight, so the routed slack is far better than
 the estimate (R15: -2.045 ns at global route, +0.020 ns routed). The flow's
 gate before detailed routing is now -2.5 ns. The west-edge pins now keep
 200 um clear of that corner.
+
+Runs not taken
+--------------
+
+R17 placed each falling-edge tap buffer among its registers, to mend the one
+slew pin left in R16. The clock tree moved, and the flow's own extraction
+read -0.146 ns of setup after the ECO round (``scan_out[14]`` and two core
+paths), so it was not taken and its sign-off groups were not run. R19 is
+described under clock-pin slew above. R19's global-route estimate was
+-2.687 ns, below the -2.5 ns gate, and it routed to +0.008 ns.
 
 What was not checked
 --------------------
