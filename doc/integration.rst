@@ -8,13 +8,13 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-Figures marked ``R?`` come from the run that the hand-off is built from, and
-are filled in from its reports.
+The figures come from run R18, the layout that the hand-off of release 1.0
+is built from, and from its reports.
 
 Outline and pins
 ================
 
-The die is 5,190.64 um x 1,047.20 um (DEF of run ``R?``). Every signal pin
+The die is 5,190.64 um x 1,047.20 um (DEF of run R18). Every signal pin
 sits on the north, south or west edge, and the east edge carries only the ends
 of the met5 straps.
 
@@ -26,25 +26,25 @@ of the met5 straps.
      - Pins
      - Count
      - Layer
-     - Span along the edge (um, run ``R?``)
+     - Span along the edge (um, run R18)
    * - North
      - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of the eleven
        lanes
      - 814
      - met2
-     - ``R?`` to ``R?``
+     - 406.41 to 4,783.77
    * - South
      - The result bus (``res_valid`` and every ``res_`` field), ``ro_clk``,
        ``ro_rst_n``, ``ro_data[15:0]`` and ``ro_frame``
      - 140
      - met2
-     - ``R?`` to ``R?``
+     - 2,240.89 to 2,949.29
    * - West
      - ``core_clk``, ``rst_n``, ``bc0``, ``l1a``, ``test_mode``,
        ``scan_clk``, ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]``
      - 39
      - met3
-     - ``R?`` to ``R?``
+     - 494.02 to 840.82
    * - West and east
      - Ends of the met5 straps, ``VDD`` and ``VSS``
      - 13 each
@@ -99,11 +99,11 @@ of it.
    * - Figure at ss, 1.60 V
      - VDD
      - VSS
-   * - Static IR drop (run ``R?``)
-     - ``R?``
-     - ``R?``
-   * - Power with the workload's activity (run ``R?``)
-     - ``R?``
+   * - Static IR drop (run R18)
+     - 1.90% (30.4 mV)
+     - 1.75% (27.9 mV)
+   * - Power with the workload's activity (run R18)
+     - 167.5 mW
      -
 
 Both figures are estimates, because each SRAM counts a fixed 8 mW (see
@@ -120,26 +120,26 @@ Clocks
      - Frequency
      - Edge
      - Limit at ss: insertion / skew (ns)
-     - Run ``R?`` at ss: insertion / skew (ns)
-     - Run ``R?`` at ff: insertion / skew (ns)
+     - Run R18 at ss: insertion / skew (ns)
+     - Run R18 at ff: insertion / skew (ns)
    * - ``core_clk``
      - 80.16 MHz
      - West
      - 4.0 / 0.8
-     - ``R?`` / ``R?``
-     - ``R?`` / ``R?``
+     - 4.274 / 0.450
+     - 1.620 / 0.166
    * - ``rx_clk[i]``
      - 80.16 MHz
      - North
      - 3.0 / 0.5
-     - ``R?`` / ``R?`` (worst lane)
-     - ``R?`` / ``R?`` (worst lane)
+     - 2.629 / 0.319 (worst lanes)
+     - 0.899 / 0.117 (worst lanes)
    * - ``ro_clk``
      - 40 MHz
      - South
      - 3.0 / 0.5
-     - ``R?`` / ``R?``
-     - ``R?`` / ``R?``
+     - 1.739 / 0.233
+     - 0.633 / 0.104
    * - ``scan_clk``
      - 25 MHz
      - West
@@ -163,18 +163,18 @@ the clock tree delay of each clock pin, and the mean lies between them.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register arrival (ns, run ``R?``)
+   * - Mean register arrival (ns, run R18)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - ``R?``
-     - ``R?``
-     - ``R?``
+     - 4.056
+     - 2.292
+     - 1.570
    * - ``ro_clk``
-     - ``R?``
-     - ``R?``
-     - ``R?``
+     - 1.342
+     - 0.728
+     - 0.484
 
 Resets
 ======
@@ -267,18 +267,18 @@ slack to within 25 ps.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Worst port slack through the views (ns, run ``R?``)
+   * - Worst port slack through the views (ns, run R18)
      - ss
      - tt
      - ff
    * - Setup
-     - ``R?``
-     - ``R?``
-     - ``R?``
+     - 0.296
+     - 0.710
+     - 0.797
    * - Hold
-     - ``R?``
-     - ``R?``
-     - ``R?``
+     - 0.857
+     - 0.389
+     - 0.236
 
 Gray pointer buses
 ==================
@@ -289,9 +289,11 @@ derandomizer's write and read pointers cross between ``core_clk`` and
 stage, which is placed beside it. The limits are 6.0 ns for that delay and
 1.0 ns for the skew between the bits of a bus, at ss with on-chip variation.
 
-The table of run ``R?`` goes here (``R?``). You write it from the Gray report
-of that run with
-``python3 scripts/gray_table.py --run R? build/jep_slice/gray_final.log``.
+In run R18 the longest flight at ss is 1.329 ns, on lane 0's write pointer,
+and the largest skew 0.516 ns, on lane 7's. Every bus meets both limits at
+both corners. The table, generated from the Gray report by
+``python3 scripts/gray_table.py --run R18 build/jep_slice/gray_eco.log``, is
+in the runs (Gray pointer buses, run R18).
 
 Test mode
 =========

@@ -168,7 +168,10 @@ The block has fourteen clock domains.
      - Every domain in shift only.
 
 Each domain root has a ``clock_mux`` that selects ``scan_clk`` while
-``test_mode`` is 1. The lane clocks are asynchronous to the core and to one
+``test_mode`` is 1. In shift, ``scan_clk`` runs on a spine of buffers below
+the lane bands, and a chain of delay cells ahead of each mux brings the mean
+register arrival of every domain within 0.25 ns of the latest, so that the
+scan and functional ports of all domains meet one shift clock. The lane clocks are asynchronous to the core and to one
 another but have the same mean frequency, and ``ro_clk`` is asynchronous. The
 Gray buses (eleven lane write pointers into ``core_clk`` and the two
 derandomizer pointers between ``core_clk`` and ``ro_clk``) are the only
@@ -207,6 +210,17 @@ balanced tree give every tap the same path, so skew comes from the leaf
 clusters and from mismatch between tap wires, and both must stay inside
 0.8 ns. The clock insertion and skew report from the first placed database on
 will give the measured figures at every corner.
+
+At the slow corner, with double-width met3 and met4 at 0.078 ohm/um and
+0.19 fF/um, a ``clkinv_16`` stage takes 0.36 ns over 1,300 um and 0.47 ns over
+1,800 um, and the wire adds under 0.03 ns to either. A ``clkbuf_16`` stage
+takes 0.62 ns over 1,300 um. The driver and not the wire sets the pace, so the
+spine is two ``clkinv_16`` stages of at most 1,800 um (0.39 ns of slew) behind
+a ``mux2_4``, about 0.45 ns into the inverter's 38 fF, which gives about
+1.3 ns for the mux and spine. The leaves meet their 1.1 ns only where an
+eighth holds some 800 registers or fewer. The eighths around the centre hold
+1,400 to 1,900, because the window and energy logic sits there, and their leaf
+trees take a level more.
 
 Each ``rx_clk`` tree stays inside its lane tile, where it drives the capture
 and re-register flip-flops, the seven or eight word clock gates and the
@@ -351,7 +365,7 @@ Planned size
 
 The statement of work estimated the block at about 38,000 cells as placed.
 The design is larger than that at the smallest legal buffer depth, so the plan
-below is the size measured on run R?, with no margin added and nothing left
+below is the size measured on run R18, with no margin added and nothing left
 out.
 
 .. list-table::
@@ -360,7 +374,7 @@ out.
 
    * - Quantity
      - Statement of work
-     - Plan (run R?)
+     - Plan (run R18)
    * - Cells after synthesis, six SRAMs included
      -
      - 55,149
@@ -369,7 +383,7 @@ out.
      - 13,956
    * - Cells as placed (sign-off count)
      - 38,000
-     - 82,827
+     - 87,976
 
 Three things take the design past the estimate:
 
@@ -385,13 +399,13 @@ Three things take the design past the estimate:
   620,200 um\ :sup:`2` to 707,380 um\ :sup:`2` (14%). Stitching adds a
   buffer at each scan output, and the scan enable and scan data nets get
   buffer trees of their own during repair (counted below the tables).
-* Layout. Repair, clock trees and port buffers add 28,827 cells, and repair
-  takes out or rebuilds a few synthesized ones, so the placed count is 50%
+* Layout. Repair, clock trees and port buffers add 32,699 cells, and repair
+  takes out or rebuilds a few synthesized ones, so the placed count is 60%
   above the synthesized one.
 
-The tables below give the split. Logic from synthesis is two thirds of the
-placed count and repair buffers are 30%. The clock trees, port buffers, hold
-buffers and antenna cells together add about 3%. The window stage is the
+The tables below give the split. Logic from synthesis is 63% of the
+placed count and repair buffers are 33%. The clock trees, port buffers, hold
+buffers and antenna cells together add about 4.5%. The window stage is the
 largest single unit.
 
 The sign-off count leaves out tap, fill and decap cells and the SRAMs, and it
@@ -399,7 +413,7 @@ counts the antenna diodes. In the DEF, the filler placement gives fill cells
 and decap cells the same names (``FILLER_*``), but only the fill cells have
 the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
 therefore tells them apart by master. The floorplan check reports the same
-82,827 cells for this layout.
+87,976 cells for this layout.
 
 Synthesis flattens the design. Registers and a few other cells keep the
 hierarchical name of their source (``g_lane[3].u_lane...``,
@@ -419,11 +433,12 @@ cells under a new name therefore needs a rule for it before its layouts can be
 counted.
 
 You regenerate the tables from a build folder with the command below. It
-reads the synthesized netlist and the final DEF and prints its progress.
+reads the synthesized netlist and the DEF of the layout after the ECO round,
+and prints its progress.
 
 ::
 
-   python3 scripts/cell_count.py --build build/jep_slice --rst doc/cell_count.rst
+   python3 scripts/cell_count.py --build build/jep_slice --layout build/jep_slice/eco.def --rst doc/cell_count.rst
 
 .. include:: cell_count.rst
 
