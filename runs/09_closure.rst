@@ -1,7 +1,7 @@
-Closure runs R12 to R19
+Closure runs R12 to R20
 =======================
 
-Runs R12 to R19 take the layout of R11 class by class through the misses of
+Runs R12 to R20 take the layout of R11 class by class through the misses of
 its sign-off run. R12 is R11 rebuilt at the fixed outline (the same die,
 5,190.64 um x 1,047.20 um) and gave the same figures. Each later run put in
 every fix that the previous one justified. The figures below are from the
@@ -145,14 +145,21 @@ lane band, so where the buffers stand decides which net is long:
      - six clkbuf_16 for 12, beside the gate
      - 163.6 ps, 231 pins over
      - met
+   * - R20
+     - eight clkbuf_8 for 9, halfway between gate and registers
+     - 153.6 ps, 9 pins over
+     - met
 
 Among their registers the buffers load the gate with the wire to every group,
 and beside the gate each buffer's net carries that wire to its registers
 (80 fF to 110 fF in R18). R19 also left three other pins over the slew limit
 at ss (0.708 ns on lane 0's reset bypass select, a ``test_mode`` net that
 repair leaves alone under case analysis) and was not taken, since a whole
-run could not follow it in the time left. The next step is a two-level word
-tree, balanced against the plain lane registers by delaying their leaves.
+run could not follow it in the time left. R20 came within 3.6 ps of the limit on 9 pins, but
+repair left 52 other pins over the slew limit at ss (worst 0.942 ns on a
+chain of repair buffers), and it was not taken either. The next step is a
+two-level word tree, balanced against the plain lane registers by delaying
+their leaves.
 The lane trees stayed within their bars in every run: in R18 insertion
 1.84 ns to 2.63 ns and skew 0.20 ns to 0.32 ns at ss.
 

@@ -18,3 +18,4 @@ R16,c785015,ECO round and GDS,+0.196,0.00,+0.093,0,,954180,87976,09_closure.rst
 R17,c785015+,ECO round and GDS,-0.146,,+0.056,0,,,,09_closure.rst
 R18,e14e887,whole sign-off from a clean checkout,+0.196,0.00,+0.093,0,0,954180,87976,10_release_1_0.rst
 R19,e14e887+,ECO round and GDS,+0.303,0.00,+0.097,0,,,,09_closure.rst
+R20,e14e887+,ECO round and GDS,+0.336,0.00,+0.082,0,,,,09_closure.rst

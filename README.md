@@ -73,8 +73,9 @@ synthesizes to 55,149 cells against the statement of work's estimate of about
   tree behind an SRAM-side tap buffer, which the ECO round may not touch).
   Moving that buffer among its registers lost setup elsewhere (runs record 09).
 - Clock-pin slew at tt: 181.8 ps against 150 ps on 1,156 lane word register
-  pins. Four arrangements of the buffers behind the word clock gates were
-  tried; buffers among their registers met it but overloaded the gate (runs
+  pins. Five arrangements of the buffers behind the word clock gates were
+  tried; buffers among their registers met it but overloaded the gate, and
+  the closest (R20, 153.6 ps on 9 pins) left 52 other slew pins (runs
   record 09).
 - Core clock insertion at ss: 4.274 ns against 4.0 ns (best 4.163 ns,
   R15). The third design brought the mux and spine from 1.709 ns to
