@@ -227,8 +227,12 @@ foreach iterm $sinks {
     dict incr tap_load $tap
 }
 
-# The taps invert, so the falling-edge flops of each eighth hang on a buffer beside the tap, fed from the
-# tap's input. That replaces the one inverter that spanned the whole length.
+# The taps invert, so the falling-edge flops of each eighth hang on a branch of their own, fed from the
+# tap's input. That replaces the one inverter that spanned the whole length. These flops and the SRAM clock
+# pins lie along the macro row, 300 um to 700 um from the tap: one buffer at the tap drove that wire with
+# 0.51 ns of slew at ss in runs R16 and R18 (its route went round an SRAM). The branch is a pair of
+# inverters instead, one at the tap and one halfway to the flops' centre, above the macro row where that
+# point falls on an SRAM, so that each drives half the wire. Two inverters take less time than the buffer.
 set inverted_nets {}
 set inverted_by_tap [dict create]
 foreach iterm $inverted_sinks {
@@ -241,19 +245,43 @@ foreach old $old_inverters {
         odb::dbNet_destroy $old_net
     }
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+proc clear_of_macros {x y} {
+    set halo [expr {round($::macro_halo * 2 * $::dbu)}]
+    foreach box $::macro_boxes {
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo &&
+            $y <= [$box yMax] + $halo} {
+            set y [expr {[$box yMax] + $halo}]
+        }
+    }
+    return $y
+}
 dict for {tap members} $inverted_by_tap {
     set tap_inst [$block findInst clock_tap_$tap]
     set tap_input [[$tap_inst findITerm A] getNet]
-    set location [$tap_inst getLocation]
-    set inst [add_cell $clock_fall_cell clock_tap_fall_$tap [lindex $location 0] [lindex $location 1] $tap_input]
+    lassign [$tap_inst getLocation] tap_x tap_y
+    set inst [add_cell $clock_fall_cell clock_tap_fall_$tap $tap_x $tap_y $tap_input]
     lappend trunk_insts $inst
-    set net [output_net $inst]
+    set xs [lmap member $members {lindex [iterm_xy $member] 0}]
+    set ys [lmap member $members {lindex [iterm_xy $member] 1}]
+    set half_x [expr {($tap_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
+    set half_y [expr {($tap_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
+    set half_y [clear_of_macros $half_x $half_y]
+    set repeat [add_cell $clock_fall_cell clock_tap_fall_${tap}_repeat $half_x $half_y [output_net $inst]]
+    lappend trunk_insts $repeat
+    set net [output_net $repeat]
     foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
     }
     lappend inverted_nets $net
-    puts [format "Clock: tap %d drives %d falling-edge sinks through its own buffer" $tap [llength $members]]
+    puts [format "Clock: tap %d drives %d falling-edge sinks through an inverter pair, the second at x %.1f um, y %.1f um" \
+        $tap [llength $members] [expr {$half_x / $dbu}] [expr {$half_y / $dbu}]]
 }
 dict for {tap count} $tap_load {
     puts [format "Clock: tap %d at x %.1f um drives %d sinks" $tap \
@@ -347,10 +375,13 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend local_ports "rx_clk\[$lane\]"
 }
 # The lane and readout trees are built from their roots, so that the tree builder balances the gated words
-# against the other registers. Behind each word's gate, sized up, a few buffers side by side drive the word
-# in groups along x, one level deep like the leaves, so that each register clock pin sees a light load
-# (one buffer for all 72 gave 437 ps at tt in run R11, and three clkbuf_8 226 ps in run R13).
+# against the other registers. A word's 72 registers spread over 230 um to 450 um of its lane band, so one
+# gate with its buffers at one place drives a long net whichever way it is arranged (runs R11 to R20). The
+# gate is split over the word instead: each group of registers along x gets its own copy of the gate, with
+# the same clock, enable and test enable, and a buffer beside it, both at the group's centre, so that every
+# net behind a gate is short. The tree builder sees the copies as sinks of the lane root.
 set word_buffers 0
+set word_gates 0
 foreach port $local_ports {
     lassign [clock_root $port] mux net
     $mux swapMaster [$db findMaster $clock_mux_cell]
@@ -361,25 +392,47 @@ foreach port $local_ports {
             continue
         }
         $inst swapMaster [$db findMaster $clock_word_gate_cell]
-        set loads [lmap load [[output_net $inst] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        set gate_net [output_net $inst]
+        set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
         set loads [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] 0]}]]
         set groups [expr {int(ceil([llength $loads] / double($clock_word_group)))}]
         set size [expr {int(ceil([llength $loads] / double($groups)))}]
         # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
         set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
-        # The buffers stand beside the gate, which then drives a short net: spread over the word, they gave
-        # the gate's output 0.64 ns of slew at ss in run R15.
-        set gate_xy [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
         for {set group 0} {$group < $groups} {incr group} {
-            set pins [lmap member [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-                timing_pin [lindex $member 0]
+            set members [lmap member [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+                lindex $member 0
             }]
-            insert_buffer -buffer_cell $clock_word_cell -load_pins $pins -location $gate_xy \
+            set xs [lmap member $members {lindex [iterm_xy $member] 0}]
+            set ys [lmap member $members {lindex [iterm_xy $member] 1}]
+            set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            if {$group == 0} {
+                set gate $inst
+            } else {
+                set gate [odb::dbInst_create $block [$db findMaster $clock_word_gate_cell] ${name}_split_$group]
+                foreach pin {CLK GATE SCE} {
+                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                }
+                set split_net [odb::dbNet_create $block ${name}_split_${group}_net]
+                $split_net setSigType CLOCK
+                [$gate findITerm GCLK] connect $split_net
+                foreach member $members {
+                    $member disconnect
+                    $member connect $split_net
+                }
+                incr word_gates
+            }
+            place_cell $gate $centre_x $centre_y
+            set pins [lmap member $members {timing_pin $member}]
+            insert_buffer -buffer_cell $clock_word_cell -load_pins $pins \
+                -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
                 -buffer_name ${name}_word_$group -net_name ${name}_word_${group}_net
             incr word_buffers
         }
     }
 }
+puts "Clock: $word_gates copies of the word clock gates"
 puts "Clock: $word_buffers buffers behind the word clock gates"
 set leaf_nets [lsort -unique [lmap net $leaf_nets {$net getName}]]
 puts "Clock: [llength $leaf_nets] leaf nets"

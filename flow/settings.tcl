@@ -64,7 +64,7 @@ set clock_trunk_segment 1800.0
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.2
 set clock_balance_rounds 4
-set clock_fall_cell sky130_fd_sc_hd__clkbuf_16
+set clock_fall_cell sky130_fd_sc_hd__clkinv_16
 set clock_word_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_word_cell sky130_fd_sc_hd__clkbuf_16
 set clock_word_group 18
@@ -201,10 +201,14 @@ proc buffer_bare_ports {} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *clk* [$bterm getName]]} {
             continue
         }
-        set others [lmap iterm [$net getITerms] {
+        # Antenna diodes load the net but are no logic: a port with its buffer and a diode is not bare.
+        set loads [lmap iterm [$net getITerms] {
+            expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL" ? [continue] : $iterm}
+        }]
+        set others [lmap iterm $loads {
             expr {[string match *__buf_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
         }]
-        if {[llength [$net getITerms]] == 1 && [llength $others] == 0} {
+        if {[llength $loads] == 1 && [llength $others] == 0} {
             continue
         }
         set name [string map {[ _ ] _} [$bterm getName]]
