@@ -224,7 +224,11 @@ trees take a level more.
 
 Each ``rx_clk`` tree stays inside its lane tile, where it drives the capture
 and re-register flip-flops, the seven or eight word clock gates and the
-pointer logic. The ``ro_clk`` tree stays in the readout area above the centre
+pointer logic. A word's 72 registers spread over up to 450 um of the lane
+tile, so the layout splits each word clock gate into four copies with the
+same clock, enable and test enable, one for each group of 18 registers, and
+each copy drives its group through one ``clkbuf_16`` at the group's centre.
+That keeps every register clock pin within 150 ps at tt. The ``ro_clk`` tree stays in the readout area above the centre
 gap, which the east SRAMs' mirrored placement makes possible (see
 Floorplan). Both kinds of tree are local, so their 3.0 ns and 0.5 ns targets
 are easier than the core tree's.
@@ -365,7 +369,7 @@ Planned size
 
 The statement of work estimated the block at about 38,000 cells as placed.
 The design is larger than that at the smallest legal buffer depth, so the plan
-below is the size measured on run R18, with no margin added and nothing left
+below is the size measured on run R23, with no margin added and nothing left
 out.
 
 .. list-table::
@@ -374,7 +378,7 @@ out.
 
    * - Quantity
      - Statement of work
-     - Plan (run R18)
+     - Plan (run R23)
    * - Cells after synthesis, six SRAMs included
      -
      - 55,149
@@ -383,7 +387,7 @@ out.
      - 13,956
    * - Cells as placed (sign-off count)
      - 38,000
-     - 87,976
+     - 88,160
 
 Three things take the design past the estimate:
 
@@ -399,21 +403,21 @@ Three things take the design past the estimate:
   620,200 um\ :sup:`2` to 707,380 um\ :sup:`2` (14%). Stitching adds a
   buffer at each scan output, and the scan enable and scan data nets get
   buffer trees of their own during repair (counted below the tables).
-* Layout. Repair, clock trees and port buffers add 32,699 cells, and repair
+* Layout. Repair, clock trees and port buffers add 32,819 cells, and repair
   takes out or rebuilds a few synthesized ones, so the placed count is 60%
   above the synthesized one.
 
 The tables below give the split. Logic from synthesis is 63% of the
 placed count and repair buffers are 33%. The clock trees, port buffers, hold
-buffers and antenna cells together add about 4.5%. The window stage is the
+buffers and antenna cells together add about 4.4%. The window stage is the
 largest single unit.
 
 The sign-off count leaves out tap, fill and decap cells and the SRAMs, and it
 counts the antenna diodes. In the DEF, the filler placement gives fill cells
 and decap cells the same names (``FILLER_*``), but only the fill cells have
 the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
-therefore tells them apart by master. The floorplan check reports the same
-87,976 cells for this layout.
+therefore tells them apart by master. The sign-off placement check reports
+the same 88,160 cells for this layout.
 
 Synthesis flattens the design. Registers and a few other cells keep the
 hierarchical name of their source (``g_lane[3].u_lane...``,
