@@ -1,7 +1,7 @@
-Closure runs R12 to R20
+Closure runs R12 to R22
 =======================
 
-Runs R12 to R20 take the layout of R11 class by class through the misses of
+Runs R12 to R22 take the layout of R11 class by class through the misses of
 its sign-off run. R12 is R11 rebuilt at the fixed outline (the same die,
 5,190.64 um x 1,047.20 um) and gave the same figures. Each later run put in
 every fix that the previous one justified. The figures below are from the
@@ -108,6 +108,55 @@ was not taken: the extracted round of the ECO stage does that work instead.
    * - R18
      - 1
      - 0.508 ns, the same pin
+   * - R21
+     - 629
+     - 2.452 ns, lane 0 scan enable
+   * - R21b
+     - 11
+     - 0.732 ns, lane 6 reset bypass select
+
+The pin of R16 and R18 was the input of the leaf-tree root behind the
+falling-edge branch of tap 6. That branch was one ``clkbuf_16`` at the tap,
+driving 0.29 pF: the falling-edge registers and the SRAM clock pins lie along
+the macro row, 300 um to 700 um below the taps, and its route went 1,891 um
+round an SRAM. From R21 each falling-edge branch is a pair of ``clkinv_16``,
+one at the tap and one halfway to its registers' centre, above the macro row
+where that point falls on an SRAM. From the slow-corner tables a
+``clkbuf_16`` takes 0.63 ns into 0.3 pF with 0.47 ns of slew, and two
+``clkinv_16`` into half that each about 0.28 ns apiece; R21's falling-edge
+roots came out no later than before (latest 3.860 ns at the tree stage
+against 3.871 ns in R18), and the pin left the list.
+
+R21 itself left 629 pins, nearly all in the lane 0 and lane 1 bands: the
+ECO round's repair was undone for antennas it could not cure on lane 0's
+input nets (4,682 cells put back in round 1 and 5,559 in round 3). Its port
+buffering had given 349 ports a second buffer, because an antenna diode on a
+port's net counted as logic, and the reroutes of those nets in the crowded
+west corner broke the antenna rule next to them. The diode no longer counts
+(R21b, the ECO round of R21 run again on the same routed layout): no round
+was undone, and 11 pins were left, of three kinds:
+
+- two reset bypass selects on ``test_mode`` nets (0.732 ns and 0.623 ns)
+  and four pins of the repeater chains before them, where the ECO round put
+  repeaters of the smallest size behind the largest on nets that it cannot
+  time, since the constraints hold ``test_mode`` constant. Passing the repair's option for such nets to the ECO round
+  changed nothing (the layout came out byte for byte the same), since the
+  round calls its design repair only for misses that it sees;
+- the inputs of the two centre inverters of the core tree (0.556 ns),
+  where the router ran 165 um of the spine's last stage on met1 from its
+  driver: that stage and the tree's first branch run side by side over the
+  same 1,300 um of met3 at double width and spacing;
+- three pins of one lane 0 register's output net (0.540 ns), where the ECO
+  round put a ``buf_16`` behind a ``sdfxtp_1``.
+
+A run that raised the spine 30 um above the tree line and repaired the test
+controls' nets at global routing too (R22) lost 1.1 ns of setup at global
+routing (-1.767 ns against -0.190 ns in R21; the repair stopped early) and
+routed to -0.862 ns (-0.640 ns after the ECO round, on the flow's extraction);
+it was not taken, and the spine's height was not judged
+apart from the other change. An ECO round that left antennas to the stage's
+own diode rounds after the repair gave the same figures as R21b and was not
+taken either.
 
 Clock-pin slew at tt
 --------------------
@@ -149,6 +198,10 @@ lane band, so where the buffers stand decides which net is long:
      - eight clkbuf_8 for 9, halfway between gate and registers
      - 153.6 ps, 9 pins over
      - met
+   * - R21, R21b
+     - the gate split over four groups of 18, each copy with a clkbuf_16, both at the group's centre
+     - met (127.3 ps, 0 pins over)
+     - met
 
 Among their registers the buffers load the gate with the wire to every group,
 and beside the gate each buffer's net carries that wire to its registers
@@ -157,11 +210,19 @@ at ss (0.708 ns on lane 0's reset bypass select, a ``test_mode`` net that
 repair leaves alone under case analysis) and was not taken, since a whole
 run could not follow it in the time left. R20 came within 3.6 ps of the limit on 9 pins, but
 repair left 52 other pins over the slew limit at ss (worst 0.942 ns on a
-chain of repair buffers), and it was not taken either. The next step is a
-two-level word tree, balanced against the plain lane registers by delaying
-their leaves.
+chain of repair buffers), and it was not taken either. 
+Whichever way they stood, the buffers shared one gate at one place, and a
+word's 72 registers spread over 230 um to 450 um of its lane band (R18:
+the gate on average 180 um off the word's centre, its buffer nets 0.13 pF
+to 0.16 pF). From R21 the gate itself is split: each group of 18 registers
+along x has its own copy of the gate, with the same clock, enable and test
+enable, and a ``clkbuf_16`` beside it, both at the group's centre. Every net
+behind a gate is then short, the depth is the same as before, and the tree
+builder takes the 308 gates as sinks of the lane roots. The sign-off
+equivalence, structure and crossings checks pass with the copies (R21).
 The lane trees stayed within their bars in every run: in R18 insertion
-1.84 ns to 2.63 ns and skew 0.20 ns to 0.32 ns at ss.
+1.84 ns to 2.63 ns and skew 0.20 ns to 0.32 ns at ss, in R21b at most
+2.631 ns and 0.353 ns (the project's clock report).
 
 Port buffers
 ------------
@@ -210,7 +271,9 @@ The driver and not the wire sets the pace, so the spine is now two
      - 4.275 / 0.449 ns
 
 R18 repeats R16 (4.274 ns, 1.358 ns, 1.783 ns and 1.480 ns), and R19 gave
-4.187 ns. The spine now nearly meets its budget. What is left is the eighths around the
+4.187 ns. R21b gave 4.395 ns (1.343 ns, 1.766 ns and 1.399 ns; taps
+0.275 ns apart); there, the inverters of the falling-edge branches load
+each parent net of two taps with 66 fF more than the buffers did. The spine now nearly meets its budget. What is left is the eighths around the
 centre: tap 2 drives 1,943 registers and taps 3 and 4 about 1,500 each, since
 the window and energy logic sits at the centre, so their leaf trees are one
 level deeper, and tap 2's own stage comes 0.2 ns to 0.3 ns after its sibling.
@@ -283,7 +346,7 @@ R17 placed each falling-edge tap buffer among its registers, to mend the one
 slew pin left in R16. The clock tree moved, and the flow's own extraction
 read -0.146 ns of setup after the ECO round (``scan_out[14]`` and two core
 paths), so it was not taken and its sign-off groups were not run. R19 is
-described under clock-pin slew above. R19's global-route estimate was
+described under clock-pin slew above, and R21 and R22 under slew. R19's global-route estimate was
 -2.687 ns, below the -2.5 ns gate, and it routed to +0.008 ns.
 
 What was not checked

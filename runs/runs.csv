@@ -19,3 +19,7 @@ R17,c785015+,ECO round and GDS,-0.146,,+0.056,0,,,,09_closure.rst
 R18,e14e887,whole sign-off from a clean checkout,+0.196,0.00,+0.093,0,0,954180,87976,10_release_1_0.rst
 R19,e14e887+,ECO round and GDS,+0.303,0.00,+0.097,0,,,,09_closure.rst
 R20,e14e887+,ECO round and GDS,+0.336,0.00,+0.082,0,,,,09_closure.rst
+R21,5501a36+,ECO round and GDS,+0.210,0.00,+0.096,0,,,,09_closure.rst
+R21b,398939f,ECO round and GDS,+0.251,0.00,+0.097,0,,,,09_closure.rst
+R22,398939f+,ECO round and GDS,-0.640,,+0.100,0,,,,09_closure.rst
+R23,25c6ce6,whole sign-off from a clean checkout,+0.251,0.00,+0.097,0,2,962467,88160,11_whole_run_r23.rst
