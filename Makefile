@@ -44,7 +44,8 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_
 
 LAYOUT_ENV = NETLIST=$(OUT)/synth.v PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEF=$(MACRO_LEF) \
 	LIB_FILES="$(LIB_FILES)" SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) DESIGN_TOP=$(DESIGN) THREADS=$(THREADS) REPORTS=$(OUT)/reports \
-	FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) FILL_RULES=$(OUT)/fill.json
+	FAST_LIB_FILES="$(FAST_LIB_FILES)" RCX_SLOW=$(RCX_SLOW) RCX_FAST=$(RCX_FAST) FILL_RULES=$(OUT)/fill.json \
+	CELL_GDS=$(CELL_GDS) LAYOUT_MEND=scripts/layout_mend.py
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) --lef $(SC_LEF) \
 	--lef $(MACRO_LEF)
@@ -99,7 +100,7 @@ STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
+	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)
 
 $(OUT)/%.sum: FORCE

@@ -116,6 +116,10 @@ set route_cap_margin 10
 # detailed route
 set route_slack_floor -0.1
 set eco_route_rounds 3
+# Kit layout rules that the technology LEF leaves out, kept by the ECO stage: npc spacing (npc.2), um, and
+# the smallest hole in each metal (m1.7 to m4.7), um2.
+set npc_space 0.27
+set metal_hole_areas {met1 0.14 met2 0.14 met3 0.2 met4 0.2}
 
 # finish
 set filler_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
