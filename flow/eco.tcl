@@ -340,6 +340,7 @@ if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
         set_thread_count $::env(ROUTE_THREADS)
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    free_test_mode
     source $::env(ECO_REPAIR_HOOK)
 } else {
     # note every net's pins and every cell's place and size

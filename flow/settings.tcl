@@ -239,6 +239,66 @@ proc free_test_ports {{modes {}}} {
     }
 }
 
+# test_mode is held constant in both modes, and the repairs cannot see the slew of a net that case analysis
+# holds: repair left 0.73 ns on a reset bypass select in run R23, and sign-off counts it. The ECO stage frees
+# the port and cuts, in each mode, the arcs that the constant disables at the cells it reaches, so that the
+# timing stays as before and the nets get their slews. A cell of another kind stops the stage.
+set test_mode_port test_mode
+set test_mode_values {func 0 shift 1}
+
+# the cells that the port's buffer tree reaches, each as instance, pin, master and the value there
+proc test_mode_loads {} {
+    set loads {}
+    set front [list [list [[$::block findBTerm $::test_mode_port] getNet] 0]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach item $front {
+            lassign $item net inverted
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_\d+$} $master all kind]} {
+                    lappend next [list [output_net $inst] [expr {$kind in {inv clkinv} ? !$inverted : $inverted}]]
+                } elseif {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+                    lappend loads [list [$inst getName] [[$iterm getMTerm] getName] $master $inverted]
+                }
+            }
+        }
+        set front $next
+    }
+    return $loads
+}
+
+proc free_test_mode {} {
+    set loads [test_mode_loads]
+    dict for {mode value} $::test_mode_values {
+        set_mode $mode
+        unset_case_analysis [get_ports $::test_mode_port]
+        foreach load $loads {
+            lassign $load name pin master inverted
+            set held [expr {$value ^ $inverted}]
+            set cell [get_cells $name]
+            if {[string match *__mux2_* $master] && $pin eq "S"} {
+                set_disable_timing -from S -to X $cell
+                set_disable_timing -from [expr {$held ? "A0" : "A1"}] -to X $cell
+            } elseif {[regexp {__(or|and)2_\d+$} $master all kind] && $pin in {A B}} {
+                if {($kind eq "or") == $held} {
+                    set_case_analysis $held [get_pins $name/X]
+                } else {
+                    set_disable_timing -from $pin -to X $cell
+                }
+            } else {
+                error "test_mode reaches $name/$pin of $master, which free_test_mode does not know"
+            }
+        }
+    }
+    set_mode [lindex [dict keys $::test_mode_values] 0]
+    puts "ECO: $::test_mode_port freed for repair, [llength $loads] cells cut in its place"
+}
+
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
