@@ -61,6 +61,11 @@ set clock_mux_cell sky130_fd_sc_hd__mux2_4
 set clock_spine_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk_segment 1800.0
+# The ECO stage moves the spine's last inverter this far east, in um, so that the last two spine stages
+# come out with about equal slews on the routed wires (run R23's layout: 0.355 and 0.504 ns before, 0.468
+# and 0.451 ns after in the flow's timing; 110 um left 0.499 ns). Raising the spine off the tree line
+# instead cost 1.5 ns of setup at global routing.
+set clock_spine_tail_shift 200.0
 set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.2
 set clock_balance_rounds 4
