@@ -8,13 +8,13 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-The figures come from run R18, the layout that the hand-off of release 1.0
+The figures come from run R31, the layout that the hand-off of release 1.1
 is built from, and from its reports.
 
 Outline and pins
 ================
 
-The die is 5,190.64 um x 1,047.20 um (DEF of run R18). Every signal pin
+The die is 5,190.64 um x 1,047.20 um (DEF of run R31). Every signal pin
 sits on the north, south or west edge, and the east edge carries only the ends
 of the met5 straps.
 
@@ -26,7 +26,7 @@ of the met5 straps.
      - Pins
      - Count
      - Layer
-     - Span along the edge (um, run R18)
+     - Span along the edge (um, run R31)
    * - North
      - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of the eleven
        lanes
@@ -99,11 +99,11 @@ of it.
    * - Figure at ss, 1.60 V
      - VDD
      - VSS
-   * - Static IR drop (run R18)
-     - 1.90% (30.4 mV)
-     - 1.75% (27.9 mV)
-   * - Power with the workload's activity (run R18)
-     - 167.5 mW
+   * - Static IR drop (run R31)
+     - 1.92% (30.7 mV)
+     - 1.76% (28.2 mV)
+   * - Power with the workload's activity (run R31)
+     - 169.2 mW
      -
 
 Both figures are estimates, because each SRAM counts a fixed 8 mW (see
@@ -120,26 +120,26 @@ Clocks
      - Frequency
      - Edge
      - Limit at ss: insertion / skew (ns)
-     - Run R18 at ss: insertion / skew (ns)
-     - Run R18 at ff: insertion / skew (ns)
+     - Run R31 at ss: insertion / skew (ns)
+     - Run R31 at ff: insertion / skew (ns)
    * - ``core_clk``
      - 80.16 MHz
      - West
      - 4.0 / 0.8
-     - 4.274 / 0.450
-     - 1.620 / 0.166
+     - 4.475 / 0.569
+     - 1.699 / 0.204
    * - ``rx_clk[i]``
      - 80.16 MHz
      - North
      - 3.0 / 0.5
-     - 2.629 / 0.319 (worst lanes)
-     - 0.899 / 0.117 (worst lanes)
+     - 2.649 / 0.367 (worst lanes)
+     - 0.890 / 0.112 (worst lanes)
    * - ``ro_clk``
      - 40 MHz
      - South
      - 3.0 / 0.5
-     - 1.739 / 0.233
-     - 0.633 / 0.104
+     - 2.030 / 0.155
+     - 0.744 / 0.053
    * - ``scan_clk``
      - 25 MHz
      - West
@@ -163,18 +163,18 @@ the clock tree delay of each clock pin, and the mean lies between them.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register arrival (ns, run R18)
+   * - Mean register arrival (ns, run R31)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - 4.056
-     - 2.292
-     - 1.570
+     - 4.095
+     - 2.380
+     - 1.629
    * - ``ro_clk``
-     - 1.342
-     - 0.728
-     - 0.484
+     - 1.927
+     - 1.075
+     - 0.720
 
 Resets
 ======
@@ -267,18 +267,18 @@ slack to within 25 ps.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Worst port slack through the views (ns, run R18)
+   * - Worst port slack through the views (ns, run R31)
      - ss
      - tt
      - ff
    * - Setup
-     - 0.296
-     - 0.710
-     - 0.797
+     - 0.721
+     - 1.020
+     - 0.993
    * - Hold
-     - 0.857
-     - 0.389
-     - 0.236
+     - 1.161
+     - 0.547
+     - 0.327
 
 Gray pointer buses
 ==================
@@ -289,11 +289,12 @@ derandomizer's write and read pointers cross between ``core_clk`` and
 stage, which is placed beside it. The limits are 6.0 ns for that delay and
 1.0 ns for the skew between the bits of a bus, at ss with on-chip variation.
 
-In run R18 the longest flight at ss is 1.329 ns, on lane 0's write pointer,
-and the largest skew 0.516 ns, on lane 7's. Every bus meets both limits at
-both corners. The table, generated from the Gray report by
-``python3 scripts/gray_table.py --run R18 build/jep_slice/gray_eco.log``, is
-in the runs (Gray pointer buses, run R18).
+In run R31 the longest flight at ss is 1.752 ns and the largest skew
+0.861 ns, both on lane 6's write pointer, whose bit 3 also feeds the lane's
+write logic and reaches its synchronizer through the repair's buffers. Every
+bus meets both limits at both corners. The table, generated from the Gray
+report by ``python3 scripts/gray_table.py --run R31
+build/jep_slice/gray_eco.log``, is in the runs (Gray pointer buses, run R31).
 
 Test mode
 =========

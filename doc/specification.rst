@@ -369,7 +369,7 @@ Planned size
 
 The statement of work estimated the block at about 38,000 cells as placed.
 The design is larger than that at the smallest legal buffer depth, so the plan
-below is the size measured on run R23, with no margin added and nothing left
+below is the size measured on run R31, with no margin added and nothing left
 out.
 
 .. list-table::
@@ -378,7 +378,7 @@ out.
 
    * - Quantity
      - Statement of work
-     - Plan (run R23)
+     - Plan (run R31)
    * - Cells after synthesis, six SRAMs included
      -
      - 55,149
@@ -387,7 +387,7 @@ out.
      - 13,956
    * - Cells as placed (sign-off count)
      - 38,000
-     - 88,160
+     - 88,019
 
 Three things take the design past the estimate:
 
@@ -403,7 +403,7 @@ Three things take the design past the estimate:
   620,200 um\ :sup:`2` to 707,380 um\ :sup:`2` (14%). Stitching adds a
   buffer at each scan output, and the scan enable and scan data nets get
   buffer trees of their own during repair (counted below the tables).
-* Layout. Repair, clock trees and port buffers add 32,819 cells, and repair
+* Layout. Repair, clock trees and port buffers add 32,678 cells, and repair
   takes out or rebuilds a few synthesized ones, so the placed count is 60%
   above the synthesized one.
 
@@ -417,7 +417,7 @@ counts the antenna diodes. In the DEF, the filler placement gives fill cells
 and decap cells the same names (``FILLER_*``), but only the fill cells have
 the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
 therefore tells them apart by master. The sign-off placement check reports
-the same 88,160 cells for this layout.
+the same 88,019 cells for this layout.
 
 Synthesis flattens the design. Registers and a few other cells keep the
 hierarchical name of their source (``g_lane[3].u_lane...``,

@@ -23,3 +23,11 @@ R21,5501a36+,ECO round and GDS,+0.210,0.00,+0.096,0,,,,09_closure.rst
 R21b,398939f,ECO round and GDS,+0.251,0.00,+0.097,0,,,,09_closure.rst
 R22,398939f+,ECO round and GDS,-0.640,,+0.100,0,,,,09_closure.rst
 R23,25c6ce6,whole sign-off from a clean checkout,+0.251,0.00,+0.097,0,2,962467,88160,11_whole_run_r23.rst
+R24,6794c07,ECO round on R23's routed layout,+0.105,,+0.099,0,,,,12_drc_and_last_slew.rst
+R25,268efa2,ECO round on R23's routed layout,+0.252,0.00,+0.097,0,,,,12_drc_and_last_slew.rst
+R26,268efa2+,ECO round on R23's routed layout,+0.124,,+0.099,0,,,,12_drc_and_last_slew.rst
+R27,268efa2+,ECO round,-0.639,,+0.100,0,,,,12_drc_and_last_slew.rst
+R28,ab1e6cc,ECO round on R23's routed layout,+0.262,0.00,+0.097,0,,,,12_drc_and_last_slew.rst
+R29,ab1e6cc+,ECO round on R23's routed layout,+0.127,,+0.095,0,,,,12_drc_and_last_slew.rst
+R30,0621c04,ECO round on R23's routed layout,+0.262,0.00,+0.097,0,,,,12_drc_and_last_slew.rst
+R31,c40afd4,whole sign-off from a clean checkout,+0.262,0.00,+0.097,0,0,961620,88019,13_release_1_1.rst

@@ -10,44 +10,44 @@ block with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros on a 5:1 outline of
 5,190.64 um x 1,047.20 um, with an 80.16 MHz core clock, eleven asynchronous lane
 clocks, a 40 MHz readout clock and full scan.
 
-![Routed layout, run R23](doc/images/layout.png)
+![Routed layout, run R31](doc/images/layout.png)
 
-**The design is not signed off.** The last whole `signoff` run, R23, made
-from a clean checkout of commit 25c6ce6 by `make signoff SIGNOFF_OPTIONS=--record`,
-ends in SIGNOFF FAIL: 27 check groups pass, the clocks group among them for the
-first time (clock-pin slew at tt 127.3 ps against 150 ps), LVS passes, and
-DRC fails on two markers that release 1.0 did not have (one met3 hole area,
-one npc spacing). Two items stay open with their causes in the pending list:
-11 pins over the slew limit at ss, and the core clock insertion, 0.395 ns over
-its target after three tree designs. Release 1.0 (run R18, DRC clean) stays the
-hand-off. Timing through the SRAMs rests on their typical-only Liberty view
-with a 10% derate and is an estimate, and so are the power figures. The
-figures below come from run R23 (commit 25c6ce6) unless a row names another
-run, and the run records are in `runs/` (R23: runs record 11).
+**The `signoff` command signs the design off: SIGNOFF PASS.** Run R31, made
+from a clean checkout of commit c40afd4 by `make signoff SIGNOFF_OPTIONS=--record`,
+passes all 29 check groups that apply, DRC and LVS among them, with nothing
+left in the pending list under them. This is release 1.1. One target of the
+specification is still missed and listed in the pending list: the core clock
+insertion, 4.475 ns against 4.0 ns after three tree designs, which the
+project's own clock report judges, so `make signoff` as a whole still ends
+in failure on that report. Timing through the SRAMs rests on their
+typical-only Liberty view with a 10% derate and is an estimate, and so are
+the power figures. The figures below come from run R31 (commit c40afd4) unless
+a row names another run, and the run records are in `runs/` (R31: runs
+record 13; the fixes that led to it: runs record 12).
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.251 ns (tt +0.824, ff +0.870) | signoff |
+| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.262 ns (tt +0.933, ff +0.935) | signoff |
 | Hold, functional mode, 50 ps uncertainty | >= 0 | +0.097 ns at ff (ss +0.335, tt +0.162) | signoff |
-| Setup and hold, shift mode | >= 0 | setup +3.684 ns at ss, hold +0.106 ns at ff, outputs included | signoff |
-| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.474 ns | signoff |
-| Core clock insertion / skew at ss | 4.0 / 0.8 ns | **4.395** / 0.567 ns (best insertion 4.163 ns, R15) | clock report |
-| Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.631 / 0.353 ns (worst lanes) | clock report |
+| Setup and hold, shift mode | >= 0 | setup +3.333 ns at ss, hold +0.106 ns at ff, outputs included | signoff |
+| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.442 ns (shift, ss) | signoff |
+| Core clock insertion / skew at ss | 4.0 / 0.8 ns | **4.475** / 0.569 ns (best insertion 4.163 ns, R15) | clock report |
+| Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.649 / 0.367 ns (worst lanes) | clock report |
 | ro_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.030 / 0.155 ns | clock report |
-| Clock-pin slew at tt | 150 ps | 127.3 ps, 0 of 13,956 pins over | signoff |
-| Slew, capacitance and fanout at every corner | Liberty and 0.5 ns | **11 pins over** at ss, worst 0.732 ns; tt and ff met | signoff |
+| Clock-pin slew at tt | 150 ps | 127.6 ps, 0 of 13,956 pins over | signoff |
+| Slew, capacitance and fanout at every corner | Liberty and 0.5 ns | 0 pins over; worst slew 0.360 ns at ss | signoff |
 | A buffer at every port that switches | pass | pass | signoff |
-| Gray pointer buses, launch to first synchronizer / bit-to-bit skew, ss | 6.0 / 1.0 ns | 1.766 / 0.869 ns (worst buses; ff 0.565 / 0.285) | Gray report |
+| Gray pointer buses, launch to first synchronizer / bit-to-bit skew, ss | 6.0 / 1.0 ns | 1.752 / 0.861 ns (lane 6; ff 0.561 / 0.283) | Gray report |
 | Aligned read to result register, routed netlist at ss and ff | <= 12 cycles, same in every case | 10 cycles in all 64 cases at each corner | latency simulation |
 | Aligned read to result register, bench | <= 12 cycles | 10 cycles | signoff goals |
 | Throughput | 1 crossing / 2 cycles | 2.0 cycles a crossing | signoff goals |
 | Accepts dropped at 1 in 40 crossings | 0 | 0 | signoff goals |
 | Static IR drop at ss, met5 fed at its ends, 8 mW per SRAM | 3% | 1.92% VDD (30.7 mV), 1.76% VSS (28.2 mV) | signoff |
 | Die area | <= 5,450,000 um2 | 5,435,638 um2 (5,190.64 um x 1,047.20 um) | signoff goals |
-| DRC (kit deck, 236 rules) | no marker | **2 markers** (m3.7, npc.2); R18 clean | signoff |
-| LVS | clean | clean (387,185 instances, SRAMs as the kit's black boxes) | signoff |
+| DRC (kit deck, 236 rules) | no marker | no marker | signoff |
+| LVS | clean | clean (387,112 instances, SRAMs as the kit's black boxes) | signoff |
 | Router and antenna checks | no marker | clean | signoff |
 | Equivalence, RTL match, crossings, structure, constraints, exceptions | pass | pass | signoff |
 | Bench on RTL and gate-level netlists | pass | 28 of 28 bench items, 24 of 24 gate-level items | signoff |
@@ -58,10 +58,10 @@ run, and the run records are in `runs/` (R23: runs record 11).
 | Shift-mode false paths proven on the netlist | pass | 3 of 3 | own checks |
 | Late core reset release of each lane | results unchanged | unchanged | own checks |
 | No unknown output after reset (RTL and netlist) | pass | pass | own checks |
-| Hand-off views read back against the layout | pass | LEF, GDS, netlists and SPEF at ss, tt, ff; port slack within 25 ps (R23; the release is R18's) | `make handoff` |
+| Hand-off views read back against the layout | pass | LEF, GDS, netlists and SPEF at ss, tt, ff; port slack within 25 ps | `make handoff` |
 | Utilization | 45% start | 45.0% at the floorplan, 50.9% final | signoff |
-| Cells | 38,000 estimated | 55,149 synthesized, 88,160 placed (corrected plan in the specification) | signoff |
-| Power (workload) | | 169.3 mW, an estimate | signoff |
+| Cells | 38,000 estimated | 55,149 synthesized, 88,019 placed (corrected plan in the specification) | signoff |
+| Power (workload) | | 169.2 mW, an estimate | signoff |
 
 `BUFFER_DEPTH` is 7, the smallest legal value. With it the design
 synthesizes to 55,149 cells against the statement of work's estimate of about
@@ -69,19 +69,19 @@ synthesizes to 55,149 cells against the statement of work's estimate of about
 
 ## Open items
 
-- DRC: two markers in R23, a met3 hole under 0.2 um2 among repair buffers in
-  lane 3's band and an npc.2 spacing where an `o21ai_1` abuts an `and2_0`.
-  The router's own check saw neither, and the flow runs no DRC deck of its
-  own; not mended yet (runs record 11).
-- Slew at ss: 11 pins over 0.5 ns, of three causes: test_mode nets, which the
-  ECO round repeats with its smallest buffers since the constraints hold
-  them constant; the spine's last stage, partly routed on met1 beside the
-  tree's first branch; and one lane 0 register net (runs record 09).
-- Core clock insertion at ss: 4.395 ns against 4.0 ns (best 4.163 ns,
-  R15), after three tree designs; the leaves of the crowded centre eighths
-  stay over their budget (runs record 09).
-- The Gray buses meet their limits, but lane 6's skew rose from 0.516 ns to
-  0.869 ns between R18 and R23; the cause was not looked into.
+- Core clock insertion at ss: 4.475 ns against 4.0 ns (best 4.163 ns, R15),
+  after three tree designs; the leaves of the crowded centre eighths stay
+  over their budget, and moving the spine's last inverter to bring the
+  centre inverters under the slew limit added 0.08 ns (runs records 09
+  and 12). It is in the pending list, and the project's clock report fails
+  on it.
+- Lane 6's Gray bus has 0.861 ns of skew against 1.0 ns: bit 3's launch
+  register also feeds the lane's write logic, which setup repair buffered,
+  and the synchronizer hangs behind those buffers (runs record 13). Within
+  the limit, not mended.
+- The ECO stage keeps npc spacing and metal hole areas with the project's
+  own finders (`scripts/layout_mend.py`), which know only those two rules;
+  the kit's deck in the `signoff` command stays the only DRC.
 - Weaknesses found by the checks and listed in the runs records: the
   capture simulation uses random patterns and no delays; the latency
   simulation does not model metastability, jitter or frequency offset; two
@@ -90,14 +90,15 @@ synthesizes to 55,149 cells against the statement of work's estimate of about
   read of crossing 0 (only flags of written slots are used, by reasoning,
   not by proof).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of commit e14e887, built and judged by run R18 from
-a clean checkout. Its record is `runs/10_release_1_0.rst`, and the
-integration guide gives its figures. Later commits change the clock tree
-and port buffering of the flow (no RTL or constraint); run R23 judged them
-(`runs/11_whole_run_r23.rst`), and `runs/signoff.csv` now holds the figures
-that the `signoff` command recorded from R23.
+Release 1.1 is the layout of commit c40afd4, built and judged by run R31 from
+a clean checkout (`runs/13_release_1_1.rst`); the integration guide gives its
+figures, and `runs/signoff.csv` holds the figures that the `signoff` command
+recorded from it. Release 1.0 (commit e14e887, run R18,
+`runs/10_release_1_0.rst`) was the hand-off before it; its sign-off failed on
+clocks and electrical. Between the two, the flow changed its clock tree,
+port buffering and ECO stage, and no RTL or constraint.
 
 ## Building
 
