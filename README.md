@@ -12,7 +12,7 @@ clocks, a 40 MHz readout clock and full scan.
 
 ![Routed layout, run R31](doc/images/layout.png)
 
-**The `signoff` command gives SIGNOFF PASS; one target is still missed.** Run R31, made
+**The `signoff` command gives SIGNOFF PASS, but one target of the specification is still missed, so the design is not signed off at all its targets.** Run R31, made
 from a clean checkout of commit c40afd4 by `make signoff SIGNOFF_OPTIONS=--record`,
 passes all 29 check groups that apply, DRC and LVS among them, with nothing
 left in the pending list under them. This is release 1.1. One target of the
