@@ -91,44 +91,100 @@ foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
 }
 
 # core trunk, segment by segment
+proc input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+
+# Walk back from a tap through the delay cells that hold it back, to the pin on the trunk's net.
+proc trunk_entry {inst} {
+    while {1} {
+        set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *_delay_* [$driver getName]]} {
+            return [input_pin $inst]
+        }
+        set inst $driver
+    }
+}
+
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set mux_in [trunk_latency u_core_clk_mux.u_mux/A0]
 set mux_out [trunk_latency u_core_clk_mux.u_mux/X]
-if {[$block findInst clock_tree_0_0] eq "NULL"} {
-    fail "core_clk ($corner): no trunk, the clock tree is not built"
+set taps {}
+for {set tap 0} {[$block findInst clock_tap_$tap] ne "NULL"} {incr tap} {
+    lappend taps $tap
+}
+if {[llength $taps] == 0} {
+    fail "core_clk ($corner): no taps, the clock tree is not built"
 } else {
-    set spine [trunk_latency clock_tree_0_0/A]
+    set trunk_latest 0.0
+    set hold_latest 0.0
     set tap_latest 0.0
     set tap_earliest 1e9
     set leaf_latest 0.0
-    for {set tap 0} {$tap < $clock_tap_count} {incr tap} {
-        set tap_latency [trunk_latency clock_tap_$tap/Y]
-        set tap_latest [expr {max($tap_latest, $tap_latency)}]
-        set tap_earliest [expr {min($tap_earliest, $tap_latency)}]
-        set sinks [clock_sinks [output_net [$block findInst clock_tap_$tap]]]
-        set fall [$block findInst clock_tap_fall_$tap]
-        if {$fall ne "NULL"} {
-            lappend sinks {*}[clock_sinks [output_net $fall]]
+    set stage_latest 0.0
+    set branch_latest 0.0
+    set branches {}
+    for {set branch 0} {[$block findInst clock_fall_$branch] ne "NULL"} {incr branch} {
+        lappend branches fall $branch
+    }
+    foreach {kind tap} [concat [concat {*}[lmap tap $taps {list tap $tap}]] $branches] {
+        if {$kind eq "tap"} {
+            set inst [$block findInst clock_tap_$tap]
+            set last $inst
+        } else {
+            set inst [$block findInst clock_fall_$tap]
+            set last [$block findInst clock_fall_${tap}_repeat]
         }
+        set entry [trunk_latency [trunk_entry $inst]]
+        set held [expr {[trunk_latency [input_pin $inst]] - $entry}]
+        set tap_latency [trunk_latency [output_pin $last]]
+        set stage [expr {$tap_latency - $entry - $held}]
+        set sinks [clock_sinks [output_net $last]]
         set latencies [lmap iterm $sinks {sink_latency $iterm $core_half}]
         set latest [tcl::mathfunc::max {*}$latencies]
         set earliest [tcl::mathfunc::min {*}$latencies]
         set leaf [expr {$latest - $tap_latency}]
+        set trunk_latest [expr {max($trunk_latest, $entry)}]
+        set hold_latest [expr {max($hold_latest, $held)}]
+        if {$kind eq "tap"} {
+            set stage_latest [expr {max($stage_latest, $stage)}]
+        } else {
+            set branch_latest [expr {max($branch_latest, $stage)}]
+        }
+        set tap_latest [expr {max($tap_latest, $tap_latency)}]
+        set tap_earliest [expr {min($tap_earliest, $tap_latency)}]
         set leaf_latest [expr {max($leaf_latest, $leaf)}]
-        puts [format "Clock core_clk %-4s tap %d  %5d sinks  tap %6.3f ns  leaves %6.3f to %6.3f ns  %s ... %s" $corner $tap \
-            [llength $sinks] $tap_latency [expr {$earliest - $tap_latency}] $leaf \
-            [sink_name [lindex $sinks [extreme $latencies <]]] \
+        puts [format "Clock core_clk %-4s $kind %2d  %5d sinks  trunk %6.3f ns  held %6.3f ns  tap out %6.3f ns  leaves %6.3f to %6.3f ns  latest %6.3f ns  %s" \
+            $corner $tap [llength $sinks] $entry $held $tap_latency [expr {$earliest - $tap_latency}] $leaf $latest \
             [sink_name [lindex $sinks [extreme $latencies >]]]]
     }
-    set tree [expr {$tap_latest - $spine}]
-    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns, mux and spine %.3f ns (budget %.2f), tree %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f)" \
-        $corner $mux_in $mux_out $spine $core_spine_budget $tree $core_tree_budget [expr {$tap_latest - $tap_earliest}] \
-        $leaf_latest $core_leaf_budget]
+    set trunk [expr {$trunk_latest - $mux_out}]
+    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns (budget %.2f), trunk %.3f ns (budget %.2f), held back up to %.3f ns, tap cell up to %.3f ns (budget %.2f), falling-edge branch up to %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f)" \
+        $corner $mux_in $mux_out $core_mux_budget $trunk $core_trunk_budget $hold_latest $stage_latest $core_tap_budget \
+        $branch_latest $core_branch_budget [expr {$tap_latest - $tap_earliest}] $leaf_latest $core_leaf_budget]
 
     # The segment budgets hold at the slow corner.
     if {$corner eq "slow"} {
-        foreach {segment value budget} [list "mux and spine" $spine $core_spine_budget "tree to the taps" $tree \
-                $core_tree_budget leaves $leaf_latest $core_leaf_budget] {
+        foreach {segment value budget} [list "mux" $mux_out $core_mux_budget "trunk" $trunk $core_trunk_budget \
+                "tap cell" $stage_latest $core_tap_budget "falling-edge branch" $branch_latest $core_branch_budget \
+                leaves $leaf_latest $core_leaf_budget] {
             if {$value > $budget} {
                 fail [format "core_clk (%s): %s %.3f ns over the budget of %.2f ns" $corner $segment $value $budget]
             }

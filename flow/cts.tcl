@@ -130,114 +130,215 @@ puts [format "Clock: core_clk from %s, %d sinks and %d behind %d inverters" [$co
 set heights [lsort -integer [lmap iterm [concat $sinks $inverted_sinks] {lindex [iterm_xy $iterm] 1}]]
 set trunk_y [lindex $heights [expr {[llength $heights] / 2}]]
 
-# Put the mux beside the clock pin, sized to drive the spine's first inverter.
+# Put the mux beside the clock pin, sized to drive the trunk's first inverter.
 $core_mux swapMaster [$db findMaster $clock_mux_cell]
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 place_cell $core_mux [expr {$core_x0 + 2 * $dbu}] $pin_y
 
-# The spine is a few long inverter stages, since the stage delay and not the wire sets its pace (see the
-# specification's clock budget). Its length in stages keeps the taps in phase with the pin.
-set centre_x [expr {$core_x0 + $core_width / 2.0}]
-set segment [expr {$clock_trunk_segment * $dbu}]
-set levels [expr {round(log($clock_tap_count) / log(2))}]
-set branch_stages {}
-for {set level 1} {$level <= $levels} {incr level} {
-    lappend branch_stages [expr {max(1, int(ceil($core_width / double(1 << ($level + 1)) / $segment)))}]
-}
-set spine_length [expr {$centre_x - $core_x0 + abs($pin_y - $trunk_y)}]
-set spine_stages [expr {max(1, int(ceil($spine_length / $segment)))}]
-# The spine's inverters, the centre and each branch stage invert, and the taps must come out in phase.
-set first_inverts [string match *inv* $clock_spine_cell]
-if {($spine_stages - 1 + $first_inverts + 1 + [tcl::mathop::+ {*}$branch_stages]) % 2} {
-    incr spine_stages
+proc input_cap {cell} {
+    foreach pin [get_lib_pins -of_objects [get_lib_cells $cell]] {
+        if {[get_property $pin direction] eq "input"} {
+            return [get_property $pin capacitance]
+        }
+    }
+    error "$cell has no input pin"
 }
 
-# spine from the mux to the centre
+# Split the rising-edge sinks along x into groups of at most clock_tap_sinks registers and clock_tap_width
+# um, and a group taller than clock_tap_height um into its lower and upper half, so that each tap's leaf
+# tree serves a small area.
+proc split_by_x {iterms count width} {
+    set by_x [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] 0]}]]
+    set groups {}
+    set group {}
+    foreach pair $by_x {
+        lassign $pair iterm x
+        if {[llength $group] > 0 && ([llength $group] >= $count || $x - $group_x0 > $width * $::dbu)} {
+            lappend groups $group
+            set group {}
+        }
+        if {[llength $group] == 0} {
+            set group_x0 $x
+        }
+        lappend group $iterm
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+proc mean_xy {iterms} {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+set tap_groups {}
+foreach group [split_by_x $sinks $clock_tap_sinks $clock_tap_width] {
+    set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
+    if {[lindex $by_y end 1] - [lindex $by_y 0 1] > $clock_tap_height * $dbu && [llength $by_y] > 1} {
+        set half [expr {[llength $by_y] / 2}]
+        lappend tap_groups [lmap pair [lrange $by_y 0 [expr {$half - 1}]] {lindex $pair 0}]
+        lappend tap_groups [lmap pair [lrange $by_y $half end] {lindex $pair 0}]
+    } else {
+        lappend tap_groups $group
+    }
+}
+
+# The falling-edge flops and the SRAM clock pins lie along the macro row, the write side below it and the
+# read side above, 300 um to 700 um from the trunk. Group the falling-edge flops on each side of the row
+# apart, so that no branch spans the macros.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set macro_middle [expr {([tcl::mathfunc::min {*}[lmap box $macro_boxes {$box yMin}]] +
+    [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]) / 2}]
+set south {}
+set north {}
+foreach iterm $inverted_sinks {
+    if {[lindex [iterm_xy $iterm] 1] < $macro_middle} {
+        lappend south $iterm
+    } else {
+        lappend north $iterm
+    }
+}
+set fall_groups {}
+foreach side {south north} {
+    foreach group [split_by_x [set $side] $clock_fall_sinks $clock_fall_width] {
+        lappend fall_groups [list $side $group]
+    }
+}
+
+# Every tap and branch hangs on the trunk at its group's mean x.
+set points {}
+foreach group $tap_groups {
+    lappend points [list [lindex [mean_xy $group] 0] tap $group]
+}
+foreach pair $fall_groups {
+    lassign $pair side group
+    lappend points [list [lindex [mean_xy $group] 0] $side $group]
+}
+set points [lsort -real -index 0 $points]
+
+# The trunk runs from the mux to the last point in inverter stages. A stage ends where its wire and the
+# inputs on it would load the inverter beyond clock_trunk_load, or after clock_trunk_segment um, so that
+# the crowded centre gets shorter stages and every stage keeps its slew.
+set tap_cap [expr {max([input_cap $clock_tap_buffer_cell], [input_cap $clock_tap_invert_cell])}]
+set fall_cap [input_cap $clock_fall_buffer_cell]
+set trunk_cap [input_cap $clock_trunk_cell]
+set wire_cap [expr {$clock_trunk_wire_cap / $dbu}]
+set segment [expr {$clock_trunk_segment * $dbu}]
+set start [expr {$core_x0 + 8 * $dbu}]
+set stage_starts [list $start]
+set load $trunk_cap
+set last_x $start
+foreach point $points {
+    set x [lindex $point 0]
+    set point_cap [expr {[lindex $point 1] eq "tap" ? $tap_cap : $fall_cap}]
+    while {$x - $start > $segment} {
+        set start [expr {$start + $segment}]
+        lappend stage_starts $start
+        set load $trunk_cap
+        set last_x $start
+    }
+    if {$load + $point_cap + $wire_cap * ($x - $start) > $clock_trunk_load} {
+        set start [expr {($last_x + $x) / 2.0}]
+        lappend stage_starts $start
+        set load $trunk_cap
+    }
+    set load [expr {$load + $point_cap}]
+    set last_x $x
+}
+set trunk_stages [llength $stage_starts]
 set trunk_insts [list $core_mux]
 set trunk_nets [list $root_net [[$core_mux findITerm A0] getNet]]
+set stage_nets {}
 set net $root_net
-for {set index 0} {$index < $spine_stages} {incr index} {
-    set x [expr {$core_x0 + 8 * $dbu + $index * ($centre_x - $core_x0) / $spine_stages}]
+foreach x $stage_starts {
+    set index [llength $stage_nets]
     set y [expr {$index == 0 ? $pin_y : $trunk_y}]
-    set cell [expr {$index == 0 ? $clock_spine_cell : $clock_trunk_cell}]
-    set inst [add_cell $cell clock_spine_$index $x $y $net]
+    set inst [add_cell $clock_trunk_cell clock_spine_$index $x $y $net]
     set net [output_net $inst]
     lappend trunk_insts $inst
     lappend trunk_nets $net
+    lappend stage_nets $net
 }
-
-# Each level of the balanced tree halves the span, with repeaters on the longer branches. The centre
-# has a driver for each half, since one would see both long branches.
-set level_nets {}
-for {set half 0} {$half < 2} {incr half} {
-    set inst [add_cell $clock_trunk_cell clock_tree_0_$half $centre_x $trunk_y $net]
-    lappend trunk_insts $inst
-    lappend level_nets [output_net $inst]
-}
-set level_x [list $centre_x $centre_x]
-for {set level 1} {$level <= $levels} {incr level} {
-    set count [expr {1 << $level}]
-    set stages [lindex $branch_stages [expr {$level - 1}]]
-    set next_nets {}
-    set next_x {}
-    for {set index 0} {$index < $count} {incr index} {
-        set parent [expr {$level == 1 ? $index : $index / 2}]
-        lappend trunk_nets [lindex $level_nets $parent]
-        set from_x [lindex $level_x $parent]
-        set to_x [expr {$core_x0 + $core_width * (2 * $index + 1) / (2.0 * $count)}]
-        set net [lindex $level_nets $parent]
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            set x [expr {$from_x + ($to_x - $from_x) * $stage / $stages}]
-            if {$stage < $stages} {
-                set name clock_tree_${level}_${index}_$stage
-            } elseif {$level == $levels} {
-                set name clock_tap_$index
-            } else {
-                set name clock_tree_${level}_$index
-            }
-            set inst [add_cell $clock_trunk_cell $name $x $trunk_y $net]
-            lappend trunk_insts $inst
-            set net [output_net $inst]
-            if {$stage < $stages} {
-                lappend trunk_nets $net
-            }
+proc stage_at {x} {
+    set index 0
+    foreach start [lrange $::stage_starts 1 end] {
+        if {$x < $start} {
+            break
         }
-        lappend next_nets $net
-        lappend next_x $to_x
+        incr index
     }
-    set level_nets $next_nets
-    set level_x $next_x
-}
-set trunk_nets [lsort -unique $trunk_nets]
-set tap_nets $level_nets
-set tap_width [expr {$core_width / double($clock_tap_count)}]
-
-proc tap_of {iterm} {
-    set x [lindex [iterm_xy $iterm] 0]
-    set tap [expr {int(floor(($x - $::core_x0) / $::tap_width))}]
-    return [expr {min(max($tap, 0), $::clock_tap_count - 1)}]
+    return $index
 }
 
-# move each sink to the tap of its eighth
-foreach iterm $sinks {
-    set tap [tap_of $iterm]
-    $iterm disconnect
-    $iterm connect [lindex $tap_nets $tap]
-    dict incr tap_load $tap
+# An even stage's output is inverted against the clock pin, so a tap there inverts and elsewhere it
+# buffers. A falling-edge branch is a buffer on the trunk and a second cell that drives the flops, an
+# inverter where the stage's output is in phase with the pin and a buffer where it is not, so that each
+# drives part of the wire (one buffer at the tap drove such a wire with 0.51 ns of slew at ss in runs R16
+# and R18). Above the macro row the inverter sits halfway to the flops' centre. Below it, the wire
+# runs through a channel between the SRAMs, and the inverter sits at the flops' centre, below the macros.
+proc clear_of_macros {x y side} {
+    set halo [expr {round($::macro_halo * 2 * $::dbu)}]
+    foreach box $::macro_boxes {
+        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo &&
+            $y <= [$box yMax] + $halo} {
+            set y [expr {$side eq "south" ? [$box yMin] - $halo : [$box yMax] + $halo}]
+        }
+    }
+    return $y
 }
-
-# The taps invert, so the falling-edge flops of each eighth hang on a branch of their own, fed from the
-# tap's input. That replaces the one inverter that spanned the whole length. These flops and the SRAM clock
-# pins lie along the macro row, 300 um to 700 um from the tap: one buffer at the tap drove that wire with
-# 0.51 ns of slew at ss in runs R16 and R18 (its route went round an SRAM). The branch is a pair of
-# inverters instead, one at the tap and one halfway to the flops' centre, above the macro row where that
-# point falls on an SRAM, so that each drives half the wire. Two inverters take less time than the buffer.
+set tap_nets {}
 set inverted_nets {}
-set inverted_by_tap [dict create]
-foreach iterm $inverted_sinks {
-    dict lappend inverted_by_tap [tap_of $iterm] $iterm
+set tap_entries {}
+set fall_entries {}
+set taps 0
+set falls 0
+foreach point $points {
+    lassign $point x kind group
+    set stage [stage_at $x]
+    set cell [expr {$stage % 2 == 0 ? $clock_tap_invert_cell : $clock_tap_buffer_cell}]
+    if {$kind eq "tap"} {
+        set inst [add_cell $cell clock_tap_$taps $x $trunk_y [lindex $stage_nets $stage]]
+        set net [output_net $inst]
+        lappend tap_nets $net
+        lappend tap_entries $inst
+        puts [format "Clock: tap %d at x %.1f um on trunk stage %d, %s, drives %d sinks" $taps [expr {$x / $dbu}] \
+            $stage [string map {sky130_fd_sc_hd__ {}} $cell] [llength $group]]
+        incr taps
+    } else {
+        set inst [add_cell $clock_fall_buffer_cell clock_fall_$falls $x $trunk_y [lindex $stage_nets $stage]]
+        lassign [mean_xy $group] centre_x centre_y
+        if {$kind eq "south"} {
+            set half_x $centre_x
+            set half_y [clear_of_macros $half_x $centre_y south]
+        } else {
+            set half_x [expr {($x + $centre_x) / 2.0}]
+            set half_y [clear_of_macros $half_x [expr {($trunk_y + $centre_y) / 2.0}] north]
+        }
+        set repeat_cell [expr {$stage % 2 == 0 ? $clock_fall_buffer_cell : $clock_fall_cell}]
+        set repeat [add_cell $repeat_cell clock_fall_${falls}_repeat $half_x $half_y [output_net $inst]]
+        lappend trunk_insts $repeat
+        set net [output_net $repeat]
+        lappend inverted_nets $net
+        lappend fall_entries $inst
+        puts [format "Clock: falling-edge branch %d at x %.1f um on trunk stage %d drives %d sinks, its inverter at x %.1f um, y %.1f um" \
+            $falls [expr {$x / $dbu}] $stage [llength $group] [expr {$half_x / $dbu}] [expr {$half_y / $dbu}]]
+        incr falls
+    }
+    lappend trunk_insts $inst
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
+set tap_entries [concat $tap_entries $fall_entries]
 foreach old $old_inverters {
     set old_net [output_net $old]
     odb::dbInst_destroy $old
@@ -245,52 +346,15 @@ foreach old $old_inverters {
         odb::dbNet_destroy $old_net
     }
 }
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_boxes [$inst getBBox]
-    }
-}
-proc clear_of_macros {x y} {
-    set halo [expr {round($::macro_halo * 2 * $::dbu)}]
-    foreach box $::macro_boxes {
-        if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo &&
-            $y <= [$box yMax] + $halo} {
-            set y [expr {[$box yMax] + $halo}]
-        }
-    }
-    return $y
-}
-dict for {tap members} $inverted_by_tap {
-    set tap_inst [$block findInst clock_tap_$tap]
-    set tap_input [[$tap_inst findITerm A] getNet]
-    lassign [$tap_inst getLocation] tap_x tap_y
-    set inst [add_cell $clock_fall_cell clock_tap_fall_$tap $tap_x $tap_y $tap_input]
-    lappend trunk_insts $inst
-    set xs [lmap member $members {lindex [iterm_xy $member] 0}]
-    set ys [lmap member $members {lindex [iterm_xy $member] 1}]
-    set half_x [expr {($tap_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0}]
-    set half_y [expr {($tap_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0}]
-    set half_y [clear_of_macros $half_x $half_y]
-    set repeat [add_cell $clock_fall_cell clock_tap_fall_${tap}_repeat $half_x $half_y [output_net $inst]]
-    lappend trunk_insts $repeat
-    set net [output_net $repeat]
-    foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lappend inverted_nets $net
-    puts [format "Clock: tap %d drives %d falling-edge sinks through an inverter pair, the second at x %.1f um, y %.1f um" \
-        $tap [llength $members] [expr {$half_x / $dbu}] [expr {$half_y / $dbu}]]
-}
-dict for {tap count} $tap_load {
-    puts [format "Clock: tap %d at x %.1f um drives %d sinks" $tap \
-        [expr {($core_x0 + ($tap + 0.5) * $tap_width) / $dbu}] $count]
+for {set index 0} {$index < $trunk_stages} {incr index} {
+    set net [lindex $stage_nets $index]
+    set pins [expr {[llength [$net getITerms]] - 1}]
+    puts [format "Clock: trunk stage %d from x %.1f um, %d inputs" $index [expr {[lindex $stage_starts $index] / $dbu}] $pins]
 }
 global_connect
 
-# trunk wires at double width and spacing
-create_ndr -name $clock_trunk_rule -width *2 -spacing *2
+# trunk wires at a multiple of the layers' width and spacing
+create_ndr -name $clock_trunk_rule -width *$clock_trunk_spread -spacing *$clock_trunk_spread
 foreach net $trunk_nets {
     assign_ndr -ndr $clock_trunk_rule -net [$net getName]
 }
@@ -362,8 +426,8 @@ detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
 }
-puts [format "Clock: trunk of %d cells and %d nets, centre at x %.1f um, y %.1f um" [llength $trunk_insts] \
-    [llength $trunk_nets] [expr {$centre_x / $dbu}] [expr {double($trunk_y) / $dbu}]]
+puts [format "Clock: trunk of %d stages, %d taps, %d cells and %d nets at y %.1f um" $trunk_stages $taps \
+    [llength $trunk_insts] [llength $trunk_nets] [expr {double($trunk_y) / $dbu}]]
 
 # leaf nets of every domain
 set leaf_nets {}
@@ -444,32 +508,63 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew 0 -no_timing \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# The leaf trees of crowded eighths are deeper, so delay the lighter ones at their roots, one buffer a
-# round, until their latest registers come within a margin of the deepest root's.
+# The taps near the pin are early, so hold each root back at its tap's input by the largest delay cell
+# that does not overshoot, one a round, until every root's latest register is within the margin of the
+# latest root's. Each round reads every root before it inserts, since a new cell leaves its trunk net
+# without parasitics until the next estimate, and takes the latest root afresh, since a delay cell's
+# input loads the trunk less than a tap's and the trunk speeds up.
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set roots [concat $tap_nets $inverted_nets]
 proc root_latest {net} {
     return [tcl::mathfunc::max {*}[lmap iterm [clock_sinks $net] {sink_latency $iterm $::core_half slow}]]
 }
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no input"
+}
 estimate_parasitics -placement
 set target 0.0
-foreach net $roots {
+foreach net $roots entry $tap_entries {
     set late [root_latest $net]
     set target [expr {max($target, $late)}]
-    puts [format "Clock: %-22s %5d sinks, latest %.3f ns" [$net getName] [llength [clock_sinks $net]] $late]
+    set entry_pin [timing_pin [input_iterm $entry]]
+    set driver_pin [timing_pin [output_iterm $entry]]
+    puts [format "Clock: %-26s %5d sinks, entry %.3f ns, out %.3f ns, latest %.3f ns" [$net getName] \
+        [llength [clock_sinks $net]] [scene_latency $entry_pin rise $core_half slow] \
+        [scene_latency $driver_pin rise $core_half slow] $late]
 }
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set padded 0
-    set earliest $target
-    foreach net $roots {
-        set late [root_latest $net]
-        set earliest [expr {min($earliest, $late)}]
-        if {$late < $target - $clock_balance_margin} {
-            set name [$net getName]
-            insert_buffer -buffer_cell $clock_delay_cell -net $name -buffer_name ${name}_delay_$round \
-                -net_name ${name}_delay_$round
-            incr padded
+    set lates [lmap net $roots {root_latest $net}]
+    set earliest [tcl::mathfunc::min {*}$lates]
+    set target [tcl::mathfunc::max {*}$lates]
+    foreach late $lates entry $tap_entries {
+        set need [expr {$target - $late}]
+        if {$need <= $clock_balance_margin} {
+            continue
         }
+        set cell [lindex $clock_delay_cells end 1]
+        foreach {delay name} [concat {*}$clock_delay_cells] {
+            if {$delay <= $need} {
+                set cell $name
+                break
+            }
+        }
+        set name [$entry getName]_delay_$round
+        lassign [$entry getLocation] x y
+        set input [input_iterm $entry]
+        insert_buffer -buffer_cell $cell -load_pins [timing_pin $input] -buffer_name $name \
+            -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend trunk_insts [$iterm getInst]
+            }
+        }
+        incr padded
     }
     puts [format "Clock: balance round %d, roots end %.3f to %.3f ns, %d delayed" $round $earliest $target $padded]
     if {$padded == 0} {

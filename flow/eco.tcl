@@ -334,55 +334,12 @@ proc patch_metal_holes {} {
     }
 }
 
-# The spine's last stage drives two inverters and, on the routed layout, a longer wire than the stage
-# before it (run R23: 0.31 and 0.41 pF, slews of 0.355 and 0.504 ns in the flow's timing, 0.556 ns at
-# sign-off). Its inverter moves east by clock_spine_tail_shift, and both its nets are routed again.
-proc shift_spine_tail {distance} {
-    set tail {}
-    set index -1
-    foreach inst [$::block getInsts] {
-        if {[regexp {^clock_spine_(\d+)$} [$inst getName] all number] && $number > $index} {
-            set tail $inst
-            set index $number
-        }
-    }
-    if {$tail eq ""} {
-        error "no clock spine inverter in the design"
-    }
-    lassign [$tail getLocation] x y
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $tail} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    set status [$tail getPlacementStatus]
-    $tail setPlacementStatus PLACED
-    $tail setLocation [expr {$x + round($distance * [$::block getDbUnitsPerMicron])}] $y
-    detailed_placement
-    $tail setPlacementStatus $status
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    set nets {}
-    foreach iterm [$tail getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets $net
-        }
-    }
-    puts "ECO: [$tail getName] moved from x [expr {$x / 1000.0}] to [expr {[lindex [$tail getLocation] 0] / 1000.0}] um"
-    route_nets_again $nets
-}
-
 # The tool's own routed repair, where the tools give one, takes the place of the round below.
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     if {[info exists ::env(ROUTE_THREADS)]} {
         set_thread_count $::env(ROUTE_THREADS)
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    shift_spine_tail $clock_spine_tail_shift
     free_test_mode
     source $::env(ECO_REPAIR_HOOK)
 } else {

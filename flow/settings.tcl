@@ -56,24 +56,34 @@ set aspect_tolerance 0.05
 set utilization_growth 0.05
 
 # clock tree
-set clock_tap_count 8
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
-set clock_spine_cell sky130_fd_sc_hd__clkinv_16
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_trunk_segment 1800.0
-# The ECO stage moves the spine's last inverter this far east, in um, so that the last two spine stages
-# come out with about equal slews on the routed wires (run R23's layout: 0.355 and 0.504 ns before, 0.468
-# and 0.451 ns after in the flow's timing; 110 um left 0.499 ns). Raising the spine off the tree line
-# instead cost 1.5 ns of setup at global routing.
-set clock_spine_tail_shift 200.0
-set clock_delay_cell sky130_fd_sc_hd__clkbuf_16
-set clock_balance_margin 0.2
-set clock_balance_rounds 4
+set clock_trunk_segment 1300.0
+set clock_trunk_load 0.40
+# met3 under met4 at the trunk's width and spacing, pF/um at the slow corner
+set clock_trunk_wire_cap 0.242e-3
+set clock_tap_sinks 200
+set clock_tap_width 300.0
+set clock_tap_height 500.0
+set clock_tap_buffer_cell sky130_fd_sc_hd__clkbuf_8
+set clock_tap_invert_cell sky130_fd_sc_hd__clkinv_2
+# the first cell of a falling-edge branch, which drives a long wire
+set clock_fall_buffer_cell sky130_fd_sc_hd__clkbuf_16
+set clock_balance_margin 0.3
+set clock_balance_rounds 6
+# delay cells that hold a tap back, each for a need of at least so many ns
+set clock_delay_cells {{0.9 sky130_fd_sc_hd__clkdlybuf4s50_1} {0.6 sky130_fd_sc_hd__clkdlybuf4s25_1}
+    {0.45 sky130_fd_sc_hd__clkdlybuf4s18_1} {0.0 sky130_fd_sc_hd__clkbuf_2}}
 set clock_fall_cell sky130_fd_sc_hd__clkinv_16
+set clock_fall_sinks 48
+set clock_fall_width 600.0
 set clock_word_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_word_cell sky130_fd_sc_hd__clkbuf_16
 set clock_word_group 18
 set clock_trunk_rule clock_trunk
+# Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
+# router took such wires round the power grid's via columns (run R33: 0.6 ns slower to the last tap).
+set clock_trunk_spread 2
 set clock_trunk_layers met3-met4
 # scan clock spine, and the delay cells that balance it in shift, each for a gap of at least so many ns
 set scan_spine_cell sky130_fd_sc_hd__clkbuf_16
@@ -91,9 +101,11 @@ set setup_margin 0.0
 set hold_margin 0.1
 
 # clock budgets at the slow corner
-set core_spine_budget 1.25
-set core_tree_budget 1.6
-set core_leaf_budget 1.1
+set core_mux_budget 0.45
+set core_trunk_budget 2.15
+set core_tap_budget 0.45
+set core_branch_budget 1.05
+set core_leaf_budget 1.0
 set core_insertion_limit 4.0
 set core_skew_limit 0.8
 set local_insertion_limit 3.0
