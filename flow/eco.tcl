@@ -462,6 +462,7 @@ mend_npc_fillers
 global_connect
 density_fill -rules $::env(FILL_RULES)
 check_placement -verbose
+check_gray_launch_nets 1
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)

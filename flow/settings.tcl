@@ -122,6 +122,159 @@ set gray_sources {
 set gray_first_stage {\.u_sync\.stage\[0\]}
 set gray_bus_count 13
 
+# Gray launch branches
+# A Gray register also feeds the lane's write logic and the next flop of its scan chain, and two registers
+# end a chain whose scan_out port lies 3.3 mm west. Repair buffered those loads on the register's own net,
+# so the first stage hung behind the repair buffers (run R31: lane 6 bit 3, 0.861 ns of skew). Before the
+# first repair the other loads move behind a buffer of their own beside the register, and the launch net,
+# with the first stage and that buffer alone, is kept from repair by dont_touch, as is the buffer.
+set gray_branch_cell sky130_fd_sc_hd__buf_4
+
+# Gray registers by bus, found from the patterns of gray_sources
+proc gray_buses {} {
+    set buses [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach {pattern width} $::gray_sources {
+            if {[regexp $pattern $name]} {
+                regsub {\[\d+\][^\[]*$} $name {} bus
+                dict lappend buses $bus $inst
+                set widths($bus) $width
+            }
+        }
+    }
+    if {[dict size $buses] != $::gray_bus_count} {
+        error "found [dict size $buses] Gray buses, expected $::gray_bus_count"
+    }
+    dict for {bus registers} $buses {
+        if {[llength $registers] != $widths($bus)} {
+            error "$bus has [llength $registers] Gray registers, expected $widths($bus)"
+        }
+    }
+    return $buses
+}
+
+# a Gray register's output net and the D pin of the first synchronizer stage on it
+proc gray_launch {register} {
+    set output [$register findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "Gray register [$register getName] has no net on Q"
+    }
+    set net [$output getNet]
+    set stages {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && \
+                [regexp $::gray_first_stage [string map {\\ {}} [[$iterm getInst] getName]]]} {
+            lappend stages $iterm
+        }
+    }
+    if {[llength $stages] != 1} {
+        error "the net of Gray register [$register getName] holds [llength $stages] first synchronizer stages"
+    }
+    return [list $net [lindex $stages 0]]
+}
+
+proc gray_distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc split_gray_launch_nets {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::gray_branch_cell]
+    if {$master eq "NULL"} {
+        error "no cell $::gray_branch_cell for the Gray branches"
+    }
+    set branches 0
+    set registers 0
+    dict for {bus members} [gray_buses] {
+        set moved 0
+        set far 0.0
+        foreach register $members {
+            lassign [gray_launch $register] net stage
+            if {[llength [$net getBTerms]] > 0} {
+                error "Gray register [$register getName] drives a port"
+            }
+            set others [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] && $iterm ne $stage ? $iterm : [continue]}
+            }]
+            if {[llength $others] > 0} {
+                set name [string map [list "\\" "" . _ \[ _ \] _] [$net getName]]_branch
+                set buffer [odb::dbInst_create $block $master $name]
+                set branch [odb::dbNet_create $block $name]
+                foreach iterm $others {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $branch
+                lassign [$register getLocation] x y
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set_dont_touch [$buffer getName]
+                incr moved [llength $others]
+                incr branches
+            }
+            set_dont_touch [$net getName]
+            if {![$net isDoNotTouch]} {
+                error "dont_touch did not hold on [$net getName]"
+            }
+            set far [expr {max($far, [gray_distance $register [$stage getInst]])}]
+            incr registers
+        }
+        puts [format "Gray branch: %-28s %d loads behind branch buffers, first stage at most %.1f um from its register" \
+            $bus $moved $far]
+    }
+    puts "Gray branch: $branches buffers of $::gray_branch_cell on $registers launch nets"
+}
+
+# Each launch net must hold its first stage and its branch buffer alone, both still under dont_touch, and
+# be routed where the layout is.
+proc check_gray_launch_nets {{routed 0}} {
+    set faults {}
+    set registers 0
+    dict for {bus members} [gray_buses] {
+        foreach register $members {
+            incr registers
+            if {[catch {gray_launch $register} launch]} {
+                lappend faults $launch
+                continue
+            }
+            lassign $launch net stage
+            set name [string map {\\ {}} [$net getName]]
+            if {![$net isDoNotTouch]} {
+                lappend faults "$name has lost dont_touch"
+            }
+            if {$routed && [$net getWire] eq "NULL"} {
+                lappend faults "$name has no wire"
+            }
+            set others {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && $iterm ne $stage} {
+                    lappend others [$iterm getInst]
+                }
+            }
+            if {[llength $others] > 1} {
+                lappend faults "$name holds [llength $others] loads besides its first stage"
+            }
+            foreach inst $others {
+                set master [[$inst getMaster] getName]
+                if {$master ne $::gray_branch_cell || ![$inst isDoNotTouch]} {
+                    lappend faults "$name reaches [string map {\\ {}} [$inst getName]] ($master), not its branch buffer"
+                }
+            }
+        }
+    }
+    foreach fault $faults {
+        puts "Gray branch: $fault"
+    }
+    if {[llength $faults] > 0} {
+        error "[llength $faults] faults on the Gray launch nets"
+    }
+    puts "Gray branch: $registers launch nets hold their first stage and branch buffer alone"
+}
+
 # global route
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_ratio_margin 30
