@@ -213,6 +213,12 @@ proc split_gray_launch_nets {} {
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
                 set_dont_touch [$buffer getName]
+                # The buffer joins the register's lane group. Outside it, legalization put it below the
+                # lane band, 20 um to 90 um from the register.
+                set group [$register getGroup]
+                if {$group ne "NULL"} {
+                    $group addInst $buffer
+                }
                 incr moved [llength $others]
                 incr branches
             }
@@ -234,6 +240,8 @@ proc split_gray_launch_nets {} {
 proc check_gray_launch_nets {{routed 0}} {
     set faults {}
     set registers 0
+    set stage_far 0.0
+    set buffer_far 0.0
     dict for {bus members} [gray_buses] {
         foreach register $members {
             incr registers
@@ -258,7 +266,9 @@ proc check_gray_launch_nets {{routed 0}} {
             if {[llength $others] > 1} {
                 lappend faults "$name holds [llength $others] loads besides its first stage"
             }
+            set stage_far [expr {max($stage_far, [gray_distance $register [$stage getInst]])}]
             foreach inst $others {
+                set buffer_far [expr {max($buffer_far, [gray_distance $register $inst])}]
                 set master [[$inst getMaster] getName]
                 if {$master ne $::gray_branch_cell || ![$inst isDoNotTouch]} {
                     lappend faults "$name reaches [string map {\\ {}} [$inst getName]] ($master), not its branch buffer"
@@ -272,7 +282,8 @@ proc check_gray_launch_nets {{routed 0}} {
     if {[llength $faults] > 0} {
         error "[llength $faults] faults on the Gray launch nets"
     }
-    puts "Gray branch: $registers launch nets hold their first stage and branch buffer alone"
+    puts [format "Gray branch: %d launch nets hold their first stage and branch buffer alone, at most %.1f um and %.1f um from the register" \
+        $registers $stage_far $buffer_far]
 }
 
 # global route
