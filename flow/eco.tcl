@@ -476,3 +476,4 @@ foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
 }
 read_parasitics [file rootname $::env(DB_OUT)]
 puts [format "ECO: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]
+check_gray_launch_limits

@@ -286,6 +286,33 @@ proc check_gray_launch_nets {{routed 0}} {
         $registers $stage_far $buffer_far]
 }
 
+# Repair leaves the launch nets alone, so their pins are held to the slew and capacitance limits here.
+proc check_gray_launch_limits {} {
+    set pins [dict create]
+    dict for {bus members} [gray_buses] {
+        foreach register $members {
+            lassign [gray_launch $register] net stage
+            foreach iterm [$net getITerms] {
+                dict set pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+            }
+        }
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set faults 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line all pin] && [dict exists $pins $pin]} {
+            puts "Gray branch: over a limit: $line"
+            incr faults
+        }
+    }
+    if {$faults > 0} {
+        error "$faults pins of the Gray launch nets over their slew or capacitance limits"
+    }
+    puts "Gray branch: [dict size $pins] pins of the launch nets within their slew and capacitance limits"
+}
+
 # global route
 set route_layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_ratio_margin 30
