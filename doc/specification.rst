@@ -182,45 +182,83 @@ delay of 6.0 ns that ignores clock latency, with its hold check removed.
 Core clock tree
 ---------------
 
-``core_clk`` enters at the west end of a 4.9 mm outline, so the tree is built
-as a designed structure and clock tree synthesis builds only the leaf clusters
-below it. A buffered spine of double-width, double-spaced wire runs from the
-west pin to the centre. From the centre a three-level balanced tree fans out to
-eight taps spread evenly along the length (about 610 um apart), and every tap
-drives one leaf cluster. The clock gates are the first level of the leaves.
+``core_clk`` enters at the west end of the 5.18 mm core, and most of its 6,145
+sinks sit in the centre, where the window and energy logic lies. The tree is a
+designed trunk with taps, and clock tree synthesis builds only the leaves below
+the taps.
+
+A trunk of ``clkinv_16`` stages runs from the clock mux beside the pin along
+the whole length, at the median height of the sinks, on met3 and met4 at twice
+the minimum width and spacing. The rising-edge sinks are split along x
+into groups of at most 200 registers and 300 um, and a group taller than 500 um
+is split again into its lower and upper half. Each group gets a tap on the
+trunk at its mean x. The tap is a ``clkinv_2`` on a stage whose output is
+inverted against the pin and a ``clkbuf_8`` on the others, chosen for their
+small inputs (5.2 and 3.9 fF), so that 56 taps add little to the trunk's load.
+The falling-edge registers lie along the macro row. They are grouped in the
+same way (at most 48 registers and 600 um), the write side below the row and
+the read side above it apart, and each group gets a branch of its own: a
+``clkbuf_16`` on the trunk and a second cell, an inverter or a buffer as the
+stage's phase needs, halfway to the registers above the row or at their centre
+below it. A trunk stage ends where its wire and the inputs on it reach
+0.40 pF, or after 1,300 um. That gives five stages, shorter in the crowded
+centre, each with about 0.4 ns of slew at ss.
+
+With a trunk, the paths to the farthest tap and to the farthest falling-edge
+branch alone set the insertion delay. The taps nearer the pin are early, so each is held back at its input by delay
+cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s18_1`` and
+``clkbuf_2``), the largest that does not overshoot in each round, until its
+latest register is within 0.3 ns of the latest tap's. The skew is that margin
+plus the spread inside the leaf trees and the trunk's change from placement to
+routing, against 0.8 ns. A delay cell's input is smaller than a tap's, so
+holding a tap back also lightens the trunk.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20
 
-   * - Segment
+   * - Segment, on the path to the farthest tap
      - Budget (ns)
-   * - Clock mux and spine to the centre
-     - 1.25
-   * - Three-level balanced tree to the eight taps
-     - 1.60
-   * - Leaves, clock gates first
-     - 1.10
+   * - Clock mux
+     - 0.45
+   * - Trunk, from the mux to the tap's input
+     - 2.15
+   * - Tap cell
+     - 0.45
+   * - Leaves (0.95 below the farthest tap)
+     - 1.00
    * - Total, against 4.0 ns
-     - 3.95
+     - 4.00
+   * - A falling-edge branch's two cells, in place of the tap cell
+     - 1.05
 
-The margin is 0.05 ns, so you should treat any growth in the spine or the tree
-as a budget failure and not as a matter for the leaves. The spine and the
-balanced tree give every tap the same path, so skew comes from the leaf
-clusters and from mismatch between tap wires, and both must stay inside
-0.8 ns. The clock insertion and skew report from the first placed database on
-will give the measured figures at every corner.
+The stage figures below come from the slow-corner Liberty tables and the
+extraction rules, for met3 over the substrate and under met4, with the taps and
+branches along each stage as loads at its middle. They take the whole load at
+the driver and no resistive shielding, so they are an upper bound. The first
+table follows the path to the farthest tap, and the second the path to the
+farthest falling-edge branch, whose flops lie below the east SRAMs.
 
-At the slow corner, with double-width met3 and met4 at 0.078 ohm/um and
-0.19 fF/um, a ``clkinv_16`` stage takes 0.36 ns over 1,300 um and 0.47 ns over
-1,800 um, and the wire adds under 0.03 ns to either. A ``clkbuf_16`` stage
-takes 0.62 ns over 1,300 um. The driver and not the wire sets the pace, so the
-spine is two ``clkinv_16`` stages of at most 1,800 um (0.39 ns of slew) behind
-a ``mux2_4``, about 0.45 ns into the inverter's 38 fF, which gives about
-1.3 ns for the mux and spine. The leaves meet their 1.1 ns only where an
-eighth holds some 800 registers or fewer. The eighths around the centre hold
-1,400 to 1,900, because the window and energy logic sits there, and their leaf
-trees take a level more.
+.. include:: clock_stages_trunk.rst
+
+.. include:: clock_stages_branch.rst
+
+Below the farthest taps the leaf trees take about 0.5 ns, so both paths should
+end near 3.8 ns at ss by these tables, and about 1.4 ns at ff. The skew should
+be the 0.3 ns margin, the spread inside the leaf trees (about 0.1 ns) and the
+growth of the trunk from the placement estimate to the routed wires, which
+the hold-back cannot see (about 0.3 ns), so about 0.7 ns against 0.8 ns.
+
+At three times the width and spacing, met3 has 0.077 ohm/um and 0.218 fF/um at
+ss, against 0.116 ohm/um and 0.242 fF/um at twice. On paper the wider rule
+lowers both and takes 0.19 ns off the path to the farthest tap. Routed, it took
+0.6 ns more, because the router led the wide wires round the via columns of the
+power grid, so the trunk stays at twice the width and spacing. The clock mux
+takes 0.42 ns of its own on the rising edge. A ``mux2_8`` would take 0.34 ns on
+that edge but 0.03 ns more on the falling edge, which clocks the falling-edge
+branches, and these are the latest, so the ``mux2_4`` stays. The clock
+insertion and skew report gives the measured figures of each segment at every
+corner, from the clock tree database on.
 
 Each ``rx_clk`` tree stays inside its lane tile, where it drives the capture
 and re-register flip-flops, the seven or eight word clock gates and the
