@@ -95,12 +95,14 @@ DEF; the netlists, constraints and SPEF of each corner; and the port slack of
 Sign-off
 --------
 
-The ``signoff`` command's verdict lines, as printed:
+The ``signoff`` command's verdict lines, as printed, except the lock line, which
+named the folder where the command looks for the locked limits and is given here
+in the project's terms:
 
 ::
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         no locked copy of the limits beside the checkout, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  size         2 of 2 items passed, 14 s
    PASS  design       14 of 14 items passed, 19 s
