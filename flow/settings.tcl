@@ -82,7 +82,7 @@ set clock_word_cell sky130_fd_sc_hd__clkbuf_16
 set clock_word_group 18
 set clock_trunk_rule clock_trunk
 # Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
-# router took such wires round the power grid's via columns (run R33: 0.6 ns slower to the last tap).
+# router took such wires round the power grid's via columns (run R34: 0.6 ns slower to the last tap).
 set clock_trunk_spread 2
 set clock_trunk_layers met3-met4
 # scan clock spine, and the delay cells that balance it in shift, each for a gap of at least so many ns
