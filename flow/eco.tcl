@@ -462,7 +462,6 @@ mend_npc_fillers
 global_connect
 density_fill -rules $::env(FILL_RULES)
 check_placement -verbose
-check_gray_launch_nets 1
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
@@ -476,4 +475,3 @@ foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
 }
 read_parasitics [file rootname $::env(DB_OUT)]
 puts [format "ECO: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]
-check_gray_launch_limits

@@ -7,9 +7,6 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max
 # Use the kit's via resistances from here on.
 set_kit_via_resistance
 
-# Give each Gray launch register's other loads a buffer of their own, ahead of all buffering and repair.
-split_gray_launch_nets
-
 # Put a buffer at every port, so that no port meets logic or a register pin directly.
 buffer_ports -inputs -outputs
 
@@ -115,7 +112,6 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-check_gray_launch_nets
 
 # count cells as sign-off does, without taps and fill
 set cells 0

@@ -68,7 +68,6 @@ RULES = [
     ("``scan_out_buffer_N``", "scan stitching", "port", r"scan_out_buffer_\d+", "CORE"),
     ("``load_slewN``, ``max_capN``, ``wireN``", "design repair", "design", r"(load_slew|max_cap|wire)\d+", "CORE"),
     ("``<load>_N``", "design repair, tie cells", "design", "tie", "CORE"),
-    ("``<Gray launch net>_branch``", "Gray launch branches, placement", "design", r".+_branch", "CORE"),
     ("``rebufferN``", "setup repair", "setup", r"rebuffer\d+", "CORE"),
     ("``holdN``", "hold repair", "hold", r"hold\d+", "CORE"),
     ("``ANTENNA_N``", "antenna repair, diodes", "antenna", r"ANTENNA_\d+", "CORE ANTENNACELL"),
