@@ -7,6 +7,8 @@
 
 EQUIV_TOOL := eqcheck
 EQUIV_DIR = $(realpath $(BUILD))/$(DESIGN)/equiv
+# The checker drops a hint path that holds '..' and goes on without the hints, so the path is given whole.
+EQUIV_HINTS = $(realpath $(BUILD))/$(DESIGN)/synth_stages
 EQUIV_NETLIST ?= $(OUT)/scan_stitch.v
 EQUIV_WALL_S ?= 1500
 
@@ -22,7 +24,7 @@ ci-equiv: $(EQUIV_NETLIST) $(OUT)/synth.v
 		|| { tail -20 $(OUT)/logs/equiv_ref.log; exit 1; }
 	python3 scripts/drop_ports.py $(EQUIV_NETLIST) $(OUT)/equiv/in/net.v --top $(DESIGN) --port scan_out
 	sed -e 's#@CELL_LIB@#$(abspath $(SLOW_LIB))#' -e 's#@SRAM_LIB@#$(abspath $(SRAM_LIB))#' \
-		-e 's#@HINTS@#$(EQUIV_DIR)/../synth_stages#' -e 's#@WALL@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
+		-e 's#@HINTS@#$(EQUIV_HINTS)#' -e 's#@WALL@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
 		tools/equiv_job.yaml > $(OUT)/equiv/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > ../logs/equiv.log 2>&1; status=$$?; \
 		grep -E 'Verdict|PASS|diagnosis' ../logs/equiv.log | tail -8; \
