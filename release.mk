@@ -154,7 +154,7 @@ SIGNOFF_OPTIONS ?=
 
 # The whole sign-off: every stage to GDS, the reports, the project's own scripts and the command. Every
 # part runs even when an earlier one fails, and the target fails if any did.
-signoff: $(OUT)/$(RESULT).gds handoff power-sources
+signoff: $(OUT)/$(RESULT).gds $(OUT)/scan_stitch.v handoff power-sources
 	@failed=""; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory gray-report || failed="$$failed gray-report"; \

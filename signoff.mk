@@ -49,6 +49,9 @@ RESET_RUN = python3 scripts/reset_x.py --simulator "$(RESET_SIM)" --bench tests/
 RESET_CHECK = { $(RESET_RUN) --label rtl $(RTL_FILES); status=$$?; \
 	$(RESET_RUN) --label netlist $(RESET_NETLIST) && [ $$status -eq 0 ]; }
 
+# the final netlist against the RTL, through the stitched netlist
+FINAL_EQUIV_CHECK = $(MAKE) --no-print-directory final-equiv
+
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --def $(UTILIZATION_DEF) --settings flow/settings.tcl \
 	--lef $(TECH_LEF) --lef $(SC_LEF) --lef $(MACRO_LEF) --low $(UTILIZATION_LOW) --high $(UTILIZATION_HIGH)
 
@@ -60,7 +63,7 @@ define own_check
 endef
 
 .PHONY: signoff-own signoff-scan signoff-capture signoff-exceptions signoff-late-release signoff-reset \
-	signoff-utilization
+	signoff-utilization signoff-final-equiv
 
 signoff-scan: $(MACRO_LEF)
 	@failed=""; $(call own_check,scan,SCAN_CHECK); [ -z "$$failed" ]
@@ -80,12 +83,16 @@ signoff-reset:
 signoff-utilization: $(MACRO_LEF)
 	@failed=""; $(call own_check,utilization,UTILIZATION_CHECK); [ -z "$$failed" ]
 
+signoff-final-equiv: $(SRAM_LIB)
+	@failed=""; $(call own_check,final-equiv,FINAL_EQUIV_CHECK); [ -z "$$failed" ]
+
 # Run every check even when one fails, and fail at the end.
 signoff-own: $(MACRO_LEF) $(SRAM_LIB)
 	@failed=""; \
 	$(call own_check,scan,SCAN_CHECK); \
 	$(call own_check,capture,CAPTURE_CHECK); \
 	$(call own_check,exceptions,EXCEPTIONS_CHECK); \
+	$(call own_check,final-equiv,FINAL_EQUIV_CHECK); \
 	$(call own_check,late-release,LATE_RELEASE_CHECK); \
 	$(call own_check,latency,LATENCY_CHECK); \
 	$(call own_check,reset,RESET_CHECK); \
