@@ -334,6 +334,116 @@ proc patch_metal_holes {} {
     }
 }
 
+# Each Gray register and the first synchronizer stage that it feeds, found through the buffers and
+# inverter pairs that repair put on the register's net: a list of register, stage D pin and the cells
+# between them.
+proc gray_launches {} {
+    set registers [dict create]
+    foreach inst [$::block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach {pattern width} $::gray_sources {
+            if {[regexp $pattern $name]} {
+                regsub {\[\d+\][^\[]*$} $name {} bus
+                dict lappend registers $bus $inst
+                set widths($bus) $width
+            }
+        }
+    }
+    if {[dict size $registers] != $::gray_bus_count} {
+        error "found [dict size $registers] Gray buses, expected $::gray_bus_count"
+    }
+    set launches {}
+    dict for {bus members} $registers {
+        if {[llength $members] != $widths($bus)} {
+            error "$bus has [llength $members] Gray registers, expected $widths($bus)"
+        }
+        foreach register $members {
+            set found {}
+            set queue [list [list [[$register findITerm Q] getNet] {}]]
+            while {[llength $queue] > 0 && [llength $queue] < 100} {
+                lassign [lindex $queue 0] net cells
+                set queue [lrange $queue 1 end]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[[$iterm getMTerm] getName] eq "D" && [regexp $::gray_first_stage [string map {\\ {}} [$inst getName]]]} {
+                        lappend found [list $iterm $cells]
+                    } elseif {[regexp {__(buf|inv|clkbuf|clkinv)_\d+$} $master] && [llength $cells] < 6} {
+                        lappend queue [list [output_net $inst] [concat $cells [list $inst]]]
+                    }
+                }
+            }
+            if {[llength $found] != 1} {
+                error "Gray register [$register getName] reaches [llength $found] first synchronizer stages"
+            }
+            lassign [lindex $found 0] stage cells
+            set inverters [llength [lmap cell $cells {expr {[string match *inv* [[$cell getMaster] getName]] ? $cell : [continue]}}]]
+            if {$inverters % 2} {
+                error "Gray register [$register getName] reaches its first stage through an odd number of inverters"
+            }
+            lappend launches [list $register $stage $cells]
+        }
+    }
+    return $launches
+}
+
+# Repair buffers the register's other loads (the write logic, the scan path), and the first stage can end
+# up behind them (run R31: lane 6 bit 3 behind an inverter pair and two buffers, 0.861 ns of skew). After
+# the last repair, each first stage moves onto the register's own net, and a repair cell left without a
+# load is taken out.
+proc connect_gray_first_stages {} {
+    set nets {}
+    set moved 0
+    set removed 0
+    foreach launch [gray_launches] {
+        lassign $launch register stage cells
+        if {[llength $cells] == 0} {
+            continue
+        }
+        lappend nets [[$stage getNet] getName]
+        $stage disconnect
+        $stage connect [[$register findITerm Q] getNet]
+        lappend nets [[[$register findITerm Q] getNet] getName]
+        incr moved
+        foreach cell [lreverse $cells] {
+            set output [output_net $cell]
+            if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} {
+                break
+            }
+            set input [[lindex [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+            lappend nets [$input getName]
+            incr removed
+        }
+    }
+    puts "ECO: $moved Gray first stages moved onto their register's net, $removed repair cells left without a load taken out"
+    if {$moved > 0} {
+        set live {}
+        foreach name [lsort -unique $nets] {
+            set net [$::block findNet $name]
+            if {$net ne "NULL"} {
+                lappend live $net
+            }
+        }
+        route_nets_again $live
+    }
+}
+
+proc check_gray_first_stages {} {
+    set launches [gray_launches]
+    foreach launch $launches {
+        lassign $launch register stage cells
+        if {[llength $cells] > 0} {
+            error "the first stage of Gray register [$register getName] sits behind [llength $cells] cells"
+        }
+    }
+    puts "ECO: [llength $launches] Gray registers drive their first synchronizer stage directly"
+}
+
 # The tool's own routed repair, where the tools give one, takes the place of the round below.
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     if {[info exists ::env(ROUTE_THREADS)]} {
@@ -442,6 +552,7 @@ if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     }
 }
 
+connect_gray_first_stages
 mend_npc_cells
 patch_metal_holes
 set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
@@ -462,6 +573,8 @@ mend_npc_fillers
 global_connect
 density_fill -rules $::env(FILL_RULES)
 check_placement -verbose
+
+check_gray_first_stages
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)
