@@ -31,3 +31,10 @@ R28,ab1e6cc,ECO round on R23's routed layout,+0.262,0.00,+0.097,0,,,,12_drc_and_
 R29,ab1e6cc+,ECO round on R23's routed layout,+0.127,,+0.095,0,,,,12_drc_and_last_slew.rst
 R30,0621c04,ECO round on R23's routed layout,+0.262,0.00,+0.097,0,,,,12_drc_and_last_slew.rst
 R31,c40afd4,whole sign-off from a clean checkout,+0.262,0.00,+0.097,0,0,961620,88019,13_release_1_1.rst
+R32,23cb7be+,ECO round,+0.179,,+0.096,,,,,14_trunk_tree.rst
+R33,f1ab18d+,ECO round,+0.405,,+0.097,,,,,14_trunk_tree.rst
+R34,f1ab18d+,ECO round,+0.221,,+0.099,,,,,14_trunk_tree.rst
+R35,92ab857+,global route,-3.160,,,,,,,14_trunk_tree.rst
+R36,f127ff2,ECO round on R33's routed layout,+0.405,,+0.097,,,,,14_trunk_tree.rst
+R37,23cb7be+,ECO round,+0.132,,+0.098,,,,,14_trunk_tree.rst
+R38,23cb7be+,ECO round,-0.025,,+0.102,,,,,14_trunk_tree.rst
