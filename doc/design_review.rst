@@ -126,10 +126,14 @@ First review
      - The core tree from the centre to 16 taps needed about 1.9 ns against
        1.3 ns planned, for 4.05 to 4.7 ns of insertion delay against 4.0 ns.
      - High
-     - Budget split into 1.25 ns for the mux and spine, 1.6 ns for a
-       three-level tree to 8 taps and 1.1 ns for the leaves, with
-       double-width, double-spaced clock wires.
-     - Clock insertion and skew report, from the first placed database on
+     - First a budget of 1.25 ns for the mux and spine, 1.6 ns for a
+       three-level tree to 8 taps and 1.1 ns for the leaves, which three
+       designs missed. The fourth design replaces the spine and tree with a
+       trunk along the whole length, 56 small taps and the early taps held
+       back, with a budget of 0.45 ns for the mux, 2.15 ns for the trunk,
+       0.45 ns for the tap cell and 1.0 ns for the leaves.
+     - Clock insertion and skew report, from the clock tree database on
+       (run R39: 3.612 ns, skew 0.548 ns at ss)
 
 Second review
 =============

@@ -8,13 +8,13 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-The figures come from run R31, the layout that the hand-off of release 1.1
+The figures come from run R39, the layout that the hand-off of release 1.2
 is built from, and from its reports.
 
 Outline and pins
 ================
 
-The die is 5,190.64 um x 1,047.20 um (DEF of run R31). Every signal pin
+The die is 5,190.64 um x 1,047.20 um (DEF of run R39). Every signal pin
 sits on the north, south or west edge, and the east edge carries only the ends
 of the met5 straps.
 
@@ -26,7 +26,7 @@ of the met5 straps.
      - Pins
      - Count
      - Layer
-     - Span along the edge (um, run R31)
+     - Span along the edge (um, run R39)
    * - North
      - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of the eleven
        lanes
@@ -99,11 +99,11 @@ of it.
    * - Figure at ss, 1.60 V
      - VDD
      - VSS
-   * - Static IR drop (run R31)
-     - 1.92% (30.7 mV)
-     - 1.76% (28.2 mV)
-   * - Power with the workload's activity (run R31)
-     - 169.2 mW
+   * - Static IR drop (run R39)
+     - 1.93% (30.8 mV)
+     - 1.78% (28.5 mV)
+   * - Power with the workload's activity (run R39)
+     - 170.5 mW
      -
 
 Both figures are estimates, because each SRAM counts a fixed 8 mW (see
@@ -120,26 +120,26 @@ Clocks
      - Frequency
      - Edge
      - Limit at ss: insertion / skew (ns)
-     - Run R31 at ss: insertion / skew (ns)
-     - Run R31 at ff: insertion / skew (ns)
+     - Run R39 at ss: insertion / skew (ns)
+     - Run R39 at ff: insertion / skew (ns)
    * - ``core_clk``
      - 80.16 MHz
      - West
      - 4.0 / 0.8
-     - 4.475 / 0.569
-     - 1.699 / 0.204
+     - 3.612 / 0.548
+     - 1.390 / 0.275
    * - ``rx_clk[i]``
      - 80.16 MHz
      - North
      - 3.0 / 0.5
-     - 2.649 / 0.367 (worst lanes)
-     - 0.890 / 0.112 (worst lanes)
+     - 2.634 / 0.342 (worst lanes)
+     - 0.901 / 0.112 (worst lanes)
    * - ``ro_clk``
      - 40 MHz
      - South
      - 3.0 / 0.5
-     - 2.030 / 0.155
-     - 0.744 / 0.053
+     - 2.033 / 0.153
+     - 0.745 / 0.052
    * - ``scan_clk``
      - 25 MHz
      - West
@@ -163,18 +163,18 @@ the clock tree delay of each clock pin, and the mean lies between them.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register arrival (ns, run R31)
+   * - Mean register arrival (ns, run R39)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - 4.095
-     - 2.380
-     - 1.629
+     - 3.314
+     - 1.909
+     - 1.296
    * - ``ro_clk``
-     - 1.927
-     - 1.075
-     - 0.720
+     - 1.942
+     - 1.084
+     - 0.725
 
 Resets
 ======
@@ -267,18 +267,18 @@ slack to within 25 ps.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Worst port slack through the views (ns, run R31)
+   * - Worst port slack through the views (ns, run R39)
      - ss
      - tt
      - ff
    * - Setup
-     - 0.721
-     - 1.020
-     - 0.993
+     - 0.580
+     - 0.911
+     - 0.920
    * - Hold
-     - 1.161
-     - 0.547
-     - 0.327
+     - 0.873
+     - 0.461
+     - 0.280
 
 Gray pointer buses
 ==================
@@ -289,12 +289,12 @@ derandomizer's write and read pointers cross between ``core_clk`` and
 stage, which is placed beside it. The limits are 6.0 ns for that delay and
 1.0 ns for the skew between the bits of a bus, at ss with on-chip variation.
 
-In run R31 the longest flight at ss is 1.752 ns and the largest skew
-0.861 ns, both on lane 6's write pointer, whose bit 3 also feeds the lane's
-write logic and reaches its synchronizer through the repair's buffers. Every
-bus meets both limits at both corners. The table, generated from the Gray
-report by ``python3 scripts/gray_table.py --run R31
-build/jep_slice/gray_eco.log``, is in the runs (Gray pointer buses, run R31).
+In run R39 the longest flight at ss is 1.011 ns and the largest skew
+0.203 ns, on lane 0's and lane 6's write pointers. Every Gray register drives
+its first synchronizer stage directly, without a repair buffer between them,
+and every bus meets both limits at both corners. The table, generated from the
+Gray report by ``python3 scripts/gray_table.py --run R39
+build/jep_slice/gray_eco.log``, is in the runs (Gray pointer buses, run R39).
 
 Test mode
 =========

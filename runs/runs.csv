@@ -38,3 +38,4 @@ R35,92ab857+,global route,-3.160,,,,,,,14_trunk_tree.rst
 R36,f127ff2,ECO round on R33's routed layout,+0.405,,+0.097,,,,,14_trunk_tree.rst
 R37,23cb7be+,ECO round,+0.132,,+0.098,,,,,14_trunk_tree.rst
 R38,23cb7be+,ECO round,-0.025,,+0.102,,,,,14_trunk_tree.rst
+R39,4cc9b9d,whole sign-off from a clean checkout,+0.463,0.00,+0.098,0,0,963706,87956,15_release_1_2.rst

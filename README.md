@@ -10,46 +10,47 @@ block with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros on a 5:1 outline of
 5,190.64 um x 1,047.20 um, with an 80.16 MHz core clock, eleven asynchronous lane
 clocks, a 40 MHz readout clock and full scan.
 
-![Routed layout, run R31](doc/images/layout.png)
+![Routed layout, run R39](doc/images/layout.png)
 
-**The `signoff` command gives SIGNOFF PASS, but one target of the specification is still missed, so the design is not signed off at all its targets.** Run R31, made
-from a clean checkout of commit c40afd4 by `make signoff SIGNOFF_OPTIONS=--record`,
-passes all 29 check groups that apply, DRC and LVS among them, with nothing
-left in the pending list under them. This is release 1.1. One target of the
-specification is still missed and listed in the pending list: the core clock
-insertion, 4.475 ns against 4.0 ns after three tree designs, which the
-project's own clock report judges, so `make signoff` as a whole still ends
-in failure on that report. Timing through the SRAMs rests on their
-typical-only Liberty view with a 10% derate and is an estimate, and so are
-the power figures. The figures below come from run R31 (commit c40afd4) unless
-a row names another run, and the run records are in `runs/` (R31: runs
-record 13; the fixes that led to it: runs record 12).
+**The design is signed off at every target of the specification.** Run R39,
+made from a clean checkout of commit 4cc9b9d by `make signoff
+SIGNOFF_OPTIONS=--record`, ends in SIGNOFF PASS from the `signoff` command,
+with all 29 check groups that apply passing, DRC and LVS among them, and with
+every one of the project's own reports and checks passing, so `make signoff`
+exits 0. The pending list is empty. This is release 1.2. Timing through the
+SRAMs rests on their typical-only Liberty view with a 10% derate and is an
+estimate, and so are the power figures. The figures below come from run R39
+(commit 4cc9b9d) unless a row names another run, and the run records are in
+`runs/` (R39: runs record 15; the clock tree and Gray work that led to it:
+runs record 14).
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.262 ns (tt +0.933, ff +0.935) | signoff |
-| Hold, functional mode, 50 ps uncertainty | >= 0 | +0.097 ns at ff (ss +0.335, tt +0.162) | signoff |
-| Setup and hold, shift mode | >= 0 | setup +3.333 ns at ss, hold +0.106 ns at ff, outputs included | signoff |
-| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.442 ns (shift, ss) | signoff |
-| Core clock insertion / skew at ss | 4.0 / 0.8 ns | **4.475** / 0.569 ns (best insertion 4.163 ns, R15) | clock report |
-| Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.649 / 0.367 ns (worst lanes) | clock report |
-| ro_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.030 / 0.155 ns | clock report |
-| Clock-pin slew at tt | 150 ps | 127.6 ps, 0 of 13,956 pins over | signoff |
-| Slew, capacitance and fanout at every corner | Liberty and 0.5 ns | 0 pins over; worst slew 0.360 ns at ss | signoff |
+| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.463 ns (tt +0.837, ff +0.872) | signoff |
+| Hold, functional mode, 50 ps uncertainty | >= 0 | +0.098 ns at ff (ss +0.511, tt +0.211) | signoff |
+| Setup and hold, shift mode | >= 0 | setup +3.827 ns at ss, hold +0.098 ns at ff, outputs included | signoff |
+| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.575 ns (shift, ss) | signoff |
+| Core clock insertion / skew at ss | 4.0 / 0.8 ns | 3.612 / 0.548 ns (ff 1.390 / 0.275 ns) | clock report |
+| Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.634 / 0.342 ns (worst lanes) | clock report |
+| ro_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.033 / 0.153 ns | clock report |
+| Clock-pin slew at tt | 150 ps | 141.6 ps, 0 of 13,956 pins over | signoff |
+| Slew, capacitance and fanout at every corner | Liberty and 0.5 ns | 0 pins over; worst slew 0.359 ns at ss | signoff |
 | A buffer at every port that switches | pass | pass | signoff |
-| Gray pointer buses, launch to first synchronizer / bit-to-bit skew, ss | 6.0 / 1.0 ns | 1.752 / 0.861 ns (lane 6; ff 0.561 / 0.283) | Gray report |
+| Gray pointer buses, launch to first synchronizer / bit-to-bit skew, ss | 6.0 / 1.0 ns | 1.011 ns (lane 0) / 0.203 ns (lane 6); ff 0.356 / 0.088 ns | Gray report |
 | Aligned read to result register, routed netlist at ss and ff | <= 12 cycles, same in every case | 10 cycles in all 64 cases at each corner | latency simulation |
 | Aligned read to result register, bench | <= 12 cycles | 10 cycles | signoff goals |
 | Throughput | 1 crossing / 2 cycles | 2.0 cycles a crossing | signoff goals |
 | Accepts dropped at 1 in 40 crossings | 0 | 0 | signoff goals |
-| Static IR drop at ss, met5 fed at its ends, 8 mW per SRAM | 3% | 1.92% VDD (30.7 mV), 1.76% VSS (28.2 mV) | signoff |
+| Static IR drop at ss, met5 fed at its ends, 8 mW per SRAM | 3% | 1.93% VDD (30.8 mV), 1.78% VSS (28.5 mV) | signoff |
 | Die area | <= 5,450,000 um2 | 5,435,638 um2 (5,190.64 um x 1,047.20 um) | signoff goals |
 | DRC (kit deck, 236 rules) | no marker | no marker | signoff |
-| LVS | clean | clean (387,112 instances, SRAMs as the kit's black boxes) | signoff |
+| LVS | clean | clean (386,510 instances, SRAMs as the kit's black boxes) | signoff |
 | Router and antenna checks | no marker | clean | signoff |
-| Equivalence, RTL match, crossings, structure, constraints, exceptions | pass | pass | signoff |
+| Final netlist against the synthesized netlist (equiv) | pass | pass | signoff |
+| Final netlist against the RTL (rtl) | full proof | the `signoff` rtl group passes with 1,085 of 42,377 compare points on 20,000 random cycles (wide sums, products and CRC trees); the project's `final-equiv` check proves all of them in two steps (stitched netlist against the RTL, final netlist against the stitched one) | signoff, own checks |
+| Crossings, structure, constraints, exceptions | pass | pass | signoff |
 | Bench on RTL and gate-level netlists | pass | 28 of 28 bench items, 24 of 24 gate-level items | signoff |
 | Coverage lines / branches | 90% | 99.7% / 98.8% | signoff |
 | Mutants all / control | 85% / 70% | 93.3% / 90% | signoff |
@@ -59,26 +60,26 @@ record 13; the fixes that led to it: runs record 12).
 | Late core reset release of each lane | results unchanged | unchanged | own checks |
 | No unknown output after reset (RTL and netlist) | pass | pass | own checks |
 | Hand-off views read back against the layout | pass | LEF, GDS, netlists and SPEF at ss, tt, ff; port slack within 25 ps | `make handoff` |
-| Utilization | 45% start | 45.0% at the floorplan, 50.9% final | signoff |
-| Cells | 38,000 estimated | 55,149 synthesized, 88,019 placed (corrected plan in the specification) | signoff |
-| Power (workload) | | 169.2 mW, an estimate | signoff |
+| Utilization | 45% start | 45.0% at the floorplan, 49.8% final | signoff |
+| Cells | 38,000 estimated | 55,143 synthesized (the six SRAMs aside), 87,956 placed (corrected plan in the specification) | signoff |
+| Power (workload) | | 170.5 mW, an estimate | signoff |
 
 `BUFFER_DEPTH` is 7, the smallest legal value. With it the design
-synthesizes to 55,149 cells against the statement of work's estimate of about
-38,000; the specification gives the corrected plan, measured by unit.
+synthesizes to 55,143 cells and six SRAMs against the statement of work's
+estimate of about 38,000; the specification gives the corrected plan,
+measured by unit.
 
 ## Open items
 
-- Core clock insertion at ss: 4.475 ns against 4.0 ns (best 4.163 ns, R15),
-  after three tree designs; the leaves of the crowded centre eighths stay
-  over their budget, and moving the spine's last inverter to bring the
-  centre inverters under the slew limit added 0.08 ns (runs records 09
-  and 12). It is in the pending list, and the project's clock report fails
-  on it.
-- Lane 6's Gray bus has 0.861 ns of skew against 1.0 ns: bit 3's launch
-  register also feeds the lane's write logic, which setup repair buffered,
-  and the synchronizer hangs behind those buffers (runs record 13). Within
-  the limit, not mended.
+- The `signoff` command's own rtl group leaves 1,085 compare points to random
+  runs; the full proof of them is the project's `final-equiv` check, which
+  covers functional mode only (`scan_en` and `test_mode` at 0), starts from
+  reset and takes the copies of a clock gate to power up alike (runs
+  record 15).
+- The core clock's skew comes out at 0.548 ns after routing, against the
+  0.3 ns that the clock tree stage aims for on the placement estimate, and
+  its trunk is 0.023 ns inside its budget (runs record 14).
+- Clock-pin slew at tt is 141.6 ps against 150 ps, on a lane 0 register.
 - The ECO stage keeps npc spacing and metal hole areas with the project's
   own finders (`scripts/layout_mend.py`), which know only those two rules;
   the kit's deck in the `signoff` command stays the only DRC.
@@ -92,13 +93,15 @@ synthesizes to 55,149 cells against the statement of work's estimate of about
 
 ## Releases
 
-Release 1.1 is the layout of commit c40afd4, built and judged by run R31 from
-a clean checkout (`runs/13_release_1_1.rst`); the integration guide gives its
+Release 1.2 is the layout of commit 4cc9b9d, built and judged by run R39 from
+a clean checkout (`runs/15_release_1_2.rst`); the integration guide gives its
 figures, and `runs/signoff.csv` holds the figures that the `signoff` command
-recorded from it. Release 1.0 (commit e14e887, run R18,
-`runs/10_release_1_0.rst`) was the hand-off before it; its sign-off failed on
-clocks and electrical. Between the two, the flow changed its clock tree,
-port buffering and ECO stage, and no RTL or constraint.
+recorded from it. Against release 1.1 it has the fourth core clock design (a
+trunk with 56 taps, insertion 3.612 ns against 4.475 ns) and Gray first
+stages driven directly by their registers, and no RTL or constraint changed.
+Release 1.1 (commit c40afd4, run R31, `runs/13_release_1_1.rst`) missed the
+core clock insertion; release 1.0 (commit e14e887, run R18,
+`runs/10_release_1_0.rst`) failed on clocks and electrical.
 
 ## Building
 
@@ -114,7 +117,7 @@ project's sign-off: only its SIGNOFF PASS signs the design off.
 | `make gds eco` | Clock trees, routing, finish, the ECO round and the GDS of its result |
 | `make handoff` | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, the SDCs and the pin order file in `build/jep_slice/handoff`, each view read back against the layout |
 | `make signoff` | The whole flow, the hand-off, the clock and Gray-bus reports, the project's own checks and the whole `signoff` run (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
-| `make signoff-own` | Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization |
+| `make signoff-own` | Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization |
 
 The ECO round is the flow's last stage, and its layout (`eco`) is the one that
 the hand-off and the sign-off read. `RESULT=final` selects the layout before
@@ -136,7 +139,7 @@ report, a review or a failing test.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | One layout script per stage |
 | `scripts/` | The project's own checks and flow utilities |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration and locked limits (the pending list, empty in release 1.2, goes here as `signoff/pending`) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and their records |
