@@ -234,6 +234,30 @@ The following also affect alignment.
 * A lane with its ``LANE_ENABLE`` bit at 0 contributes zero towers and sets no
   flag, while its alignment runs as usual.
 
+Element masks
+-------------
+
+Each element can also be taken out alone. Bit e of ``ELEMENT_MASK_p``
+(p = 0 to 10) masks the element at (eta e, phi p), that is tower e of lane p:
+a masked element reads 0 in the element map, whatever the lane sends, and so
+counts as 0 in every use of the map: the clusters, the 4x4 sums, the local
+maxima, the thresholds and multiplicities, the RoI map, the row sums, ``res_et``,
+``res_ex``, ``res_ey`` and ``res_flags[2]``. A masked saturated tower therefore
+sets no flag. An element mask changes no lane's alignment and no lane flag:
+``res_flags[0]`` and ``res_flags[1]`` follow the lane as if no element of it
+were masked. With all eight bits of ``ELEMENT_MASK_p`` set, the result bus
+carries the same ``res_mult``, ``res_roi``, ``res_et``, ``res_ex``, ``res_ey``
+and ``res_flags[3:2]`` as with bit p of ``LANE_ENABLE`` at 0; ``res_flags[1:0]``
+still count lane p as enabled.
+
+A write to ``ELEMENT_MASK_p`` takes effect at the first load of the element map
+after the core cycle that applies it. The map of crossing n loads at the edge
+that ends the cycle in which r = 2n + 2, so a write applied in the cycle in
+which r = x (read crossing n = floor(x / 2)) masks crossing n and every later
+crossing, and leaves crossing n - 1 unmasked. Because writes are applied only
+while the read crossing is in 3450 to 3563 (see Configuration), the first
+crossing masked is always a crossing of the abort gap.
+
 For a lane to be aligned, its frames must arrive inside the read window, which
 the specification derives and which ``READ_DELAY`` places.
 
@@ -244,7 +268,9 @@ Elements and window sums
 ------------------------
 
 The element at (eta e, phi p) is formed from tower e of lane p. It is 1023 if
-EM ET or hadronic ET is 255, and EM ET + hadronic ET otherwise (10 bits).
+EM ET or hadronic ET is 255, and EM ET + hadronic ET otherwise (10 bits). It
+is 0 in a crossing in which lane p contributes zero towers (see Alignment and
+masking) and while its bit of ``ELEMENT_MASK_p`` is set.
 
 * The 2x2 cluster C(e, p) is the sum of the elements (e, p), (e + 1, p),
   (e, p + 1) and (e + 1, p + 1), 12 bits, and is 4095 if any of the four is
@@ -292,7 +318,8 @@ Flags
    * - ``res_flags[1]``
      - At least one enabled, aligned lane failed a check in this crossing
    * - ``res_flags[2]``
-     - At least one element of the map is 1023
+     - At least one element of the map is 1023 (a masked element is 0 in the
+       map)
    * - ``res_flags[3]``
      - ``res_ex`` or ``res_ey`` was clipped
 
@@ -431,6 +458,11 @@ Registers
      - [11:0] cos, [27:16] sin
      - 0
      - Two's complement, value / 1024
+   * - 0x28 + p, p = 0 to 10
+     - ``ELEMENT_MASK_p``
+     - [7:0]
+     - 0
+     - Bit e masks the element at (eta e, phi p); see Element masks
    * - 0x20
      - ``LANE_STATUS``
      - [10:0]

@@ -42,8 +42,8 @@ Units and data flow
        checks, crossing-0 search and lane masking.
    * - ``element_adder``
      - core_clk
-     - 44 adders used for word A and then word B, loading the masked
-       88-element map register.
+     - 44 adders used for word A and then word B, loading the 88-element map
+       register, masked by lane and by element.
    * - ``window_stage``
      - core_clk
      - 2x2 and 4x4 sums, local maximum at the 32 core positions, eight
@@ -54,8 +54,8 @@ Units and data flow
        sin, ET, Ex and Ey.
    * - ``config_regs``
      - core_clk
-     - Configuration registers, payload handshake from lane 0 and read-back
-       requests.
+     - Configuration registers, the eleven element mask registers, payload
+       handshake from lane 0 and read-back requests.
    * - ``readout``
      - core_clk, ro_clk
      - Pipeline memory ``u_pipe0`` to ``u_pipe3``, accept queue, copy engine,
@@ -128,7 +128,7 @@ crossing n. The table gives the edge at which each register loads.
      - Word B of every lane, element sums of word A (first use of the 44
        adders)
    * - S\ :sub:`n` + 2
-     - Element map register (88 x 10 bits, masked), with the elements of word
+     - Element map register (88 x 10 bits, masked by lane and by element), with the elements of word
        B from the second use of the adders, the crossing number and the lane
        flags
    * - S\ :sub:`n` + 3 to S\ :sub:`n` + 9
@@ -141,6 +141,33 @@ The result latency is therefore 10 core cycles from the aligned read of word A
 to the load of the result register, against a limit of 12. A new crossing
 enters every two cycles, which lets the adders and the multipliers serve both
 halves of a crossing.
+
+Element masks
+-------------
+
+Each of the eleven registers ``ELEMENT_MASK_p`` (8 bits, address 0x28 + p)
+lives in ``config_regs``, beside the other configuration registers, and is
+written, read back and reset like them: the block reset clears it, and a
+write is applied only in the configuration gate. Its bit e stops element
+(eta e, phi p) at the load of the map register: that element loads
+(lane p used and mask bit clear) ? sum : 0, where the sum comes from the
+first use of the adders for eta 0 to 3 (word A) and from the second use for
+eta 4 to 7 (word B). The mask adds one gate to the map register's input and no
+register stage, so the pipeline table is unchanged. Everything that reads the
+map, the window stage, the energy sums and the saturation flag, sees a masked
+element as 0 without any change of its own.
+
+A command is applied in one core cycle and the mask register loads at the
+edge that ends it. The map of crossing n loads at S\ :sub:`n` + 2, the edge
+that ends the cycle in which r = 2n + 2. A write applied in the cycle in which
+r = x therefore first reaches the map of crossing floor(x / 2): for x = 2n the
+map of crossing n - 1 loads at the same edge as the mask and still takes the
+old value, and for x = 2n + 1 it has loaded one cycle earlier. The interface
+description states the same rule in terms of the read crossing.
+
+The 88 mask flip-flops are scan flip-flops on the core clock and join a
+``core_clk`` chain. In the layout they are added to release 1.2's routed
+database by the functional ECO described under Functional ECO of release 1.3.
 
 Clocks and resets
 =================
@@ -610,7 +637,9 @@ Verification
 ============
 
 The RTL is frozen at commit b9aba2a. A later change needs a reason from a report, a review or a
-failing test.
+failing test. The one change since is the element masks (``ELEMENT_MASK_p``,
+see Element masks), made for that new function alone; release 1.3 carries it,
+brought into the layout of release 1.2 by a functional ECO.
 
 The testbench ``jep_slice_tb`` computes its expected values from an equivalent
 model inside the testbench, written from this specification and the interface
