@@ -136,7 +136,9 @@ The ``signoff`` command's verdict lines, as printed:
    SIGNOFF PASS jep_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Figures from the sign-off reports: setup +0.463 ns at ss (tt +0.837, ff
-+0.872); hold +0.098 ns at ff (ss +0.511, tt +0.211; removal at ff +0.101);
++0.872); functional hold and removal (figures hold_slack_func_*) +0.098 ns
+at ff, +0.378 ns at ss and +0.176 ns at tt, where a removal item binds (the
+hold items alone give +0.511 and +0.211 ns, the same paths as in shift mode);
 shift setup +3.827 ns at ss, hold +0.098 ns at ff. No pin over a slew,
 capacitance or fanout limit at any corner (worst slew 0.359 ns at ss, on an
 SRAM address pin); clock-pin slew at tt 141.6 ps at worst on 13,956 pins;

@@ -29,7 +29,7 @@ runs record 14).
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.463 ns (tt +0.837, ff +0.872) | signoff |
-| Hold, functional mode, 50 ps uncertainty | >= 0 | +0.098 ns at ff (ss +0.511, tt +0.211) | signoff |
+| Hold and removal, functional mode, 50 ps uncertainty | >= 0 | +0.098 ns at ff (ss +0.378, tt +0.176), figures hold_slack_func_* | signoff |
 | Setup and hold, shift mode | >= 0 | setup +3.827 ns at ss, hold +0.098 ns at ff, outputs included | signoff |
 | Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.575 ns (shift, ss) | signoff |
 | Core clock insertion / skew at ss | 4.0 / 0.8 ns | 3.612 / 0.548 ns (ff 1.390 / 0.275 ns) | clock report |
