@@ -248,11 +248,13 @@ sets no flag. An element mask changes no lane's alignment and no lane flag:
 were masked. With all eight bits of ``ELEMENT_MASK_p`` set, the result bus
 carries the same ``res_mult``, ``res_roi``, ``res_et``, ``res_ex``, ``res_ey``
 and ``res_flags[3:2]`` as with bit p of ``LANE_ENABLE`` at 0; ``res_flags[1:0]``
-still count lane p as enabled.
+still count lane p as enabled. The readout records then differ in bits 117:116
+alone. The masks are cleared by ``rst_n`` only: a lane reset and a write of
+``READ_DELAY`` leave them as they are.
 
 A write to ``ELEMENT_MASK_p`` takes effect at the first load of the element map
 after the core cycle that applies it. The map of crossing n loads at the edge
-that ends the cycle in which r = 2n + 2, so a write applied in the cycle in
+that ends the cycle in which r = (2n + 2) mod 7128, so a write applied in the cycle in
 which r = x (read crossing n = floor(x / 2)) masks crossing n and every later
 crossing, and leaves crossing n - 1 unmasked. Because writes are applied only
 while the read crossing is in 3450 to 3563 (see Configuration), the first
@@ -314,7 +316,8 @@ Flags
    * - Bit
      - Set when
    * - ``res_flags[0]``
-     - At least one enabled lane is masked in this crossing
+     - At least one enabled lane is masked in this crossing (not aligned, or
+       failed a check); element masks do not count
    * - ``res_flags[1]``
      - At least one enabled, aligned lane failed a check in this crossing
    * - ``res_flags[2]``
@@ -458,11 +461,6 @@ Registers
      - [11:0] cos, [27:16] sin
      - 0
      - Two's complement, value / 1024
-   * - 0x28 + p, p = 0 to 10
-     - ``ELEMENT_MASK_p``
-     - [7:0]
-     - 0
-     - Bit e masks the element at (eta e, phi p); see Element masks
    * - 0x20
      - ``LANE_STATUS``
      - [10:0]
@@ -473,6 +471,11 @@ Registers
      - [31:0]
      - 0x4A455031
      - Read-only
+   * - 0x28 + p, p = 0 to 10
+     - ``ELEMENT_MASK_p``
+     - [7:0]
+     - 0
+     - Bit e masks the element at (eta e, phi p). See Element masks.
 
 Unlisted addresses read 0, and writes to them or to a read-only register are
 ignored. Unused bits read 0.
@@ -653,7 +656,9 @@ queue or memory. Where the order is free, every listed outcome is correct.
    * - A configuration write while crossings are in the datapath
      - The gate allows it only when every crossing in flight lies in the
        abort gap. Results of abort-gap crossings may use the old or the new
-       settings. Crossings 0 to 3443 never see a change.
+       settings, except that a write of ``ELEMENT_MASK_p`` first masks the
+       crossing that Element masks gives. Crossings 0 to 3443 never see a
+       change.
    * - A write of ``ACCEPT_LATENCY`` with accepts queued
      - Queued accepts keep the rows latched at their arrival.
    * - A write of ``EVENT_CROSSINGS`` with accepts queued
