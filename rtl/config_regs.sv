@@ -18,6 +18,7 @@ module config_regs (
     output logic [7:0]   threshold_select,
     output logic [95:0]  coeff_cos,
     output logic [95:0]  coeff_sin,
+    output logic [87:0]  element_mask,
     output logic         rb_valid,
     output logic [7:0]   rb_addr,
     output logic [15:0]  rb_tag,
@@ -100,6 +101,7 @@ module config_regs (
             threshold_select <= '0;
             coeff_cos        <= '0;
             coeff_sin        <= '0;
+            element_mask     <= '0;
         end else begin
             read_delay_write <= 1'b0;
             if (write) begin
@@ -136,6 +138,13 @@ module config_regs (
                             end
                         end
                     end
+                    8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F, 8'h30, 8'h31, 8'h32: begin
+                        for (int phi = 0; phi < 11; phi++) begin
+                            if (command_addr == 8'(8'h28 + phi)) begin
+                                element_mask[8*phi +: 8] <= command_data[7:0];
+                            end
+                        end
+                    end
                     default: ;
                 endcase
             end
@@ -164,6 +173,13 @@ module config_regs (
                 for (int index = 0; index < 8; index++) begin
                     if (command_addr[2:0] == 3'(index)) begin
                         read_value = {4'd0, coeff_sin[12*index +: 12], 4'd0, coeff_cos[12*index +: 12]};
+                    end
+                end
+            end
+            8'h28, 8'h29, 8'h2A, 8'h2B, 8'h2C, 8'h2D, 8'h2E, 8'h2F, 8'h30, 8'h31, 8'h32: begin
+                for (int phi = 0; phi < 11; phi++) begin
+                    if (command_addr == 8'(8'h28 + phi)) begin
+                        read_value = {24'd0, element_mask[8*phi +: 8]};
                     end
                 end
             end

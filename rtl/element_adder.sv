@@ -11,6 +11,7 @@ module element_adder #(
     input  logic                  aligned_valid,
     input  logic [11:0]           aligned_bcn,
     input  logic [1:0]            aligned_flags,
+    input  logic [LANES*8-1:0]    element_mask,
     output logic [LANES*80-1:0]   map_elements,
     output logic                  map_valid,
     output logic [11:0]           map_bcn,
@@ -46,7 +47,7 @@ module element_adder #(
         end
     end
 
-    // pass 2: element map, masked
+    // pass 2: element map, masked by lane and by element
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             map_elements <= '0;
@@ -58,8 +59,10 @@ module element_adder #(
             if (aligned_valid) begin
                 for (int lane = 0; lane < LANES; lane++) begin
                     for (int eta = 0; eta < 4; eta++) begin
-                        map_elements[10*(lane*8+eta) +: 10]   <= aligned_use[lane] ? first_sums[lane][eta] : '0;
-                        map_elements[10*(lane*8+eta+4) +: 10] <= aligned_use[lane] ? sums[lane][eta] : '0;
+                        map_elements[10*(lane*8+eta) +: 10]   <= (aligned_use[lane] && !element_mask[lane*8+eta])
+                                                                 ? first_sums[lane][eta] : '0;
+                        map_elements[10*(lane*8+eta+4) +: 10] <= (aligned_use[lane] && !element_mask[lane*8+eta+4])
+                                                                 ? sums[lane][eta] : '0;
                     end
                 end
                 map_bcn   <= aligned_bcn;

@@ -106,6 +106,7 @@ module jep_slice #(
     logic [7:0]   threshold_select;
     logic [95:0]  coeff_cos;
     logic [95:0]  coeff_sin;
+    logic [87:0]  element_mask;
     logic         rb_valid;
     logic [7:0]   rb_addr;
     logic [15:0]  rb_tag;
@@ -213,6 +214,7 @@ module jep_slice #(
         .aligned_valid   (aligned_valid),
         .aligned_bcn     (aligned_bcn),
         .aligned_flags   (aligned_flags),
+        .element_mask    (element_mask),
         .map_elements    (map_elements),
         .map_valid       (map_valid),
         .map_bcn         (map_bcn),
@@ -322,6 +324,7 @@ module jep_slice #(
         .threshold_select (threshold_select),
         .coeff_cos        (coeff_cos),
         .coeff_sin        (coeff_sin),
+        .element_mask     (element_mask),
         .rb_valid         (rb_valid),
         .rb_addr          (rb_addr),
         .rb_tag           (rb_tag),
