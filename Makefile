@@ -50,10 +50,11 @@ LAYOUT_ENV = NETLIST=$(OUT)/synth.v PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) --lef $(SC_LEF) \
 	--lef $(MACRO_LEF)
 
-# the layout that the outputs and reports come from: eco, the repaired layout, or final before the repair
-RESULT ?= eco
+# The layout that the outputs and reports come from: patch, release 1.2's layout with the functional ECO;
+# eco, the repaired layout of a full run of the flow; or final, before its repair.
+RESULT ?= patch
 
-.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco \
+.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco patch \
 	ci-flow check-floorplan picture clean FORCE
 
 synth: $(OUT)/synth.v
@@ -70,6 +71,7 @@ gds: $(OUT)/$(RESULT).gds
 clock-report: $(OUT)/clock_$(RESULT).log
 gray-report: $(OUT)/gray_$(RESULT).log
 eco: $(OUT)/eco.odb
+patch: $(OUT)/patch.odb
 ci-flow: $(OUT)/place_global.odb $(OUT)/check_floorplan.log
 
 # Each stage keeps a checksum of its inputs, rewritten only when it changes, so that a stage is redone for
@@ -99,7 +101,7 @@ STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
 STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
-STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)
 
@@ -200,6 +202,51 @@ $(OUT)/final.odb: $(OUT)/final.sum
 $(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
 $(OUT)/eco.odb: $(OUT)/eco.sum
 	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK))
+
+# Release 1.2 is rebuilt from its own commit, in a folder of its own, exactly as its sign-off run built it,
+# and is the start of the functional ECO. Its layout must come out byte for byte as it did then.
+RELEASE_1_2_COMMIT := 4cc9b9d8aa6bb5868b1e6563c9df00be87ba7e9e
+RELEASE_1_2_DEF_SHA256 := 2931f0fb4559a81c659b2f0694c32d2d299d246d2593d90cac883f63411f28f5
+RELEASE_1_2 := $(BUILD)/release_1_2
+RELEASE_1_2_OUT := $(RELEASE_1_2)/build/$(DESIGN)
+PATCH_START := $(RELEASE_1_2_OUT)/eco
+
+.PHONY: release-1.2
+release-1.2: $(PATCH_START).odb
+
+$(RELEASE_1_2)/source/Makefile:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "release 1.2: commit $(RELEASE_1_2_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_1_2)/source && mkdir -p $(RELEASE_1_2)/source
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/source
+
+# The release's own settings hold: nothing of this make call reaches the inner one.
+$(PATCH_START).odb: $(RELEASE_1_2)/source/Makefile
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_2)/source eco BUILD=$(abspath $(RELEASE_1_2))/build
+	@echo "$(RELEASE_1_2_DEF_SHA256)  $(PATCH_START).def" | sha256sum --check --quiet \
+		|| { echo "release 1.2: the rebuilt layout differs from the released one"; exit 1; }
+	@echo "release 1.2: layout rebuilt as released"
+
+$(PATCH_START).def: $(PATCH_START).odb
+	@test -f $@
+
+# The patch: what the new netlist has and the start lacks, as edits of the start's database
+$(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_LIB)
+	@mkdir -p $(OUT)/reports
+	python3 scripts/eco_patch.py --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
+		--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' --tcl $@.tmp --report $(OUT)/reports/patch.json
+	mv $@.tmp $@
+
+STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
+	flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) \
+	scripts/layout_mend.py $(CELL_GDS)
+STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
+
+$(OUT)/patch.sum: $(OUT)/patch.tcl $(OUT)/fill.json
+$(OUT)/patch.odb: $(OUT)/patch.sum
+	$(call layout_stage,patch,$(PATCH_START).odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) PATCH_TCL=$(OUT)/patch.tcl \
+		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK))
+	@grep -E '^Patch:' $(OUT)/logs/patch.log
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.

@@ -53,6 +53,8 @@ CLASS_TITLES = {key: title for key, title, counted in CLASSES}
 RULES = [
     ("names kept from synthesis", "synthesis, scan swap", "logic", "synthesized", "CORE"),
     ("``remapN``", "setup repair, rebuilt logic", "logic", r"remap\d+", "CORE"),
+    ("``eco_N``", "functional ECO, logic copied from the new netlist", "logic", r"eco_\d+", "CORE"),
+    ("``eco_gate_N``", "functional ECO, gates put in at a changed pin", "logic", r"eco_gate_\d+", "CORE"),
     ("``clock_spine_N``, ``clock_tap_N``, ``clock_fall_N*``", "clock tree script, core trunk and taps",
      "clock", r"clock_(spine_\d+|tap_\d+|fall_\d+(_repeat)?)", "CORE"),
     ("``scan_clock_spine_N``", "clock tree script, scan clock spine", "clock", r"scan_clock_spine_\d+", "CORE"),
@@ -437,6 +439,7 @@ def main():
     parser.add_argument("--build", default="build/jep_slice", help="build folder of the design")
     parser.add_argument("--netlist", help="synthesized netlist (default BUILD/synth.v)")
     parser.add_argument("--layout", help="layout DEF (default BUILD/final.def)")
+    parser.add_argument("--start-netlist", help="synthesized netlist of an ECO's start, whose names the layout keeps")
     parser.add_argument("--liberty", action="append", help="Liberty file, repeated (default: slow cells and BUILD/lib)")
     parser.add_argument("--lef", action="append", help="LEF file, repeated (default: kit cells and BUILD/lef)")
     parser.add_argument("--rst", help="write the tables to this reStructuredText file")
@@ -488,7 +491,11 @@ def main():
     # classify the layout by instance name
     print("cell_count: reading %s" % layout, flush=True)
     components, connections = read_def(layout)
-    by_rule, group_of = classify(components, rule_tests(instances, inputs, masters), masters)
+    named = dict(instances)
+    if args.start_netlist:
+        print("cell_count: reading %s" % args.start_netlist, flush=True)
+        named.update(read_netlist(args.start_netlist, cells)[0])
+    by_rule, group_of = classify(components, rule_tests(named, inputs, masters), masters)
     by_class = collections.Counter(group_of.values())
     counted = sum(by_class[key] for key, title, is_counted in CLASSES if is_counted)
     removed = sum(1 for name in instances if name not in components)
