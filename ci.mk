@@ -1,6 +1,7 @@
 # Checks that CI runs on every landing
 
-SIGNOFF_CONFIG := signoff/jep_slice.toml
+# release 1.2's layout with the functional ECO; signoff/jep_slice.toml judges a full run of the flow
+SIGNOFF_CONFIG := signoff/jep_slice_eco.toml
 CI_OUT = $(realpath $(BUILD))/ci
 
 include tools/equiv.mk

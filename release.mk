@@ -159,6 +159,6 @@ signoff: $(OUT)/$(RESULT).gds $(OUT)/scan_stitch.v handoff power-sources
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory gray-report || failed="$$failed gray-report"; \
 	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
-	signoff run signoff/jep_slice.toml -D result=$(RESULT) $(SIGNOFF_OPTIONS) --out $(realpath $(BUILD))/signoff/$(DESIGN) \
+	signoff run $(SIGNOFF_CONFIG) -D result=$(RESULT) $(SIGNOFF_OPTIONS) --out $(realpath $(BUILD))/signoff/$(DESIGN) \
 		|| failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
