@@ -197,3 +197,104 @@ Second review
        4-entry queue whose wait is included in the largest accept latency.
        An accept that finds the queue full is counted as dropped.
      - ``derand``, ``orbit``
+
+Review of the element masks
+===========================
+
+The plan of the element masks (``ELEMENT_MASK_p``) and of the functional ECO
+that brings them into release 1.2's layout was reviewed before the RTL was
+written, with the hunt aimed at faults between the parts. The review found the
+pipeline derivation of the first masked crossing, the read-back order within a
+payload and the equality of a fully masked lane with a disabled one sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every layout stage is keyed on the content of its inputs, so a changed
+       RTL would rebuild the whole layout rather than patch release 1.2, and
+       the final netlist proof would compare release 1.2's stitched netlist
+       with the new RTL.
+     - High
+     - Release 1.2 is rebuilt from its own commit in a folder of its own and
+       checked byte for byte against the released DEF. The ECO is a stage of
+       its own on that database. The proof takes the stitched netlist of the
+       new RTL as its first step.
+     - ``make release-1.2``, the final netlist proof, the ``frozen`` group
+   * - 2
+     - A flat 88-bit mask register read back as ``element_mask[p]`` returns
+       one bit, so ``ELEMENT_MASK_3`` written with 0xFF reads 0x00000001.
+     - Medium
+     - The read-back takes ``element_mask[8p +: 8]``, and the ECO takes the
+       register names from the new synthesized netlist.
+     - ``readback``, ``config_deposit``
+   * - 3
+     - The exact first masked crossing depends on when lane 0's request
+       clears its synchronizer, and the Contention table allowed abort-gap
+       crossings either setting.
+     - Medium
+     - The Contention table names the mask as the exception. The testbench's
+       model checks the first masked crossing of each command of a payload
+       exactly.
+     - ``config_deposit``
+   * - 4
+     - A mask flip-flop hung on a falling-edge branch loads at mid-cycle and
+       masks one crossing early, and a rise-to-fall scan link needs a lockup.
+     - Medium
+     - The patch hangs each new flip-flop on the nearest leaf that carries
+       the rising core clock, at most four new sinks a leaf, and links it
+       only between two flip-flops of that clock and edge.
+     - Clock report, scan shift check, hold at ff
+   * - 5
+     - The mask adds a gate to every map register input, and a locked start
+       cannot be repaired at those endpoints.
+     - Medium
+     - The mask enters where the lane's use term does, by one gate for each
+       element, and the patch's cells are repaired with the start held.
+     - ``slack`` group of the ECO run
+   * - 6
+     - New loads on nets of the start (the command register, the reset and
+       scan enable trees) with locked drivers can break slew and load limits.
+     - Medium
+     - At most eight new loads on any net of the start. A value whose nets
+       have no room is copied from the new netlist instead, and new nets are
+       buffered by the repair.
+     - ``electrical`` group of the ECO run
+   * - 7
+     - One contiguous segment of 88 flip-flops over the middle of the die
+       needs long scan links and lengthens one chain by 88.
+     - Medium
+     - Each new flip-flop goes into the nearest link between two flip-flops
+       of its clock and edge, and the scan checks trace the chains from the
+       final netlist.
+     - Scan shift and capture checks
+   * - 8
+     - The testbench model and the Python model had no registers at 0x28 to
+       0x32, and mutants such as a transposed index or a mask taken from the
+       first use of the adders would go unseen.
+     - Medium
+     - Both models carry the masks. The bench covers every class of
+       position, the flags, a fully masked lane against a disabled one, a
+       payload waiting for the gate, resets and read-back.
+     - ``config_deposit``, ``readback``, ``vectors``, ``mutants``
+   * - 9
+     - The lanes' own core resets release up to two cycles after the central
+       one, so a mask flip-flop on one of them would break the reset
+       structure.
+     - Low
+     - The patch takes the reset net by value, which only the central core
+       reset tree carries.
+     - Removal at ff, the four-state reset check
+   * - 10
+     - Wording: ``res_flags[0]`` read two ways, the register table was out of
+       order, the map load's r needs mod 7128, and a lane reset or a
+       ``READ_DELAY`` write left the masks unstated.
+     - Low
+     - The interface description was corrected on each point.
+     - Reading of the interface description
