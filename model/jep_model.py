@@ -19,6 +19,12 @@ ENERGY_PHIS = range(1, 9)
 CLUSTER_ETAS = range(1, 7)
 CLUSTER_PHIS = range(0, 10)
 
+ORBIT = 3564
+READ_PHASES = 2 * ORBIT
+GATE_FIRST = 6900
+GATE_LAST = 7127
+ELEMENT_MASK_BASE = 0x28
+
 CRC_POLY = 0x09
 CRC_BITS = 7
 EX_MIN = -32768
@@ -140,6 +146,12 @@ def element_map(towers):
             for phi in range(LANES)]
 
 
+def mask_elements(elements, element_masks):
+    """The map with element (eta e, phi p) at 0 where bit e of ELEMENT_MASK_p is set."""
+    return [[0 if element_masks[phi] >> eta & 1 else elements[phi][eta] for eta in range(ETAS)]
+            for phi in range(LANES)]
+
+
 # Window sums
 
 def cluster_sum(elements, eta, phi):
@@ -235,10 +247,13 @@ class Config:
     eta_mask: int = 0x3C
     thresholds: tuple = tuple(Threshold() for _ in range(8))
     coefficients: tuple = tuple(Coefficient() for _ in range(8))
+    element_masks: tuple = (0,) * LANES
 
     def __post_init__(self):
         if len(self.thresholds) != 8 or len(self.coefficients) != 8:
             raise ValueError("eight thresholds and eight coefficient pairs")
+        if len(self.element_masks) != LANES or not all(0 <= mask <= 0xFF for mask in self.element_masks):
+            raise ValueError("eleven element masks of 8 bits")
         for coefficient in self.coefficients:
             for value in (coefficient.cos, coefficient.sin):
                 if not -2048 <= value <= 2047:
@@ -340,12 +355,13 @@ def process_crossing(towers, config, bcn=0, enabled=0x7FF, masked=0, failed=0):
     """Result of one crossing from 88 received towers and the lane states.
 
     masked and failed are lane bit masks as the aligner sees them; failed
-    lanes must also be masked. Towers of masked or disabled lanes are zeroed.
+    lanes must also be masked. Towers of masked or disabled lanes are zeroed,
+    and so are the elements that config.element_masks names.
     """
-    # zero unused lanes
+    # zero unused lanes and masked elements
     used = enabled & ~masked
     towers = [towers[t] if used >> (t // ETAS) & 1 else 0 for t in range(TOWERS)]
-    elements = element_map(towers)
+    elements = mask_elements(element_map(towers), config.element_masks)
 
     mult, roi = multiplicities_and_roi(elements, config)
     et, ex, ey, clipped = energy_sums(elements, config)
@@ -356,6 +372,131 @@ def process_crossing(towers, config, bcn=0, enabled=0x7FF, masked=0, failed=0):
     flags |= int(any(SATURATED_ELEMENT in row for row in elements)) << 2
     flags |= int(clipped) << 3
     return Result(bcn % 4096, mult, roi, et, ex, ey, flags)
+
+
+# Registers
+
+class Registers:
+    """Configuration registers as written and read back over the payload commands."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.read_delay = 16
+        self.lane_enable = 0x7FF
+        self.accept_latency = 100
+        self.event_crossings = 1
+        self.eta_mask = 0x3C
+        self.thresholds = [Threshold() for _ in range(8)]
+        self.coefficients = [Coefficient() for _ in range(8)]
+        self.element_masks = [0] * LANES
+
+    def write(self, address, data):
+        data = unsigned(data, 32)
+        if address == 0x00:
+            self.read_delay = bits(data, 5, 0)
+        elif address == 0x01:
+            self.lane_enable = bits(data, 10, 0)
+        elif address == 0x02:
+            if 4 <= data <= 480:
+                self.accept_latency = data
+        elif address == 0x03:
+            if 1 <= data <= 4:
+                self.event_crossings = data
+        elif address == 0x04:
+            self.eta_mask = bits(data, 7, 0)
+        elif 0x08 <= address <= 0x0F:
+            self.thresholds[address - 0x08] = Threshold.from_register(data)
+        elif 0x10 <= address <= 0x17:
+            self.coefficients[address - 0x10] = Coefficient.from_register(data)
+        elif ELEMENT_MASK_BASE <= address < ELEMENT_MASK_BASE + LANES:
+            self.element_masks[address - ELEMENT_MASK_BASE] = bits(data, 7, 0)
+
+    def read(self, address, lane_status=0):
+        if address == 0x00:
+            return self.read_delay
+        if address == 0x01:
+            return self.lane_enable
+        if address == 0x02:
+            return self.accept_latency
+        if address == 0x03:
+            return self.event_crossings
+        if address == 0x04:
+            return self.eta_mask
+        if 0x08 <= address <= 0x0F:
+            return self.thresholds[address - 0x08].register()
+        if 0x10 <= address <= 0x17:
+            return self.coefficients[address - 0x10].register()
+        if ELEMENT_MASK_BASE <= address < ELEMENT_MASK_BASE + LANES:
+            return self.element_masks[address - ELEMENT_MASK_BASE]
+        if address == 0x20:
+            return bits(lane_status, 10, 0)
+        if address == 0x21:
+            return 0x4A455031
+        return 0
+
+    def config(self):
+        return Config(self.eta_mask, tuple(self.thresholds), tuple(self.coefficients),
+                      tuple(self.element_masks))
+
+
+# Element mask timing
+
+def gate_open(read_count):
+    return GATE_FIRST <= read_count % READ_PHASES <= GATE_LAST
+
+
+def first_masked_crossing(read_count):
+    """First crossing whose map sees a mask write applied in the cycle with r = read_count.
+
+    The map of crossing n loads at the edge that ends the cycle with r = 2n + 2,
+    and the mask register at the edge that ends the cycle of the write. Counts
+    may run on past one orbit: read count 7128 k + r gives crossing 3564 k + r // 2.
+    """
+    return read_count // 2
+
+
+class MaskTimeline:
+    """Element masks that each crossing's map sees, from writes and the cycle of each."""
+
+    def __init__(self, element_masks=(0,) * LANES):
+        self.initial = tuple(element_masks)
+        self.writes = []
+
+    def write(self, read_count, lane, value):
+        if self.writes and read_count < self.writes[-1][0]:
+            raise ValueError("mask writes must come in cycle order")
+        self.writes.append((read_count, lane, bits(value, 7, 0)))
+
+    def masks(self, crossing):
+        masks = list(self.initial)
+        for read_count, lane, value in self.writes:
+            if first_masked_crossing(read_count) <= crossing:
+                masks[lane] = value
+        return tuple(masks)
+
+
+def apply_payload(registers, payload, read_count, timeline=None, lane_status=0):
+    """Apply commands A and B of a 128-bit payload in the cycles r = read_count and read_count + 1.
+
+    Mask writes also go to timeline, when given. Returns the read-back records
+    in command order.
+    """
+    records = []
+    commands = (bits(payload, 127, 64), bits(payload, 63, 0))
+    for offset, command in enumerate(commands):
+        if not gate_open(read_count + offset):
+            raise ValueError(f"command applied at r = {(read_count + offset) % READ_PHASES}, outside the gate")
+        op = bits(command, 63, 60)
+        address = bits(command, 55, 48)
+        if op == 1:
+            registers.write(address, bits(command, 31, 0))
+            if timeline is not None and ELEMENT_MASK_BASE <= address < ELEMENT_MASK_BASE + LANES:
+                timeline.write(read_count + offset, address - ELEMENT_MASK_BASE, bits(command, 7, 0))
+        elif op == 2:
+            records.append(readback_record(address, bits(command, 47, 32), registers.read(address, lane_status)))
+    return records
 
 
 # Pipeline memory and readout words

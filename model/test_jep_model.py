@@ -382,6 +382,235 @@ def test_readout_words():
     assert model.link_words(0x1111_2222_3333_4444) == [0x1111, 0x2222, 0x3333, 0x4444]
 
 
+# Element masks
+
+def mask_config(masks, **changes):
+    return config(element_masks=tuple(masks), **changes)
+
+
+def single_mask(eta, phi):
+    masks = [0] * model.LANES
+    masks[phi] = 1 << eta
+    return masks
+
+
+def test_element_mask_registers_reset_and_read_back():
+    registers = model.Registers()
+    for phi in range(model.LANES):
+        assert registers.read(0x28 + phi) == 0
+    for phi in range(model.LANES):
+        registers.write(0x28 + phi, 0xA5A5_5A00 | (0x11 * phi + 3))
+    for phi in range(model.LANES):
+        assert registers.read(0x28 + phi) == (0x11 * phi + 3) & 0xFF
+    assert registers.config().element_masks == tuple((0x11 * phi + 3) & 0xFF for phi in range(model.LANES))
+
+    # neighbours of the block and the other registers stay as they were
+    registers.write(0x27, 0xFF)
+    registers.write(0x33, 0xFF)
+    assert registers.read(0x27) == 0 and registers.read(0x33) == 0
+    assert registers.read(0x04) == 0x3C and registers.read(0x01) == 0x7FF
+
+    registers.reset()
+    assert [registers.read(0x28 + phi) for phi in range(model.LANES)] == [0] * model.LANES
+
+
+def test_register_reset_values_and_write_rules():
+    registers = model.Registers()
+    assert [registers.read(address) for address in (0x00, 0x01, 0x02, 0x03, 0x04, 0x08, 0x10, 0x20, 0x21)] == \
+        [16, 0x7FF, 100, 1, 0x3C, 0x3FFF, 0, 0, 0x4A455031]
+    registers.write(0x02, 481)
+    registers.write(0x03, 5)
+    registers.write(0x21, 0)
+    assert (registers.read(0x02), registers.read(0x03), registers.read(0x21)) == (100, 1, 0x4A455031)
+    registers.write(0x0A, 0xFFFF_FFFF)
+    assert registers.read(0x0A) == 0x1_3FFF
+
+
+@pytest.mark.parametrize("eta, phi", [(0, 0), (7, 0), (0, 10), (7, 10), (4, 0), (0, 5), (7, 3), (6, 10),
+                                      (2, 1), (5, 8), (3, 4), (1, 9), (6, 2)])
+def test_masked_element_reads_zero_everywhere(eta, phi):
+    rng = random.Random(eta * 11 + phi)
+    elements = [[rng.randrange(1, 509) for _ in range(model.ETAS)] for _ in range(model.LANES)]
+    cleared = [row[:] for row in elements]
+    cleared[phi][eta] = 0
+    masks = single_mask(eta, phi)
+    thresholds = tuple(model.Threshold(value, bool(index % 2)) for index, value in
+                       enumerate((600, 2000, 900, 3000, 1200, 4000, 1500, 5000)))
+    coefficients = tuple(model.Coefficient(300 * index - 1000, 1500 - 350 * index) for index in range(8))
+    towers = towers_of(elements)
+
+    masked = model.process_crossing(towers, mask_config(masks, thresholds=thresholds, coefficients=coefficients))
+    expected = model.process_crossing(towers_of(cleared), config(thresholds=thresholds, coefficients=coefficients))
+    assert masked == expected
+    assert model.mask_elements(elements, masks) == cleared
+
+
+def test_masked_element_in_each_sum():
+    elements = blank()
+    elements[4][3] = 100
+    elements[4][4] = 60
+    masks = single_mask(3, 4)
+    masked = model.mask_elements(elements, masks)
+    assert model.cluster_sum(elements, 3, 4) == 160 and model.cluster_sum(masked, 3, 4) == 60
+    assert model.window_sum(elements, 3, 4) == 160 and model.window_sum(masked, 3, 4) == 60
+    assert model.row_sums(elements, 0xFF)[3] == 160 and model.row_sums(masked, 0xFF)[3] == 60
+
+
+def test_masked_maximum_lets_neighbour_be_one():
+    elements = blank()
+    elements[4][3] = 100
+    elements[4][4] = 60
+    thresholds = (model.Threshold(59, False),) + (model.Threshold(0x3FFF, False),) * 7
+    assert model.local_maxima(elements) == [(3, 4)]
+    assert model.local_maxima(model.mask_elements(elements, single_mask(3, 4))) == [(4, 4)]
+
+    plain = model.process_crossing(towers_of(elements), config(thresholds=thresholds))
+    masked = model.process_crossing(towers_of(elements), mask_config(single_mask(3, 4), thresholds=thresholds))
+    assert (plain.mult, plain.roi, plain.et) == (1, 1 << 13, 160)
+    assert (masked.mult, masked.roi, masked.et) == (1, 1 << 14, 60)
+
+
+def test_masked_threshold_and_multiplicity():
+    elements = blank()
+    elements[2][2] = 300
+    elements[6][5] = 300
+    thresholds = (model.Threshold(299, False), model.Threshold(299, True)) + (model.Threshold(0x3FFF, False),) * 6
+    plain = model.process_crossing(towers_of(elements), config(thresholds=thresholds))
+    masked = model.process_crossing(towers_of(elements), mask_config(single_mask(5, 6), thresholds=thresholds))
+    assert plain.mult == 2 | 2 << 3 and masked.mult == 1 | 1 << 3
+    assert masked.roi == 1 << model.position_index(2, 2)
+
+
+def test_masked_energy_sums():
+    coefficients = [model.Coefficient(0, 0)] * 8
+    coefficients[2] = model.Coefficient(-1024, 2047)
+    elements = blank()
+    elements[3] = [1023] * model.ETAS
+    cfg = dict(coefficients=tuple(coefficients), eta_mask=0xFF)
+    plain = model.process_crossing(towers_of(elements), config(**cfg))
+    masked = model.process_crossing(towers_of(elements), mask_config([0, 0, 0, 0x81] + [0] * 7, **cfg))
+    assert (plain.et, plain.ex, plain.ey) == (8184, -8184, (8184 * 2047) >> 10)
+    assert (masked.et, masked.ex, masked.ey) == (6138, -6138, (6138 * 2047) >> 10)
+
+
+def test_masked_saturated_tower_sets_no_flag():
+    elements = blank()
+    elements[10][0] = 1023
+    towers = towers_of(elements)
+    assert model.process_crossing(towers, config()).flags == 0b0100
+    assert model.process_crossing(towers, mask_config(single_mask(0, 10))).flags == 0
+    elements[4][3] = 1023
+    assert model.process_crossing(towers_of(elements), mask_config(single_mask(0, 10))).flags == 0b0100
+
+
+def test_clip_flag_follows_masked_map():
+    cos_full = tuple(model.Coefficient(2047, 0) for _ in range(8))
+    elements = [[0] * model.ETAS for _ in range(model.LANES)]
+    for phi in range(1, 9):
+        elements[phi] = [508] * model.ETAS
+    towers = towers_of(elements)
+    assert model.process_crossing(towers, config(coefficients=cos_full)).flags == 0b1000
+    masks = [0] + [0xFE] * 8 + [0, 0]
+    result = model.process_crossing(towers, mask_config(masks, coefficients=cos_full))
+    assert result.flags == 0 and result.et == 8 * 508
+
+
+def test_full_lane_mask_matches_disabled_lane():
+    rng = random.Random(21)
+    thresholds = tuple(model.Threshold(rng.randrange(20, 900), bool(rng.randrange(2))) for _ in range(8))
+    coefficients = tuple(model.Coefficient(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(8))
+    for trial in range(40):
+        phi = trial % model.LANES
+        elements = [[rng.choice([0, 3, 40, 200, 508, 1023]) for _ in range(model.ETAS)] for _ in range(model.LANES)]
+        towers = towers_of(elements)
+        masks = [0] * model.LANES
+        masks[phi] = 0xFF
+        disabled = 0x7FF & ~(1 << phi)
+        faults = dict(masked=1 << phi, failed=1 << phi) if trial % 3 == 0 else {}
+        full = model.process_crossing(towers, mask_config(masks, thresholds=thresholds, coefficients=coefficients),
+                                      **faults)
+        off = model.process_crossing(towers, config(thresholds=thresholds, coefficients=coefficients),
+                                     enabled=disabled, **faults)
+        assert (full.mult, full.roi, full.et, full.ex, full.ey, full.flags >> 2) == \
+            (off.mult, off.roi, off.et, off.ex, off.ey, off.flags >> 2), trial
+        assert off.flags & 0b11 == 0
+        assert full.flags & 0b11 == (0b11 if faults else 0)
+
+
+def test_element_masks_leave_lane_flags():
+    elements = [[9] * model.ETAS for _ in range(model.LANES)]
+    masks = [0xFF] * model.LANES
+    result = model.process_crossing(towers_of(elements), mask_config(masks), masked=0b110, failed=0b100)
+    assert result.flags == 0b0011
+    assert (result.et, result.mult, result.roi) == (0, 0, 0)
+
+
+@pytest.mark.parametrize("crossing", [3449, 3450, 3500, 3562])
+def test_first_masked_crossing_rule(crossing):
+    for read_count in (2 * crossing, 2 * crossing + 1):
+        timeline = model.MaskTimeline()
+        timeline.write(read_count, 5, 0x10)
+        assert model.first_masked_crossing(read_count) == crossing
+        assert timeline.masks(crossing - 1)[5] == 0
+        assert timeline.masks(crossing)[5] == 0x10
+        assert timeline.masks(crossing + 1)[5] == 0x10
+    assert model.first_masked_crossing(2 * crossing + 2) == crossing + 1
+
+
+@pytest.mark.parametrize("start, first_a, first_b", [(6900, 3450, 3450), (6901, 3450, 3451),
+                                                     (7000, 3500, 3500), (7125, 3562, 3563), (7126, 3563, 3563)])
+def test_mask_writes_in_both_cycles_of_a_payload(start, first_a, first_b):
+    registers = model.Registers()
+    timeline = model.MaskTimeline()
+    payload = (model.config_command(1, 0x28 + 2, data=0x0F) << 64) | model.config_command(1, 0x28 + 7, data=0x80)
+    assert model.apply_payload(registers, payload, start, timeline) == []
+    assert registers.read(0x2A) == 0x0F and registers.read(0x2F) == 0x80
+    assert timeline.masks(first_a - 1)[2] == 0 and timeline.masks(first_a)[2] == 0x0F
+    assert timeline.masks(first_b - 1)[7] == 0 and timeline.masks(first_b)[7] == 0x80
+
+
+def test_payload_rewriting_one_mask_in_both_cycles():
+    registers = model.Registers()
+    timeline = model.MaskTimeline()
+    payload = (model.config_command(1, 0x2B, data=0x01) << 64) | model.config_command(1, 0x2B, data=0x02)
+    model.apply_payload(registers, payload, 6901, timeline)
+    assert [timeline.masks(n)[3] for n in (3449, 3450, 3451)] == [0, 0x01, 0x02]
+    model.apply_payload(registers, payload, 6902 + 60, timeline)
+    assert [timeline.masks(n)[3] for n in (3480, 3481, 3482)] == [0x02, 0x02, 0x02]
+
+
+def test_payload_outside_the_gate_is_refused():
+    payload = model.config_command(1, 0x28, data=1) << 64
+    for start in (6899, 7127, 0, 3000):
+        with pytest.raises(ValueError):
+            model.apply_payload(model.Registers(), payload, start)
+
+
+def test_gate_writes_first_mask_a_gap_crossing():
+    for start in range(model.GATE_FIRST, model.GATE_LAST):
+        for offset in (0, 1):
+            assert 3450 <= model.first_masked_crossing(start + offset) <= 3563
+
+
+def test_mask_read_back_order_in_one_payload():
+    registers = model.Registers()
+    payload = (model.config_command(1, 0x30, data=0x3C) << 64) | model.config_command(2, 0x30, tag=0x77)
+    assert model.apply_payload(registers, payload, 6950) == [model.readback_record(0x30, 0x77, 0x3C)]
+    payload = (model.config_command(2, 0x30, tag=0x78) << 64) | model.config_command(1, 0x30, data=0xC3)
+    assert model.apply_payload(registers, payload, 6980) == [model.readback_record(0x30, 0x78, 0x3C)]
+    assert registers.read(0x30) == 0xC3
+
+
+def test_masks_across_orbits():
+    timeline = model.MaskTimeline((0xFF,) + (0,) * 10)
+    timeline.write(7000, 0, 0x00)
+    timeline.write(model.READ_PHASES + 6950, 0, 0x55)
+    assert timeline.masks(3499)[0] == 0xFF
+    assert timeline.masks(3500)[0] == 0
+    assert timeline.masks(model.ORBIT + 10)[0] == 0
+    assert timeline.masks(model.ORBIT + 3475)[0] == 0x55
+
+
 # Gray pointers
 
 @pytest.mark.parametrize("depth", [7, 8, 6, 5])
