@@ -36,6 +36,8 @@ CONFIG = model.Config(
         model.Coefficient(1800, -1700),
         model.Coefficient(-1500, 1900),
     ),
+    # two corners and an edge of lane 0, a core element and its neighbour in lane 2, all of lane 9
+    element_masks=(0xC1, 0x00, 0x22, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0xFF, 0x00),
 )
 
 MAX_ELEMENT = 508
@@ -121,7 +123,7 @@ def window_peak(eta, phi, total):
 
 
 def check_peak(board, eta, phi, cluster=None, window=None):
-    elements = board.elements
+    elements = model.mask_elements(board.elements, CONFIG.element_masks)
     clusters = model.cluster_map(elements)
     assert model.is_local_maximum(clusters, eta, phi), (eta, phi)
     if cluster is not None:
@@ -169,11 +171,17 @@ def row_elements(total, etas):
     return None
 
 
+def row_etas(phi):
+    """Etas of row phi that count in the energy sums and are not masked."""
+    return [eta for eta in range(model.ETAS)
+            if CONFIG.eta_mask >> eta & 1 and not CONFIG.element_masks[phi] >> eta & 1]
+
+
 def row_map(row_totals):
-    """Map with the given R_p (p = 1..8) on the masked etas only."""
-    etas = [eta for eta in range(model.ETAS) if CONFIG.eta_mask >> eta & 1]
+    """Map with the given R_p (p = 1..8) on the summed, unmasked etas only."""
     board = Map()
     for phi, total in zip(model.ENERGY_PHIS, row_totals):
+        etas = row_etas(phi)
         values = row_elements(total, etas)
         if values is None:
             raise ValueError(f"row total {total} cannot be made")
@@ -193,25 +201,37 @@ def boundary_rows(axis, target):
     sign = 1 if target > 0 else -1
     coefficients = [c.cos if axis == "x" else c.sin for c in CONFIG.coefficients]
     active = [index for index, value in enumerate(coefficients) if value * sign > 0]
-    etas = sum(1 for eta in range(model.ETAS) if CONFIG.eta_mask >> eta & 1)
-    for base in range(3000, 5620, 7):
-        for first in range(base - 400, base + 400):
+    for base in list(range(3000, 6140, 7)) + [6 * model.SATURATED_ELEMENT]:
+        for tune in active:
             rows = [0] * 8
             for index in active:
-                rows[index] = base
-            rows[active[0]] = first
-            ex, ey = full_sums(rows)
-            value, other = (ex, ey) if axis == "x" else (ey, ex)
-            if value != target or not model.EX_MIN <= other <= model.EX_MAX:
-                continue
-            if all(row_elements(row, list(range(etas))) is not None for row in rows):
-                return rows
+                rows[index] = reachable_row(index + 1, base)
+
+            # solve the tuned row for the target, then try its neighbours
+            rest = sum(c * r for c, r in zip(coefficients, rows)) - coefficients[tune] * rows[tune]
+            estimate = (target * 1024 - rest) // coefficients[tune]
+            for value in range(estimate - 3, estimate + 4):
+                if value < 0 or row_elements(value, row_etas(tune + 1)) is None:
+                    continue
+                rows[tune] = value
+                ex, ey = full_sums(rows)
+                found, other = (ex, ey) if axis == "x" else (ey, ex)
+                if found == target and model.EX_MIN <= other <= model.EX_MAX:
+                    return rows
     raise ValueError(f"no rows found for E{axis} = {target}")
+
+
+def reachable_row(phi, total):
+    """The largest row sum up to total that row phi can carry."""
+    while total > 0 and row_elements(total, row_etas(phi)) is None:
+        total -= 1
+    return total
 
 
 def clip_rows(axis, sign):
     coefficients = [c.cos if axis == "x" else c.sin for c in CONFIG.coefficients]
-    return [5600 if value * sign > 0 else 0 for value in coefficients]
+    return [model.SATURATED_ELEMENT * len(row_etas(phi)) if value * sign > 0 else 0
+            for phi, value in zip(model.ENERGY_PHIS, coefficients)]
 
 
 def energy_cases():
@@ -228,7 +248,10 @@ def energy_cases():
 
     for axis in ("x", "y"):
         for sign, label in ((1, "positive"), (-1, "negative")):
-            cases.append((f"e{axis}_clip_{label}", row_map(clip_rows(axis, sign))))
+            board = row_map(clip_rows(axis, sign))
+            if not model.process_crossing(board.towers(), CONFIG).flags & 0b1000:
+                raise ValueError(f"E{axis} {label} rows do not clip")
+            cases.append((f"e{axis}_clip_{label}", board))
 
     for axis in ("x", "y"):
         for target, label in ((32767, "at_max"), (32768, "above_max"),
@@ -273,7 +296,26 @@ def hand_cases():
         ("peak_outside_core", Map().put(6, 5, 400).put(4, 5, 100)),
         ("flat_plateau_2x2", Map().put(3, 3, 60).put(4, 3, 60).put(3, 4, 60).put(4, 4, 60)),
     ]
-    return cases
+    return cases + mask_cases()
+
+
+def masked_positions():
+    return [(eta, phi) for phi in range(model.LANES) for eta in range(model.ETAS)
+            if CONFIG.element_masks[phi] >> eta & 1]
+
+
+def mask_cases():
+    loaded = Map()
+    saturated = Map()
+    for eta, phi in masked_positions():
+        loaded.put(eta, phi, MAX_ELEMENT)
+        saturated.put(eta, phi, model.SATURATED_ELEMENT)
+    return [
+        ("masked_maximum_neighbour", Map().put(5, 2, 200).put(4, 2, 60)),
+        ("masked_saturated_only", saturated),
+        ("masked_saturated_beside_live", Map().put(1, 2, model.SATURATED_ELEMENT).put(2, 2, 300)),
+        ("masked_elements_loaded", loaded),
+    ]
 
 
 def build_cases(rng):
@@ -301,6 +343,7 @@ def vector_lines(cases):
     words = [len(cases), CONFIG.eta_mask]
     words += [threshold.register() for threshold in CONFIG.thresholds]
     words += [coefficient.register() for coefficient in CONFIG.coefficients]
+    words += list(CONFIG.element_masks)
     # one block of 24 words per case
     results = []
     for name, towers in cases:

@@ -681,15 +681,17 @@ def test_vector_file_is_reproducible():
 
 def test_vector_file_contract():
     words = read_vectors()
-    assert len(words) == 18 + 24 * 64
+    assert len(words) == 29 + 24 * 64
     assert words[0] == 64
     assert all(word < 1 << 64 for word in words)
     cfg = model.Config(eta_mask=words[1],
                     thresholds=tuple(model.Threshold.from_register(word) for word in words[2:10]),
-                    coefficients=tuple(model.Coefficient.from_register(word) for word in words[10:18]))
+                    coefficients=tuple(model.Coefficient.from_register(word) for word in words[10:18]),
+                    element_masks=tuple(words[18:29]))
+    assert any(cfg.element_masks) and all(mask <= 0xFF for mask in cfg.element_masks)
     seen_flags = set()
     for case in range(64):
-        base = 18 + 24 * case
+        base = 29 + 24 * case
         towers = [words[base + t // 4] >> (16 * (t % 4)) & 0xFFFF for t in range(88)]
         result = model.process_crossing(towers, cfg)
         assert result.flags & 0b11 == 0
@@ -698,10 +700,22 @@ def test_vector_file_contract():
     assert {0, 0b0100, 0b1100} <= seen_flags
 
 
+def test_vector_mask_cases_differ_from_unmasked():
+    cases = dict(make_vectors.build_cases(random.Random(1)))
+    unmasked = model.Config(make_vectors.CONFIG.eta_mask, make_vectors.CONFIG.thresholds,
+                            make_vectors.CONFIG.coefficients)
+    for name in ("masked_maximum_neighbour", "masked_saturated_only", "masked_saturated_beside_live",
+                 "masked_elements_loaded"):
+        assert model.process_crossing(cases[name], make_vectors.CONFIG) != model.process_crossing(cases[name], unmasked)
+    assert model.process_crossing(cases["masked_saturated_only"], make_vectors.CONFIG).flags == 0
+    assert model.process_crossing(cases["masked_saturated_only"], unmasked).flags & 0b0100
+
+
 def test_vector_cases_cover_the_contract():
     names = [name for name, _ in make_vectors.build_cases(random.Random(1))]
     for required in ("all_zero", "flat_pair_eta", "saturated_single", "ex_clip_positive",
-                     "ex_clip_negative", "ey_clip_positive", "ey_clip_negative"):
+                     "ex_clip_negative", "ey_clip_positive", "ey_clip_negative", "masked_maximum_neighbour",
+                     "masked_saturated_only", "masked_elements_loaded"):
         assert required in names
     for index in range(8):
         assert sum(name.startswith(f"threshold_{index}_") for name in names) == 2

@@ -128,7 +128,7 @@ module jep_slice_tb;
     logic [63:0]  round_link [$];
 
     // vectors
-    localparam int VECTOR_WORDS = 18 + 24 * 64;
+    localparam int VECTOR_WORDS = 29 + 24 * 64;
     logic [63:0] vectors [0:VECTOR_WORDS-1];
     int      vector_base;
     int      vector_checked;
@@ -153,6 +153,30 @@ module jep_slice_tb;
     bit      config_ambiguity_ok;
     int      payload_serial;
 
+    // element mask schedule
+    // The bench knows the cycle in which the core applies a payload only to within a few cycles, so each payload keeps
+    // a set of choices for the cycle of its command A: r = 6900 or 6901 for a payload that waited for the gate, and
+    // eight cycles from the bench's own estimate otherwise. Every result must fit one choice, the same one for every
+    // crossing and for both commands.
+    localparam int MASK_CHOICES = 8;
+    typedef logic [MASK_CHOICES-1:0] choice_set_t;
+    mask_set_t   mask_settled;
+    int          mask_generation;
+    choice_set_t mask_live [4];
+    longint      mask_cycle;
+    int          mask_r;
+    bit          mask_waited;
+    int          mask_writes;
+    int          mask_write_lane [2];
+    logic [7:0]  mask_write_value [2];
+    int          mask_write_slot [2];
+    mask_set_t   state_mask [MASK_CHOICES];
+    choice_set_t state_fits [MASK_CHOICES];
+    int          state_count;
+    int          mask_effect [7];
+    int          mask_decided;
+    int          mask_first_crossing [2];
+
     // read schedule and expected results
     int      read_crossing [$];
     longint  read_edge [$];
@@ -160,7 +184,9 @@ module jep_slice_tb;
     class Expect;
         int      crossing;
         longint  s_edge;
+        int      generation;
         result_t candidates [$];
+        choice_set_t fits [$];
     endclass
 
     Expect   expect_at [longint];
@@ -360,7 +386,7 @@ module jep_slice_tb;
                 c = n - vector_base;
                 if (c >= 0 && c < 64)
                     for (int k = 0; k < 8; k++)
-                        t[16*k +: 16] = vectors[18 + 24*c + (lane*8 + k) / 4][16*((lane*8 + k) % 4) +: 16];
+                        t[16*k +: 16] = vectors[29 + 24*c + (lane*8 + k) / 4][16*((lane*8 + k) % 4) +: 16];
             end
             3: if (lane <= 2)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = {8'($urandom_range(120)), 8'($urandom_range(200))};
@@ -476,7 +502,71 @@ module jep_slice_tb;
         return cycle + longint'(PHASES - r) + 1 + 10;
     endfunction
 
-    function automatic void apply_command(logic [63:0] command, bit optional);
+    // element masks that the map of the crossing read at s_edge can see, with the choices that give each
+    function automatic void mask_states(longint s_edge);
+        mask_set_t seen;
+        bit found;
+        state_count = 0;
+        for (int choice = 0; choice < MASK_CHOICES; choice++) begin
+            seen = mask_settled;
+            for (int w = 0; w < mask_writes; w++)
+                if (mask_cycle + longint'(choice + mask_write_slot[w]) <= s_edge)
+                    seen[mask_write_lane[w]] = mask_write_value[w];
+            found = 0;
+            for (int j = 0; j < state_count; j++)
+                if (!found && state_mask[j] == seen) begin
+                    state_fits[j][choice] = 1'b1;
+                    found = 1;
+                end
+            if (!found) begin
+                state_mask[state_count] = seen;
+                state_fits[state_count] = '0;
+                state_fits[state_count][choice] = 1'b1;
+                state_count++;
+            end
+        end
+    endfunction
+
+    // settle the mask writes of the last payload and report the cycles that its results left open
+    function automatic void mask_fold();
+        int first, last;
+        first = -1;
+        last = -1;
+        for (int choice = 0; choice < MASK_CHOICES; choice++)
+            if (mask_live[mask_generation % 4][choice]) begin
+                if (first < 0) first = choice;
+                last = choice;
+            end
+        mask_decided = (first == last) ? first : -1;
+        for (int w = 0; w < mask_writes; w++) begin
+            int r_first, r_last;
+            r_first = (mask_r + first + mask_write_slot[w]) % PHASES;
+            r_last = (mask_r + last + mask_write_slot[w]) % PHASES;
+            mask_first_crossing[w] = r_first / 2;
+            if (first == last)
+                note($sformatf("ELEMENT_MASK_%0d = %02h in command %s%s: applied at r = %0d, first masked crossing %0d",
+                               mask_write_lane[w], mask_write_value[w], mask_write_slot[w] == 0 ? "A" : "B",
+                               mask_waited ? " of a payload that waited for the gate" : "", r_first, r_first / 2));
+            else
+                note($sformatf("ELEMENT_MASK_%0d = %02h in command %s%s: applied at r = %0d to %0d, first masked crossing %0d to %0d",
+                               mask_write_lane[w], mask_write_value[w], mask_write_slot[w] == 0 ? "A" : "B",
+                               mask_waited ? " of a payload that waited for the gate" : "", r_first, r_last,
+                               r_first / 2, r_last / 2));
+            mask_settled[mask_write_lane[w]] = mask_write_value[w];
+        end
+        mask_writes = 0;
+    endfunction
+
+    function automatic void mask_payload_start(bit waited, int r);
+        mask_fold();
+        mask_generation++;
+        mask_live[mask_generation % 4] = waited ? choice_set_t'(2'b11) : '1;
+        mask_cycle = cycle;
+        mask_r = r;
+        mask_waited = waited;
+    endfunction
+
+    function automatic void apply_command(logic [63:0] command, bit optional, int slot);
         logic [3:0] op;
         logic [7:0] addr;
         logic [31:0] prior;
@@ -485,6 +575,12 @@ module jep_slice_tb;
         addr = command[55:48];
         if (op == 4'd1) begin
             prior = config_read(cfg, addr, lane_status());
+            if (is_mask_address(addr)) begin
+                mask_write_lane[mask_writes] = int'(addr - MASK_FIRST);
+                mask_write_value[mask_writes] = command[7:0];
+                mask_write_slot[mask_writes] = slot;
+                mask_writes++;
+            end
             if (addr == 8'h00) begin
                 read_delay_before = int'(cfg.read_delay);
                 read_delay_moved = 0;
@@ -496,7 +592,8 @@ module jep_slice_tb;
                 loose_until = settle_edge();
             end
             if (config_read(cfg, addr, lane_status()) != prior) begin
-                loose_until = settle_edge();
+                // mask writes have an exact first crossing, so they never loosen the checks
+                if (!is_mask_address(addr)) loose_until = settle_edge();
                 if (optional) ambiguous("register write inside an ambiguous configuration payload");
             end
         end else if (op == 4'd2) begin
@@ -531,8 +628,9 @@ module jep_slice_tb;
         payload_applied = 1;
         payload_apply_time = $realtime;
         note($sformatf("payload %032h applied at crossing phase %0d", payload, c_model));
-        apply_command(payload[127:64], payload_optional);
-        apply_command(payload[63:0], payload_optional);
+        mask_payload_start(r == GATE_FIRST && payload_arrival < $realtime - 10.0 * period, r);
+        apply_command(payload[127:64], payload_optional, 0);
+        apply_command(payload[63:0], payload_optional, 1);
     endfunction
 
     function automatic logic [63:0] cmd_write(logic [7:0] addr, logic [31:0] data);
@@ -581,6 +679,8 @@ module jep_slice_tb;
         e = new;
         e.crossing = n;
         e.s_edge = s_edge;
+        e.generation = mask_generation;
+        mask_states(s_edge);
         combos = 1;
         for (int i = 0; i < LANES; i++) combos *= choices[i];
         if (combos > 27) combos = 27;
@@ -601,15 +701,30 @@ module jep_slice_tb;
                     end
                 end
             end
-            begin
+            for (int j = 0; j < state_count; j++) begin
                 result_t full;
-                full = compute_result(map, cfg);
+                full = compute_result(mask_map(map, state_mask[j]), cfg);
                 full.bcn = 12'(n);
                 full.flags[1:0] = res.flags[1:0];
                 e.candidates.push_back(full);
+                e.fits.push_back(state_fits[j]);
+                if (k == 0 && j == state_count - 1 && state_mask[j] != '0) count_mask_effect(map, full);
             end
         end
         expect_at[s_edge + 10] = e;
+    endfunction
+
+    // count what the element masks changed, so that a test can show that it reached each effect
+    function automatic void count_mask_effect(element_map_t map, result_t masked);
+        result_t plain;
+        plain = compute_result(map, cfg);
+        if (plain.mult != masked.mult) mask_effect[0]++;
+        if (plain.roi != masked.roi) mask_effect[1]++;
+        if ((masked.roi & ~plain.roi) != 0) mask_effect[2]++;
+        if (plain.et != masked.et) mask_effect[3]++;
+        if (plain.ex != masked.ex) mask_effect[4]++;
+        if (plain.ey != masked.ey) mask_effect[5]++;
+        if (plain.flags[2] && !masked.flags[2]) mask_effect[6]++;
     endfunction
 
     // Expected outputs in a cycle of the reset window, for one READ_DELAY. Every lane is masked until the
@@ -693,13 +808,24 @@ module jep_slice_tb;
                 e = expect_at[cycle];
                 if (!res_valid) fail($sformatf("missing res_valid for crossing %0d", e.crossing));
                 else begin
+                    choice_set_t live, fits;
+                    live = mask_live[e.generation % 4];
                     match = 0;
-                    foreach (e.candidates[k]) if (e.candidates[k] == now_res) match = 1;
-                    if (!match) begin
+                    fits = '0;
+                    foreach (e.candidates[k])
+                        if (e.candidates[k] == now_res && (e.fits[k] & live) != 0) begin
+                            match = 1;
+                            fits |= e.fits[k];
+                        end
+                    if (match) mask_live[e.generation % 4] = live & fits;
+                    else begin
                         fail($sformatf("result mismatch crossing %0d", e.crossing));
                         if (errors <= 30) begin
                             $display("    got      %s", result_text(now_res));
-                            foreach (e.candidates[k]) $display("    expected %s", result_text(e.candidates[k]));
+                            foreach (e.candidates[k])
+                                if ((e.fits[k] & live) != 0) $display("    expected %s", result_text(e.candidates[k]));
+                                else if (e.candidates[k] == now_res)
+                                    $display("    (fits only an element mask cycle that an earlier result ruled out)");
                         end
                     end
                     checked_results++;
@@ -732,8 +858,8 @@ module jep_slice_tb;
         logic [63:0] x, y;
         c = int'(r.bcn) - vector_base;
         if (c < 0 || c >= 64) return;
-        x = vectors[18 + 24*c + 22];
-        y = vectors[18 + 24*c + 23];
+        x = vectors[29 + 24*c + 22];
+        y = vectors[29 + 24*c + 23];
         if (r.roi != x[31:0] || r.mult != x[55:32] || r.flags[3:2] != x[57:56] || r.flags[1:0] != 2'b00
             || r.ey != y[15:0] || r.ex != y[31:16] || r.et != y[47:32])
             fail($sformatf("vector case %0d differs from the file: %s", c, result_text(r)));
@@ -807,6 +933,7 @@ module jep_slice_tb;
                 evaluate_read(read_crossing.pop_front(), read_edge.pop_front());
             end
             config_step();
+            if (mask_writes > 0 && cycle > mask_cycle + MASK_CHOICES + 14) mask_fold();
             bc0 = bc0_force || bc0_early || (bc0_enable && rst_n && timeline == 7126);
         end
     end
@@ -926,6 +1053,10 @@ module jep_slice_tb;
     function automatic void model_reset();
         reset_assert_time = $realtime;
         cfg = config_reset();
+        mask_writes = 0;
+        mask_settled = '0;
+        mask_generation++;
+        mask_live[mask_generation % 4] = '1;
         for (int i = 0; i < LANES; i++) begin
             for (int v = 0; v < 2; v++) begin
                 lane_model[i][v].reset_rx();
@@ -1010,8 +1141,9 @@ module jep_slice_tb;
             else begin
                 if (!payload_applied) begin
                     payload_apply_time = $realtime;
-                    apply_command(payload[127:64], 1);
-                    apply_command(payload[63:0], 1);
+                    mask_payload_start(0, (timeline - int'(cfg.read_delay) + PHASES) % PHASES);
+                    apply_command(payload[127:64], 1, 0);
+                    apply_command(payload[63:0], 1, 1);
                 end
                 payload_pending = 0;
                 for (int k = readback_next; k < readbacks.size(); k++) readbacks[k].optional = 1;
@@ -1677,6 +1809,8 @@ module jep_slice_tb;
         cmds.push_back(cmd_write(8'h04, vectors[1][31:0]));
         for (int k = 0; k < 8; k++) cmds.push_back(cmd_write(8'(8'h08 + k), vectors[2 + k][31:0]));
         for (int p = 0; p < 8; p++) cmds.push_back(cmd_write(8'(8'h10 + p), vectors[10 + p][31:0]));
+        for (int p = 0; p < LANES; p++)
+            if (vectors[18 + p] != 0) cmds.push_back(cmd_write(8'(MASK_FIRST + p), vectors[18 + p][31:0]));
         energy_mode = 2;
         vector_base = 10;
         start(16, cmds);
@@ -1927,6 +2061,11 @@ module jep_slice_tb;
         l1a_sampled = 0;
         ro_stop = 0;
         vector_checked = 0;
+        mask_generation = 0;
+        mask_writes = 0;
+        mask_decided = -1;
+        for (int k = 0; k < 4; k++) mask_live[k] = '1;
+        for (int k = 0; k < 7; k++) mask_effect[k] = 0;
         strict_valid_count = 0;
         last_valid = 0;
         last_strict = 0;

@@ -8,6 +8,8 @@ package jep_tb_pkg;
   localparam int GAP_FIRST = 3444;
   localparam int GATE_FIRST = 6900;
   localparam logic [31:0] ID_VALUE = 32'h4A455031;
+  localparam logic [7:0] MASK_FIRST = 8'h28;
+  localparam logic [7:0] MASK_LAST = 8'h32;
 
   typedef struct packed {
     logic [11:0] bcn;
@@ -27,9 +29,15 @@ package jep_tb_pkg;
     logic [7:0]       eta_mask;
     logic [7:0][16:0] threshold;
     logic [7:0][31:0] coeff;
+    logic [10:0][7:0] element_mask;
   } config_t;
 
   typedef logic [10:0][7:0][9:0] element_map_t;
+  typedef logic [10:0][7:0] mask_set_t;
+
+  function automatic bit is_mask_address(logic [7:0] addr);
+    return addr >= MASK_FIRST && addr <= MASK_LAST;
+  endfunction
 
   function automatic config_t config_reset();
     config_t cfg;
@@ -42,6 +50,7 @@ package jep_tb_pkg;
       cfg.threshold[k] = 17'h03FFF;
       cfg.coeff[k] = '0;
     end
+    cfg.element_mask = '0;
     return cfg;
   endfunction
 
@@ -54,6 +63,7 @@ package jep_tb_pkg;
     if (addr == 8'h04) return {24'd0, cfg.eta_mask};
     if (addr >= 8'h08 && addr <= 8'h0F) return {15'd0, cfg.threshold[addr - 8'h08]};
     if (addr >= 8'h10 && addr <= 8'h17) return {4'd0, cfg.coeff[addr - 8'h10][27:16], 4'd0, cfg.coeff[addr - 8'h10][11:0]};
+    if (is_mask_address(addr)) return {24'd0, cfg.element_mask[addr - MASK_FIRST]};
     if (addr == 8'h20) return {21'd0, lane_status};
     if (addr == 8'h21) return ID_VALUE;
     return 32'd0;
@@ -71,6 +81,7 @@ package jep_tb_pkg;
     if (addr == 8'h04) cfg.eta_mask = data[7:0];
     if (addr >= 8'h08 && addr <= 8'h0F) cfg.threshold[addr - 8'h08] = {data[16], 2'b00, data[13:0]};
     if (addr >= 8'h10 && addr <= 8'h17) cfg.coeff[addr - 8'h10] = {4'd0, data[27:16], 4'd0, data[11:0]};
+    if (is_mask_address(addr)) cfg.element_mask[addr - MASK_FIRST] = data[7:0];
     return 1'b0;
   endfunction
 
@@ -95,6 +106,14 @@ package jep_tb_pkg;
   function automatic logic [9:0] element_of(logic [15:0] tower);
     if (tower[7:0] == 8'hFF || tower[15:8] == 8'hFF) return 10'd1023;
     return {2'b00, tower[7:0]} + {2'b00, tower[15:8]};
+  endfunction
+
+  // clear the masked elements of a map
+  function automatic element_map_t mask_map(element_map_t map, mask_set_t mask);
+    for (int p = 0; p < LANES; p++)
+      for (int e = 0; e < 8; e++)
+        if (mask[p][e]) map[p][e] = '0;
+    return map;
   endfunction
 
   // full result from an element map
