@@ -161,6 +161,7 @@ module jep_slice_tb;
     localparam int MASK_CHOICES = 8;
     typedef logic [MASK_CHOICES-1:0] choice_set_t;
     mask_set_t   mask_settled;
+    mask_set_t   mask_plan;
     int          mask_generation;
     choice_set_t mask_live [4];
     longint      mask_cycle;
@@ -176,6 +177,8 @@ module jep_slice_tb;
     int          mask_effect [7];
     int          mask_decided;
     int          mask_first_crossing [2];
+    bit          mask_capture;
+    result_t     mask_round [int];
 
     // read schedule and expected results
     int      read_crossing [$];
@@ -367,6 +370,39 @@ module jep_slice_tb;
         return {8'(h[23:16] % 8'd200), 8'(h[31:24] % 8'd200)};
     endfunction
 
+    // Towers around the planned element masks, by crossing: noise on every element, a peak on each planned core
+    // element beside a smaller one, saturation on the planned elements alone, saturation on both sides, dense towers,
+    // and towers on the planned elements alone. The gap alternates noise and dense towers, so that every mask write
+    // there shows in the first crossing it reaches.
+    function automatic logic [15:0] mask_tower(int lane, int n, int k);
+        logic [31:0] h;
+        bit planned, beside, core;
+        int pattern;
+        h = 32'(lane * 8 + k + 1) * 32'h9E3779B1 ^ 32'(n + 1) * 32'h85EBCA77;
+        h = h ^ (h >> 15);
+        h = h * 32'hC2B2AE3D;
+        h = h ^ (h >> 13);
+        planned = mask_plan[lane][k];
+        core = lane >= 1 && lane <= 8 && k >= 2 && k <= 5;
+        beside = lane >= 1 && lane <= 8 && ((k >= 3 && k <= 5 && mask_plan[lane][k - 1]) || (k == 4 && mask_plan[lane][5]));
+        pattern = (n >= GAP_FIRST) ? 4 * (n % 2) : n % 6;
+        case (pattern)
+            0: return {4'd0, h[3:0], 4'd0, h[7:4] | 4'd1};
+            1: begin
+                if (planned && core) return {8'd100, 8'd100};
+                if (beside) return {8'd60, 8'd60};
+                return {6'd0, h[1:0], 6'd0, h[3:2]};
+            end
+            2: return planned ? 16'h00FF : {4'd0, h[3:0], 4'd0, h[7:4]};
+            3: begin
+                if (planned || lane * 8 + k == (n / 6) % 88) return {8'hFF, 8'(h[7:0])};
+                return {4'd0, h[3:0], 4'd0, h[7:4]};
+            end
+            4: return {8'(h[23:16] % 8'd200), 8'(h[31:24] % 8'd200) | 8'd1};
+            default: return planned ? {8'd200, 8'd50} : 16'd0;
+        endcase
+    endfunction
+
     function automatic logic [127:0] make_towers(int lane, int n);
         logic [127:0] t;
         int c;
@@ -393,6 +429,7 @@ module jep_slice_tb;
             4: if ($urandom_range(9) == 0)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
             7: for (int k = 0; k < 8; k++) t[16*k +: 16] = hashed_tower(lane, n, k);
+            8: for (int k = 0; k < 8; k++) t[16*k +: 16] = mask_tower(lane, n, k);
             // marked lanes saturate every tower, the others stay below 255
             6: for (int k = 0; k < 8; k++)
                 t[16*k +: 16] = lane_hot[lane] ? 16'h00FF
@@ -828,6 +865,7 @@ module jep_slice_tb;
                                     $display("    (fits only an element mask cycle that an earlier result ruled out)");
                         end
                     end
+                    if (mask_capture) mask_round[e.crossing] = now_res;
                     checked_results++;
                 end
                 if (res_valid && int'(res_bcn) < ORBIT) begin
@@ -1420,6 +1458,138 @@ module jep_slice_tb;
         wait_crossing(60);
     endtask
 
+    // configuration for the element mask rounds, with the planned masks written
+    function automatic void mask_commands(ref logic [63:0] cmds [$], input mask_set_t masks);
+        cmds.delete();
+        cmds.push_back(cmd_write(8'h04, 32'h0000_00FF));
+        cmds.push_back(cmd_write(8'h08, 32'd20));
+        cmds.push_back(cmd_write(8'h09, 32'h0001_0064));
+        cmds.push_back(cmd_write(8'h0A, 32'd250));
+        cmds.push_back(cmd_write(8'h10, 32'h0ED4_03E8));
+        cmds.push_back(cmd_write(8'h13, 32'h0F38_0C00));
+        cmds.push_back(cmd_write(8'h17, 32'h0800_07FF));
+        for (int p = 0; p < LANES; p++)
+            if (masks[p] != 8'h00) cmds.push_back(cmd_write(8'(MASK_FIRST + p), {24'hFFFFFF, masks[p]}));
+    endfunction
+
+    task automatic check_mask_effects();
+        string names [7];
+        names = '{"res_mult", "res_roi", "a maximum moved to a neighbour", "res_et", "res_ex", "res_ey", "res_flags[2]"};
+        note($sformatf("element masks changed res_mult in %0d crossings, res_roi in %0d, a maximum moved in %0d, res_et in %0d, res_ex in %0d, res_ey in %0d, res_flags[2] in %0d",
+                       mask_effect[0], mask_effect[1], mask_effect[2], mask_effect[3], mask_effect[4], mask_effect[5],
+                       mask_effect[6]));
+        for (int k = 0; k < 7; k++)
+            if (mask_effect[k] == 0) fail($sformatf("no crossing in which an element mask changed %s", names[k]));
+    endtask
+
+    // Element masks at corners, edges and core positions of every lane and eta, each mask bit masked and
+    // unmasked, writes in both commands of a payload that waits for the gate and of payloads inside it.
+    task automatic test_element_masks();
+        logic [63:0] cmds [$];
+        mask_set_t classes, even, odd;
+        classes = '{8'hA1, 8'h10, 8'h20, 8'h40, 8'h80, 8'h01, 8'h08, 8'h02, 8'h40, 8'h04, 8'h89};
+        for (int p = 0; p < LANES; p++) begin
+            even[p] = (p % 2 == 0) ? 8'h55 : 8'hAA;
+            odd[p] = ~even[p];
+        end
+        energy_mode = 8;
+        gap_energy = 1;
+        note("element masks at corners, edges and core positions");
+        mask_plan = classes;
+        mask_commands(cmds, classes);
+        start(16, cmds);
+        wait_crossing(200);
+        lane_reset(3, 200.0);
+
+        // Command A of a payload that waited is applied at r = 6900 or 6901, so it first masks crossing 3450.
+        note("mask payload sent with the gate closed");
+        wait_crossing(3300);
+        send_payload(cmd_write(8'(MASK_FIRST + 4), 32'h0000_00F0), cmd_write(8'(MASK_FIRST + 6), 32'h0000_000F));
+        wait_applied(serial_sent);
+        reach_crossing(3470);
+        if (mask_decided < 0 || mask_first_crossing[0] != 3450)
+            fail($sformatf("payload that waited for the gate: application cycle not decided by the results (%0d), or command A first masked crossing %0d",
+                           mask_decided, mask_first_crossing[0]));
+        note("mask payloads inside the gate");
+        configure('{cmd_write(8'(MASK_FIRST + 0), 32'h0000_0000), cmd_write(8'(MASK_FIRST + 10), 32'h0000_00FF),
+                    cmd_read(8'(MASK_FIRST + 5), 16'h2805), cmd_write(8'(MASK_FIRST + 5), 32'h0000_003C),
+                    cmd_write(8'(MASK_FIRST + 3), 32'h0000_00FF), cmd_read(8'(MASK_FIRST + 3), 16'h2803)});
+
+        // The checks are loose after a READ_DELAY write until the next crossing 0 and want empty results, so the
+        // gap towers stop first.
+        note("READ_DELAY write, the masks stay");
+        gap_energy = 0;
+        reach_crossing(3510);
+        configure('{cmd_write(8'h00, 32'd16), cmd_read(8'(MASK_FIRST + 4), 16'h2804)});
+        wait_crossing(3540);
+        gap_energy = 1;
+        wait_crossing(80);
+        expect_aligned(11'h7FF, "lanes after the lane 3 reset and the READ_DELAY write");
+
+        note("every mask bit set in one round and clear in the other");
+        mask_plan = even;
+        mask_commands(cmds, even);
+        start(16, cmds);
+        wait_crossing(60);
+        mask_plan = odd;
+        mask_commands(cmds, odd);
+        start(16, cmds);
+        wait_crossing(60);
+        check_mask_effects();
+        test_full_lane_mask();
+    endtask
+
+    // Lane 5 with all eight mask bits set, then disabled, on the same frames and the same CRC error.
+    task automatic test_full_lane_mask();
+        logic [63:0] cmds [$];
+        result_t masked_round [int];
+        int compared;
+        mask_plan = '0;
+        mask_plan[5] = 8'hFF;
+        for (int round = 0; round < 2; round++) begin
+            mask_commands(cmds, '0);
+            if (round == 0) cmds.push_back(cmd_write(8'(MASK_FIRST + 5), 32'h0000_00FF));
+            else cmds.push_back(cmd_write(8'h01, 32'h0000_07DF));
+            note(round == 0 ? "lane 5 with every element masked" : "lane 5 disabled");
+            fault_lane.delete();
+            fault_kind.delete();
+            fault_from.delete();
+            fault_to.delete();
+            add_fault(5, 1, 90, 90);
+            mask_round.delete();
+            start(16, cmds);
+            wait_crossing(20);
+            mask_capture = 1;
+            wait_crossing(160);
+            mask_capture = 0;
+            if (round == 0) masked_round = mask_round;
+        end
+        fault_lane.delete();
+        fault_kind.delete();
+        fault_from.delete();
+        fault_to.delete();
+
+        compared = 0;
+        foreach (masked_round[n]) begin
+            result_t a, b;
+            logic [1:0] want;
+            if (n < 10 || n >= GAP_FIRST || !mask_round.exists(n)) continue;
+            a = masked_round[n];
+            b = mask_round[n];
+            compared++;
+            if (a.mult != b.mult || a.roi != b.roi || a.et != b.et || a.ex != b.ex || a.ey != b.ey
+                || a.flags[3:2] != b.flags[3:2])
+                fail($sformatf("crossing %0d with lane 5 masked differs from lane 5 disabled: %s against %s", n,
+                               result_text(a), result_text(b)));
+            want = (n < 90) ? 2'b00 : (n == 90) ? 2'b11 : 2'b01;
+            if (a.flags[1:0] != want || b.flags[1:0] != 2'b00)
+                fail($sformatf("crossing %0d lane flags %02b with lane 5 masked and %02b disabled, expected %02b and 00",
+                               n, a.flags[1:0], b.flags[1:0], want));
+        end
+        if (compared < 100) fail($sformatf("only %0d crossings compared between the masked and the disabled lane", compared));
+        else note($sformatf("%0d crossings equal with lane 5 masked and disabled, lane flags apart", compared));
+    endtask
+
     task automatic test_stopped_clock();
         logic [63:0] cmds [$];
         energy_mode = 4;
@@ -1876,6 +2046,65 @@ module jep_slice_tb;
         note($sformatf("%0d records seen after earlier accepts, %0d ahead of later accepts",
                        order_after_event, order_before_event));
         if (order_after_event == 0 || order_before_event == 0) fail("read-back ordering cases not reached");
+        mask_readback();
+    endtask
+
+    function automatic logic [31:0] mask_value(int p, bit inverted);
+        logic [7:0] value;
+        value = 8'(8'h5B + 8'h1D * p);
+        return {24'hA5A5A5, inverted ? ~value : value};
+    endfunction
+
+    // Every element mask register read at its reset value, then with two values that set each bit once and clear
+    // it once, and again after a block reset. Random towers on every lane show any mask left over by a reset.
+    task automatic mask_readback();
+        logic [63:0] cmds [$];
+        energy_mode = 1;
+        note("element mask registers at reset, written and read back");
+        for (int p = 0; p < LANES; p++) cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2800 + p)));
+        cmds.push_back(cmd_read(8'h33, 16'h2833));
+        for (int p = 0; p < 3; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 0)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2900 + p)));
+        end
+        start(16, cmds);
+        wait_crossing(60);
+
+        note("remaining element mask registers written in the next gap");
+        wait_crossing(3446);
+        cmds.delete();
+        for (int p = 3; p < LANES; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 0)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2900 + p)));
+        end
+        cmds.push_back(cmd_write(8'(MASK_FIRST + 0), mask_value(0, 1)));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 0), 16'h2A00));
+        configure(cmds);
+        wait_crossing(60);
+
+        note("element mask registers after a block reset");
+        cmds.delete();
+        for (int p = 0; p < LANES; p++) cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2B00 + p)));
+        cmds.push_back(cmd_read(8'h27, 16'h2827));
+        for (int p = 1; p < 4; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 1)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2A00 + p)));
+        end
+        start(16, cmds);
+        wait_crossing(60);
+
+        note("element mask registers, inverted values and both orders in one payload");
+        cmds.delete();
+        for (int p = 4; p < LANES; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 1)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2A00 + p)));
+        end
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 5), 16'h2C05));
+        cmds.push_back(cmd_write(8'(MASK_FIRST + 5), 32'h0000_003C));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 5), 16'h2D05));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 1), 16'h2D01));
+        start(16, cmds);
+        wait_crossing(60);
     endtask
 
     // check the release edges that the wrapper measured in this round
@@ -1950,7 +2179,10 @@ module jep_slice_tb;
             "config_reset":   test_config_reset();
             "orbit":          test_orbit();
             "framing":        test_framing();
-            "config_deposit": test_config_deposit();
+            "config_deposit": begin
+                test_config_deposit();
+                test_element_masks();
+            end
             "stopped_clock":  test_stopped_clock();
             "derand":         test_derand();
             "resets_alone":   test_resets_alone();
@@ -2063,6 +2295,8 @@ module jep_slice_tb;
         vector_checked = 0;
         mask_generation = 0;
         mask_writes = 0;
+        mask_plan = '0;
+        mask_capture = 0;
         mask_decided = -1;
         for (int k = 0; k < 4; k++) mask_live[k] = '1;
         for (int k = 0; k < 7; k++) mask_effect[k] = 0;
