@@ -36,7 +36,7 @@ CONFIG = model.Config(
         model.Coefficient(1800, -1700),
         model.Coefficient(-1500, 1900),
     ),
-    # two corners and an edge of lane 0, a core element and its neighbour in lane 2, all of lane 9
+    # two corners and an edge of lane 0, an inner and a core element of lane 2, all of lane 9
     element_masks=(0xC1, 0x00, 0x22, 0x00, 0x00, 0x00, 0x00, 0x00, 0x00, 0xFF, 0x00),
 )
 
