@@ -128,7 +128,7 @@ module jep_slice_tb;
     logic [63:0]  round_link [$];
 
     // vectors
-    localparam int VECTOR_WORDS = 18 + 24 * 64;
+    localparam int VECTOR_WORDS = 29 + 24 * 64;
     logic [63:0] vectors [0:VECTOR_WORDS-1];
     int      vector_base;
     int      vector_checked;
@@ -153,6 +153,33 @@ module jep_slice_tb;
     bit      config_ambiguity_ok;
     int      payload_serial;
 
+    // element mask schedule
+    // The bench knows the cycle in which the core applies a payload only to within a few cycles, so each payload keeps
+    // a set of choices for the cycle of its command A: r = 6900 or 6901 for a payload that waited for the gate, and
+    // eight cycles from the bench's own estimate otherwise. Every result must fit one choice, the same one for every
+    // crossing and for both commands.
+    localparam int MASK_CHOICES = 8;
+    typedef logic [MASK_CHOICES-1:0] choice_set_t;
+    mask_set_t   mask_settled;
+    mask_set_t   mask_plan;
+    int          mask_generation;
+    choice_set_t mask_live [4];
+    longint      mask_cycle;
+    int          mask_r;
+    bit          mask_waited;
+    int          mask_writes;
+    int          mask_write_lane [2];
+    logic [7:0]  mask_write_value [2];
+    int          mask_write_slot [2];
+    mask_set_t   state_mask [MASK_CHOICES];
+    choice_set_t state_fits [MASK_CHOICES];
+    int          state_count;
+    int          mask_effect [7];
+    int          mask_decided;
+    int          mask_first_crossing [2];
+    bit          mask_capture;
+    result_t     mask_round [int];
+
     // read schedule and expected results
     int      read_crossing [$];
     longint  read_edge [$];
@@ -160,7 +187,9 @@ module jep_slice_tb;
     class Expect;
         int      crossing;
         longint  s_edge;
+        int      generation;
         result_t candidates [$];
+        choice_set_t fits [$];
     endclass
 
     Expect   expect_at [longint];
@@ -341,6 +370,39 @@ module jep_slice_tb;
         return {8'(h[23:16] % 8'd200), 8'(h[31:24] % 8'd200)};
     endfunction
 
+    // Towers around the planned element masks, by crossing: noise on every element, a peak on each planned core
+    // element beside a smaller one, saturation on the planned elements alone, saturation on both sides, dense towers,
+    // and towers on the planned elements alone. The gap alternates noise and dense towers, so that every mask write
+    // there shows in the first crossing it reaches.
+    function automatic logic [15:0] mask_tower(int lane, int n, int k);
+        logic [31:0] h;
+        bit planned, beside, core;
+        int pattern;
+        h = 32'(lane * 8 + k + 1) * 32'h9E3779B1 ^ 32'(n + 1) * 32'h85EBCA77;
+        h = h ^ (h >> 15);
+        h = h * 32'hC2B2AE3D;
+        h = h ^ (h >> 13);
+        planned = mask_plan[lane][k];
+        core = lane >= 1 && lane <= 8 && k >= 2 && k <= 5;
+        beside = lane >= 1 && lane <= 8 && ((k >= 3 && k <= 5 && mask_plan[lane][k - 1]) || (k == 4 && mask_plan[lane][5]));
+        pattern = (n >= GAP_FIRST) ? 4 * (n % 2) : n % 6;
+        case (pattern)
+            0: return {4'd0, h[3:0], 4'd0, h[7:4] | 4'd1};
+            1: begin
+                if (planned && core) return {8'd100, 8'd100};
+                if (beside) return {8'd60, 8'd60};
+                return {6'd0, h[1:0], 6'd0, h[3:2]};
+            end
+            2: return planned ? 16'h00FF : {4'd0, h[3:0], 4'd0, h[7:4]};
+            3: begin
+                if (planned || lane * 8 + k == (n / 6) % 88) return {8'hFF, 8'(h[7:0])};
+                return {4'd0, h[3:0], 4'd0, h[7:4]};
+            end
+            4: return {8'(h[23:16] % 8'd200), 8'(h[31:24] % 8'd200) | 8'd1};
+            default: return planned ? {8'd200, 8'd50} : 16'd0;
+        endcase
+    endfunction
+
     function automatic logic [127:0] make_towers(int lane, int n);
         logic [127:0] t;
         int c;
@@ -360,13 +422,14 @@ module jep_slice_tb;
                 c = n - vector_base;
                 if (c >= 0 && c < 64)
                     for (int k = 0; k < 8; k++)
-                        t[16*k +: 16] = vectors[18 + 24*c + (lane*8 + k) / 4][16*((lane*8 + k) % 4) +: 16];
+                        t[16*k +: 16] = vectors[29 + 24*c + (lane*8 + k) / 4][16*((lane*8 + k) % 4) +: 16];
             end
             3: if (lane <= 2)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = {8'($urandom_range(120)), 8'($urandom_range(200))};
             4: if ($urandom_range(9) == 0)
                 for (int k = 0; k < 8; k++) t[16*k +: 16] = random_tower();
             7: for (int k = 0; k < 8; k++) t[16*k +: 16] = hashed_tower(lane, n, k);
+            8: for (int k = 0; k < 8; k++) t[16*k +: 16] = mask_tower(lane, n, k);
             // marked lanes saturate every tower, the others stay below 255
             6: for (int k = 0; k < 8; k++)
                 t[16*k +: 16] = lane_hot[lane] ? 16'h00FF
@@ -476,7 +539,71 @@ module jep_slice_tb;
         return cycle + longint'(PHASES - r) + 1 + 10;
     endfunction
 
-    function automatic void apply_command(logic [63:0] command, bit optional);
+    // element masks that the map of the crossing read at s_edge can see, with the choices that give each
+    function automatic void mask_states(longint s_edge);
+        mask_set_t seen;
+        bit found;
+        state_count = 0;
+        for (int choice = 0; choice < MASK_CHOICES; choice++) begin
+            seen = mask_settled;
+            for (int w = 0; w < mask_writes; w++)
+                if (mask_cycle + longint'(choice + mask_write_slot[w]) <= s_edge)
+                    seen[mask_write_lane[w]] = mask_write_value[w];
+            found = 0;
+            for (int j = 0; j < state_count; j++)
+                if (!found && state_mask[j] == seen) begin
+                    state_fits[j][choice] = 1'b1;
+                    found = 1;
+                end
+            if (!found) begin
+                state_mask[state_count] = seen;
+                state_fits[state_count] = '0;
+                state_fits[state_count][choice] = 1'b1;
+                state_count++;
+            end
+        end
+    endfunction
+
+    // settle the mask writes of the last payload and report the cycles that its results left open
+    function automatic void mask_fold();
+        int first, last;
+        first = -1;
+        last = -1;
+        for (int choice = 0; choice < MASK_CHOICES; choice++)
+            if (mask_live[mask_generation % 4][choice]) begin
+                if (first < 0) first = choice;
+                last = choice;
+            end
+        mask_decided = (first == last) ? first : -1;
+        for (int w = 0; w < mask_writes; w++) begin
+            int r_first, r_last;
+            r_first = (mask_r + first + mask_write_slot[w]) % PHASES;
+            r_last = (mask_r + last + mask_write_slot[w]) % PHASES;
+            mask_first_crossing[w] = r_first / 2;
+            if (first == last)
+                note($sformatf("ELEMENT_MASK_%0d = %02h in command %s%s: applied at r = %0d, first masked crossing %0d",
+                               mask_write_lane[w], mask_write_value[w], mask_write_slot[w] == 0 ? "A" : "B",
+                               mask_waited ? " of a payload that waited for the gate" : "", r_first, r_first / 2));
+            else
+                note($sformatf("ELEMENT_MASK_%0d = %02h in command %s%s: applied at r = %0d to %0d, first masked crossing %0d to %0d",
+                               mask_write_lane[w], mask_write_value[w], mask_write_slot[w] == 0 ? "A" : "B",
+                               mask_waited ? " of a payload that waited for the gate" : "", r_first, r_last,
+                               r_first / 2, r_last / 2));
+            mask_settled[mask_write_lane[w]] = mask_write_value[w];
+        end
+        mask_writes = 0;
+    endfunction
+
+    function automatic void mask_payload_start(bit waited, int r);
+        mask_fold();
+        mask_generation++;
+        mask_live[mask_generation % 4] = waited ? choice_set_t'(2'b11) : '1;
+        mask_cycle = cycle;
+        mask_r = r;
+        mask_waited = waited;
+    endfunction
+
+    function automatic void apply_command(logic [63:0] command, bit optional, int slot);
         logic [3:0] op;
         logic [7:0] addr;
         logic [31:0] prior;
@@ -485,6 +612,12 @@ module jep_slice_tb;
         addr = command[55:48];
         if (op == 4'd1) begin
             prior = config_read(cfg, addr, lane_status());
+            if (is_mask_address(addr)) begin
+                mask_write_lane[mask_writes] = int'(addr - MASK_FIRST);
+                mask_write_value[mask_writes] = command[7:0];
+                mask_write_slot[mask_writes] = slot;
+                mask_writes++;
+            end
             if (addr == 8'h00) begin
                 read_delay_before = int'(cfg.read_delay);
                 read_delay_moved = 0;
@@ -496,7 +629,8 @@ module jep_slice_tb;
                 loose_until = settle_edge();
             end
             if (config_read(cfg, addr, lane_status()) != prior) begin
-                loose_until = settle_edge();
+                // mask writes have an exact first crossing, so they never loosen the checks
+                if (!is_mask_address(addr)) loose_until = settle_edge();
                 if (optional) ambiguous("register write inside an ambiguous configuration payload");
             end
         end else if (op == 4'd2) begin
@@ -531,8 +665,9 @@ module jep_slice_tb;
         payload_applied = 1;
         payload_apply_time = $realtime;
         note($sformatf("payload %032h applied at crossing phase %0d", payload, c_model));
-        apply_command(payload[127:64], payload_optional);
-        apply_command(payload[63:0], payload_optional);
+        mask_payload_start(r == GATE_FIRST && payload_arrival < $realtime - 10.0 * period, r);
+        apply_command(payload[127:64], payload_optional, 0);
+        apply_command(payload[63:0], payload_optional, 1);
     endfunction
 
     function automatic logic [63:0] cmd_write(logic [7:0] addr, logic [31:0] data);
@@ -581,6 +716,8 @@ module jep_slice_tb;
         e = new;
         e.crossing = n;
         e.s_edge = s_edge;
+        e.generation = mask_generation;
+        mask_states(s_edge);
         combos = 1;
         for (int i = 0; i < LANES; i++) combos *= choices[i];
         if (combos > 27) combos = 27;
@@ -601,15 +738,30 @@ module jep_slice_tb;
                     end
                 end
             end
-            begin
+            for (int j = 0; j < state_count; j++) begin
                 result_t full;
-                full = compute_result(map, cfg);
+                full = compute_result(mask_map(map, state_mask[j]), cfg);
                 full.bcn = 12'(n);
                 full.flags[1:0] = res.flags[1:0];
                 e.candidates.push_back(full);
+                e.fits.push_back(state_fits[j]);
+                if (k == 0 && j == state_count - 1 && state_mask[j] != '0) count_mask_effect(map, full);
             end
         end
         expect_at[s_edge + 10] = e;
+    endfunction
+
+    // count what the element masks changed, so that a test can show that it reached each effect
+    function automatic void count_mask_effect(element_map_t map, result_t masked);
+        result_t plain;
+        plain = compute_result(map, cfg);
+        if (plain.mult != masked.mult) mask_effect[0]++;
+        if (plain.roi != masked.roi) mask_effect[1]++;
+        if ((masked.roi & ~plain.roi) != 0) mask_effect[2]++;
+        if (plain.et != masked.et) mask_effect[3]++;
+        if (plain.ex != masked.ex) mask_effect[4]++;
+        if (plain.ey != masked.ey) mask_effect[5]++;
+        if (plain.flags[2] && !masked.flags[2]) mask_effect[6]++;
     endfunction
 
     // Expected outputs in a cycle of the reset window, for one READ_DELAY. Every lane is masked until the
@@ -693,15 +845,27 @@ module jep_slice_tb;
                 e = expect_at[cycle];
                 if (!res_valid) fail($sformatf("missing res_valid for crossing %0d", e.crossing));
                 else begin
+                    choice_set_t live, fits;
+                    live = mask_live[e.generation % 4];
                     match = 0;
-                    foreach (e.candidates[k]) if (e.candidates[k] == now_res) match = 1;
-                    if (!match) begin
+                    fits = '0;
+                    foreach (e.candidates[k])
+                        if (e.candidates[k] == now_res && (e.fits[k] & live) != 0) begin
+                            match = 1;
+                            fits |= e.fits[k];
+                        end
+                    if (match) mask_live[e.generation % 4] = live & fits;
+                    else begin
                         fail($sformatf("result mismatch crossing %0d", e.crossing));
                         if (errors <= 30) begin
                             $display("    got      %s", result_text(now_res));
-                            foreach (e.candidates[k]) $display("    expected %s", result_text(e.candidates[k]));
+                            foreach (e.candidates[k])
+                                if ((e.fits[k] & live) != 0) $display("    expected %s", result_text(e.candidates[k]));
+                                else if (e.candidates[k] == now_res)
+                                    $display("    (fits only an element mask cycle that an earlier result ruled out)");
                         end
                     end
+                    if (mask_capture) mask_round[e.crossing] = now_res;
                     checked_results++;
                 end
                 if (res_valid && int'(res_bcn) < ORBIT) begin
@@ -732,8 +896,8 @@ module jep_slice_tb;
         logic [63:0] x, y;
         c = int'(r.bcn) - vector_base;
         if (c < 0 || c >= 64) return;
-        x = vectors[18 + 24*c + 22];
-        y = vectors[18 + 24*c + 23];
+        x = vectors[29 + 24*c + 22];
+        y = vectors[29 + 24*c + 23];
         if (r.roi != x[31:0] || r.mult != x[55:32] || r.flags[3:2] != x[57:56] || r.flags[1:0] != 2'b00
             || r.ey != y[15:0] || r.ex != y[31:16] || r.et != y[47:32])
             fail($sformatf("vector case %0d differs from the file: %s", c, result_text(r)));
@@ -807,6 +971,7 @@ module jep_slice_tb;
                 evaluate_read(read_crossing.pop_front(), read_edge.pop_front());
             end
             config_step();
+            if (mask_writes > 0 && cycle > mask_cycle + MASK_CHOICES + 14) mask_fold();
             bc0 = bc0_force || bc0_early || (bc0_enable && rst_n && timeline == 7126);
         end
     end
@@ -926,6 +1091,10 @@ module jep_slice_tb;
     function automatic void model_reset();
         reset_assert_time = $realtime;
         cfg = config_reset();
+        mask_writes = 0;
+        mask_settled = '0;
+        mask_generation++;
+        mask_live[mask_generation % 4] = '1;
         for (int i = 0; i < LANES; i++) begin
             for (int v = 0; v < 2; v++) begin
                 lane_model[i][v].reset_rx();
@@ -1010,8 +1179,9 @@ module jep_slice_tb;
             else begin
                 if (!payload_applied) begin
                     payload_apply_time = $realtime;
-                    apply_command(payload[127:64], 1);
-                    apply_command(payload[63:0], 1);
+                    mask_payload_start(0, (timeline - int'(cfg.read_delay) + PHASES) % PHASES);
+                    apply_command(payload[127:64], 1, 0);
+                    apply_command(payload[63:0], 1, 1);
                 end
                 payload_pending = 0;
                 for (int k = readback_next; k < readbacks.size(); k++) readbacks[k].optional = 1;
@@ -1286,6 +1456,138 @@ module jep_slice_tb;
         wait_crossing(3520);
         energy_mode = 4;
         wait_crossing(60);
+    endtask
+
+    // configuration for the element mask rounds, with the planned masks written
+    function automatic void mask_commands(ref logic [63:0] cmds [$], input mask_set_t masks);
+        cmds.delete();
+        cmds.push_back(cmd_write(8'h04, 32'h0000_00FF));
+        cmds.push_back(cmd_write(8'h08, 32'd20));
+        cmds.push_back(cmd_write(8'h09, 32'h0001_0064));
+        cmds.push_back(cmd_write(8'h0A, 32'd250));
+        cmds.push_back(cmd_write(8'h10, 32'h0ED4_03E8));
+        cmds.push_back(cmd_write(8'h13, 32'h0F38_0C00));
+        cmds.push_back(cmd_write(8'h17, 32'h0800_07FF));
+        for (int p = 0; p < LANES; p++)
+            if (masks[p] != 8'h00) cmds.push_back(cmd_write(8'(MASK_FIRST + p), {24'hFFFFFF, masks[p]}));
+    endfunction
+
+    task automatic check_mask_effects();
+        string names [7];
+        names = '{"res_mult", "res_roi", "a maximum moved to a neighbour", "res_et", "res_ex", "res_ey", "res_flags[2]"};
+        note($sformatf("element masks changed res_mult in %0d crossings, res_roi in %0d, a maximum moved in %0d, res_et in %0d, res_ex in %0d, res_ey in %0d, res_flags[2] in %0d",
+                       mask_effect[0], mask_effect[1], mask_effect[2], mask_effect[3], mask_effect[4], mask_effect[5],
+                       mask_effect[6]));
+        for (int k = 0; k < 7; k++)
+            if (mask_effect[k] == 0) fail($sformatf("no crossing in which an element mask changed %s", names[k]));
+    endtask
+
+    // Element masks at corners, edges and core positions of every lane and eta, each mask bit masked and
+    // unmasked, writes in both commands of a payload that waits for the gate and of payloads inside it.
+    task automatic test_element_masks();
+        logic [63:0] cmds [$];
+        mask_set_t classes, even, odd;
+        classes = '{8'hA1, 8'h10, 8'h20, 8'h40, 8'h80, 8'h01, 8'h08, 8'h02, 8'h40, 8'h04, 8'h89};
+        for (int p = 0; p < LANES; p++) begin
+            even[p] = (p % 2 == 0) ? 8'h55 : 8'hAA;
+            odd[p] = ~even[p];
+        end
+        energy_mode = 8;
+        gap_energy = 1;
+        note("element masks at corners, edges and core positions");
+        mask_plan = classes;
+        mask_commands(cmds, classes);
+        start(16, cmds);
+        wait_crossing(200);
+        lane_reset(3, 200.0);
+
+        // Command A of a payload that waited is applied at r = 6900 or 6901, so it first masks crossing 3450.
+        note("mask payload sent with the gate closed");
+        wait_crossing(3300);
+        send_payload(cmd_write(8'(MASK_FIRST + 4), 32'h0000_00F0), cmd_write(8'(MASK_FIRST + 6), 32'h0000_000F));
+        wait_applied(serial_sent);
+        reach_crossing(3470);
+        if (mask_decided < 0 || mask_first_crossing[0] != 3450)
+            fail($sformatf("payload that waited for the gate: application cycle not decided by the results (%0d), or command A first masked crossing %0d",
+                           mask_decided, mask_first_crossing[0]));
+        note("mask payloads inside the gate");
+        configure('{cmd_write(8'(MASK_FIRST + 0), 32'h0000_0000), cmd_write(8'(MASK_FIRST + 10), 32'h0000_00FF),
+                    cmd_read(8'(MASK_FIRST + 5), 16'h2805), cmd_write(8'(MASK_FIRST + 5), 32'h0000_003C),
+                    cmd_write(8'(MASK_FIRST + 3), 32'h0000_00FF), cmd_read(8'(MASK_FIRST + 3), 16'h2803)});
+
+        // The checks are loose after a READ_DELAY write until the next crossing 0 and want empty results, so the
+        // gap towers stop first.
+        note("READ_DELAY write, the masks stay");
+        gap_energy = 0;
+        reach_crossing(3510);
+        configure('{cmd_write(8'h00, 32'd16), cmd_read(8'(MASK_FIRST + 4), 16'h2804)});
+        wait_crossing(3540);
+        gap_energy = 1;
+        wait_crossing(80);
+        expect_aligned(11'h7FF, "lanes after the lane 3 reset and the READ_DELAY write");
+
+        note("every mask bit set in one round and clear in the other");
+        mask_plan = even;
+        mask_commands(cmds, even);
+        start(16, cmds);
+        wait_crossing(60);
+        mask_plan = odd;
+        mask_commands(cmds, odd);
+        start(16, cmds);
+        wait_crossing(60);
+        check_mask_effects();
+        test_full_lane_mask();
+    endtask
+
+    // Lane 5 with all eight mask bits set, then disabled, on the same frames and the same CRC error.
+    task automatic test_full_lane_mask();
+        logic [63:0] cmds [$];
+        result_t masked_round [int];
+        int compared;
+        mask_plan = '0;
+        mask_plan[5] = 8'hFF;
+        for (int round = 0; round < 2; round++) begin
+            mask_commands(cmds, '0);
+            if (round == 0) cmds.push_back(cmd_write(8'(MASK_FIRST + 5), 32'h0000_00FF));
+            else cmds.push_back(cmd_write(8'h01, 32'h0000_07DF));
+            note(round == 0 ? "lane 5 with every element masked" : "lane 5 disabled");
+            fault_lane.delete();
+            fault_kind.delete();
+            fault_from.delete();
+            fault_to.delete();
+            add_fault(5, 1, 90, 90);
+            mask_round.delete();
+            start(16, cmds);
+            wait_crossing(20);
+            mask_capture = 1;
+            wait_crossing(160);
+            mask_capture = 0;
+            if (round == 0) masked_round = mask_round;
+        end
+        fault_lane.delete();
+        fault_kind.delete();
+        fault_from.delete();
+        fault_to.delete();
+
+        compared = 0;
+        foreach (masked_round[n]) begin
+            result_t a, b;
+            logic [1:0] want;
+            if (n < 10 || n >= GAP_FIRST || !mask_round.exists(n)) continue;
+            a = masked_round[n];
+            b = mask_round[n];
+            compared++;
+            if (a.mult != b.mult || a.roi != b.roi || a.et != b.et || a.ex != b.ex || a.ey != b.ey
+                || a.flags[3:2] != b.flags[3:2])
+                fail($sformatf("crossing %0d with lane 5 masked differs from lane 5 disabled: %s against %s", n,
+                               result_text(a), result_text(b)));
+            want = (n < 90) ? 2'b00 : (n == 90) ? 2'b11 : 2'b01;
+            if (a.flags[1:0] != want || b.flags[1:0] != 2'b00)
+                fail($sformatf("crossing %0d lane flags %02b with lane 5 masked and %02b disabled, expected %02b and 00",
+                               n, a.flags[1:0], b.flags[1:0], want));
+        end
+        if (compared < 100) fail($sformatf("only %0d crossings compared between the masked and the disabled lane", compared));
+        else note($sformatf("%0d crossings equal with lane 5 masked and disabled, lane flags apart", compared));
     endtask
 
     task automatic test_stopped_clock();
@@ -1677,6 +1979,8 @@ module jep_slice_tb;
         cmds.push_back(cmd_write(8'h04, vectors[1][31:0]));
         for (int k = 0; k < 8; k++) cmds.push_back(cmd_write(8'(8'h08 + k), vectors[2 + k][31:0]));
         for (int p = 0; p < 8; p++) cmds.push_back(cmd_write(8'(8'h10 + p), vectors[10 + p][31:0]));
+        for (int p = 0; p < LANES; p++)
+            if (vectors[18 + p] != 0) cmds.push_back(cmd_write(8'(MASK_FIRST + p), vectors[18 + p][31:0]));
         energy_mode = 2;
         vector_base = 10;
         start(16, cmds);
@@ -1742,6 +2046,65 @@ module jep_slice_tb;
         note($sformatf("%0d records seen after earlier accepts, %0d ahead of later accepts",
                        order_after_event, order_before_event));
         if (order_after_event == 0 || order_before_event == 0) fail("read-back ordering cases not reached");
+        mask_readback();
+    endtask
+
+    function automatic logic [31:0] mask_value(int p, bit inverted);
+        logic [7:0] value;
+        value = 8'(8'h5B + 8'h1D * p);
+        return {24'hA5A5A5, inverted ? ~value : value};
+    endfunction
+
+    // Every element mask register read at its reset value, then with two values that set each bit once and clear
+    // it once, and again after a block reset. Random towers on every lane show any mask left over by a reset.
+    task automatic mask_readback();
+        logic [63:0] cmds [$];
+        energy_mode = 1;
+        note("element mask registers at reset, written and read back");
+        for (int p = 0; p < LANES; p++) cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2800 + p)));
+        cmds.push_back(cmd_read(8'h33, 16'h2833));
+        for (int p = 0; p < 3; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 0)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2900 + p)));
+        end
+        start(16, cmds);
+        wait_crossing(60);
+
+        note("remaining element mask registers written in the next gap");
+        wait_crossing(3446);
+        cmds.delete();
+        for (int p = 3; p < LANES; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 0)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2900 + p)));
+        end
+        cmds.push_back(cmd_write(8'(MASK_FIRST + 0), mask_value(0, 1)));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 0), 16'h2A00));
+        configure(cmds);
+        wait_crossing(60);
+
+        note("element mask registers after a block reset");
+        cmds.delete();
+        for (int p = 0; p < LANES; p++) cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2B00 + p)));
+        cmds.push_back(cmd_read(8'h27, 16'h2827));
+        for (int p = 1; p < 4; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 1)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2A00 + p)));
+        end
+        start(16, cmds);
+        wait_crossing(60);
+
+        note("element mask registers, inverted values and both orders in one payload");
+        cmds.delete();
+        for (int p = 4; p < LANES; p++) begin
+            cmds.push_back(cmd_write(8'(MASK_FIRST + p), mask_value(p, 1)));
+            cmds.push_back(cmd_read(8'(MASK_FIRST + p), 16'(16'h2A00 + p)));
+        end
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 5), 16'h2C05));
+        cmds.push_back(cmd_write(8'(MASK_FIRST + 5), 32'h0000_003C));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 5), 16'h2D05));
+        cmds.push_back(cmd_read(8'(MASK_FIRST + 1), 16'h2D01));
+        start(16, cmds);
+        wait_crossing(60);
     endtask
 
     // check the release edges that the wrapper measured in this round
@@ -1816,7 +2179,10 @@ module jep_slice_tb;
             "config_reset":   test_config_reset();
             "orbit":          test_orbit();
             "framing":        test_framing();
-            "config_deposit": test_config_deposit();
+            "config_deposit": begin
+                test_config_deposit();
+                test_element_masks();
+            end
             "stopped_clock":  test_stopped_clock();
             "derand":         test_derand();
             "resets_alone":   test_resets_alone();
@@ -1927,6 +2293,13 @@ module jep_slice_tb;
         l1a_sampled = 0;
         ro_stop = 0;
         vector_checked = 0;
+        mask_generation = 0;
+        mask_writes = 0;
+        mask_plan = '0;
+        mask_capture = 0;
+        mask_decided = -1;
+        for (int k = 0; k < 4; k++) mask_live[k] = '1;
+        for (int k = 0; k < 7; k++) mask_effect[k] = 0;
         strict_valid_count = 0;
         last_valid = 0;
         last_strict = 0;
