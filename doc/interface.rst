@@ -410,6 +410,9 @@ time every crossing between the aligner and the result register belongs to the
 abort gap. A payload that arrives while this gate is closed waits at lane 0
 until it opens, in the next gap if need be. The two commands are applied in
 two consecutive core cycles, A first, and then the payload is acknowledged.
+A payload is taken in a cycle in which r is 6900 to 7125, and its commands are
+applied in the two cycles that follow, so a payload that waited for the gate
+has command A applied at r = 6901 and command B at r = 6902.
 The counter starts just ahead of the gate, so at the reset value of
 ``READ_DELAY`` a freshly reset block takes a configuration within about 30
 cycles.

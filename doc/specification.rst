@@ -665,7 +665,12 @@ that the two models are checked against each other.
    * - ``framing``
      - CRC errors, slipped words and zero data, lock and loss.
    * - ``config_deposit``
-     - A configuration frame beside a deposit in phi row 1.
+     - A configuration frame beside a deposit in phi row 1. Element masks at
+       every class of position on every lane and eta, with their effect on
+       every result, a masked saturated tower, a mask payload waiting for
+       the gate and the first crossing that it masks, masks kept through a
+       lane reset and a ``READ_DELAY`` write, and a lane with all eight mask
+       bits set against the same lane disabled.
    * - ``stopped_clock``
      - One lane clock stopped in mid-traffic and restarted.
    * - ``derand``
@@ -680,9 +685,12 @@ that the two models are checked against each other.
      - Lane phases and skews up to 25 ns at both read-cycle parities, with the
        result latency checked to stay the same.
    * - ``vectors``
-     - Comparison against the reference model's vectors.
+     - Comparison against the reference model's vectors, with element masks
+       written from the vector file.
    * - ``readback``
-     - Writes and read-back of every register, read-back against events.
+     - Writes and read-back of every register, the element masks with every
+       bit set and cleared and their reset value across block resets,
+       read-back against events.
 
 Every run checks each cycle from a release of ``rst_n`` to the result of the
 first crossing 0 against the window that the interface description gives.
