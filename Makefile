@@ -230,11 +230,17 @@ $(PATCH_START).odb: $(RELEASE_1_2)/source/Makefile
 $(PATCH_START).def: $(PATCH_START).odb
 	@test -f $@
 
-# The patch: what the new netlist has and the start lacks, as edits of the start's database
-$(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_LIB)
-	@mkdir -p $(OUT)/reports
-	python3 scripts/eco_patch.py --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
-		--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' --tcl $@.tmp --report $(OUT)/reports/patch.json
+# The patch: what the new netlist has and the start lacks, as edits of the start's database. The patterns
+# file holds inputs that random simulation misses, found by make patch-patterns.
+PATCH_PATTERNS := flow/patch_patterns.json
+PATCH_OPTIONS = --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
+	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*'
+
+$(OUT)/reports:
+	mkdir -p $@
+
+$(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_LIB) $(PATCH_PATTERNS) | $(OUT)/reports
+	python3 scripts/eco_patch.py $(PATCH_OPTIONS) --patterns $(PATCH_PATTERNS) --tcl $@.tmp --report $(OUT)/reports/patch.json
 	mv $@.tmp $@
 
 STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \

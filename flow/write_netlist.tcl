@@ -6,6 +6,11 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(DB_IN)
 
+# apply a patch first, where one is given
+if {[info exists ::env(PATCH_TCL)] && $::env(PATCH_TCL) ne ""} {
+    source $::env(PATCH_TCL)
+}
+
 # leave out cells with no logic (taps, fill, decap)
 set physical_masters {}
 foreach lib [[ord::get_db] getLibs] {

@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 2048
+WIDTH = 28672
 GROUP = 256
 ALL_ONES = (1 << WIDTH) - 1
 SCAN_TWIN = {"dfrtp": "sdfrtp", "dfstp": "sdfstp", "dfxtp": "sdfxtp", "dfrtn": "sdfrtn"}
@@ -65,14 +65,21 @@ def read_liberty(path):
     return cells
 
 
+COMPILED = {}
+
+
 def compile_function(function, inputs):
+    key = (function, tuple(inputs))
+    if key in COMPILED:
+        return COMPILED[key]
     expression = function.replace("!", "~").replace("+", "|").replace("*", "&")
     for name in sorted(inputs, key=len, reverse=True):
         expression = re.sub(rf"(?<![\w'])({name})(?![\w'])", r"v['\1']", expression)
-    expression = re.sub(r"(?<![\w'])1(?![\w'])", str(ALL_ONES), expression)
-    if not re.fullmatch(r"[\s~&|^()0-9]*", re.sub(r"v\['\w+'\]", "", expression)):
+    expression = re.sub(r"(?<![\w'])1(?![\w'])", "ONES", expression)
+    if not re.fullmatch(r"[\s~&|^()0-9]*", re.sub(r"v\['\w+'\]|ONES", "", expression)):
         sys.exit(f"eco_patch: cannot read the function {function!r}")
-    return eval(f"lambda v: ({expression}) & {ALL_ONES}")
+    COMPILED[key] = eval(f"lambda v: ({expression}) & ONES", {"ONES": ALL_ONES})
+    return COMPILED[key]
 
 
 # Netlists: instances with pins on nets, input ports
@@ -183,16 +190,40 @@ def read_def(path):
 
 
 # Random simulation of the combinational logic, registers and ports as free inputs
+# patterns given by name: the first bits of every source take these values where a pattern names the source
+GIVEN = []
+
+
 def source_value(key):
-    # Groups of patterns lean towards 1 or 0 in turn, so that wide conjunctions and their masks are reached.
+    value = random_value(key)
+    for bit, pattern in enumerate(GIVEN):
+        if key in pattern:
+            value = value | (1 << bit) if pattern[key] else value & ~(1 << bit)
+    return value
+
+
+def random_value(key):
+    # Two groups of patterns are plain random, six lean to 1 or to 0 for every source, and in the last six
+    # every bus (the bits of one register or port name) takes one way of drawing: plain, all ones, all zeros,
+    # or leaning. Wide conjunctions, saturation tests and their masks are then reached.
     generator = random.Random(key)
+    bus = re.sub(r"\[\d+\]", "", key)
     value = 0
-    for group, (count, combine) in enumerate([(1, None), (1, None), (2, "or"), (2, "and"), (3, "or"), (3, "and"),
-                                              (5, "or"), (5, "and")]):
+    leaning = [("plain", 1), ("plain", 1), ("high", 2), ("low", 2), ("high", 3), ("low", 3), ("high", 5), ("low", 5)]
+    for group in range(WIDTH // GROUP):
+        if group % 14 < len(leaning):
+            way, count = leaning[group % 14]
+        else:
+            way, count = random.Random(f"{bus} {group}").choice(
+                [("plain", 1), ("ones", 1), ("zeros", 1), ("high", 3), ("low", 3)])
         word = generator.getrandbits(GROUP)
+        if way == "ones":
+            word = (1 << GROUP) - 1
+        elif way == "zeros":
+            word = 0
         for _ in range(count - 1):
             other = generator.getrandbits(GROUP)
-            word = word | other if combine == "or" else word & other
+            word = word | other if way == "high" else word & other
         value |= word << (group * GROUP)
     return value
 
@@ -260,14 +291,20 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--inserted", action="append", default=[], help="ports that only the layout drives")
+    parser.add_argument("--patterns", help="patterns that the random ones miss, by source name")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--sinks-per-leaf", type=int, default=4)
     parser.add_argument("--loads-per-net", type=int, default=8, help="new loads on one net of the start")
-    parser.add_argument("--least-toggles", type=int, default=64, help="patterns of each value a cut net needs")
+    parser.add_argument("--least-toggles", type=int, default=256, help="patterns of each value a cut net needs")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
+    if arguments.patterns:
+        GIVEN.extend(json.load(open(arguments.patterns))["patterns"])
+        if len(GIVEN) > GROUP:
+            sys.exit(f"eco_patch: {len(GIVEN)} given patterns, more than the {GROUP} of the first group")
+        log(f"{len(GIVEN)} given patterns from {arguments.patterns}")
     library = read_liberty(arguments.liberty)
     held = {name: int(level) for name, level in (item.split("=") for item in arguments.hold)}
     log(f"{len(library)} cells in the library")
@@ -544,11 +581,13 @@ def main():
                         # a net above a rewired pin would close a loop
                         if start.driver[candidate][0] in path_cells or added_loads[candidate] >= arguments.loads_per_net:
                             continue
-                        for instance, _ in [start.driver[candidate]] + start.loads[candidate]:
-                            if instance in start.locations:
-                                gap = distance(start.locations[instance], point)
-                                if best is None or gap < best[0]:
-                                    best = (gap, candidate, start.locations[instance])
+                        pins = [instance for instance, _ in [start.driver[candidate]] + start.loads[candidate]
+                                if instance in start.locations]
+                        # a port's net with no placed cell on it is taken only where nothing else serves
+                        for instance in pins or [None]:
+                            gap = distance(start.locations[instance], point) if instance else float("inf")
+                            if best is None or gap < best[0]:
+                                best = (gap, candidate, start.locations.get(instance))
                     if best is None:
                         raise Crowded(net)
                     chosen[(reader, net)] = best[1]
