@@ -114,7 +114,7 @@ def test_patch_check_fails_on_a_wrong_patch(tmp_path, monkeypatch, capsys):
         value = simulate(netlist_object, library, held)
         calls.append(1)
         if len(calls) == 3:
-            value["eco_gate_0_out"] = ~value["eco_gate_0_out"] & eco_patch.ALL_ONES
+            value = {net: ~bits & eco_patch.ALL_ONES for net, bits in value.items()}
         return value
 
     monkeypatch.setattr(eco_patch, "simulate", wrong)
