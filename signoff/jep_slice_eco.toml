@@ -17,3 +17,22 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["met5", "via4"]
 except = ["u_config.element_mask*"]
 reason = "The ECO adds the 88 element mask flip-flops as new sinks of the core clock tree."
+
+# The ECO's own targets: no cell of the start moves or changes size; what it adds, takes out and routes again
+# is recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
