@@ -633,6 +633,77 @@ as its met4 straps are at least 1.6 um wide and at most 200 um apart on each
 rail. The SRAMs are fed through their own met4 power pins, which met5 crosses.
 The IR drop check of sign-off gives the measured drop on the routed database.
 
+Functional ECO of release 1.3
+=============================
+
+Release 1.3 is the routed layout of release 1.2 with the element masks added
+by a functional ECO. It is not laid out again: ports, pins and their order,
+the outline, the power grid, the macros, the core clock trunk with its taps
+and held-back delay cells, and the lane and ``ro_clk`` trees stay as release
+1.2 has them, and no cell of release 1.2 moves.
+
+Start
+-----
+
+Release 1.2 is rebuilt from its own commit (4cc9b9d) in a folder of its own,
+with its own flow and settings, and its layout must come out byte for byte as
+the released one (the SHA-256 of its DEF is checked). ``make release-1.2``
+does this alone.
+
+Patch
+-----
+
+The new RTL is synthesized as usual. ``scripts/eco_patch.py`` then finds what
+the new netlist has and the start lacks, and writes it as edits of the start's
+database.
+
+* Both netlists are simulated on 28,672 patterns, with every register output,
+  macro output and port as a free input of the same value in both. Two
+  groups of patterns are plain random, six lean to 1 or to 0, and in the
+  others each bus takes one way of drawing (plain, all ones, all zeros or
+  leaning), so that wide conjunctions, saturation tests and the masks are
+  reached. A net whose value is nearly constant over the patterns is never
+  taken as equal to another.
+* A register input whose value differs is a changed input. For each, the
+  patch takes the cheapest edit that gives the new value at one pin of the
+  start's fanout-free cone below it: a pin moved to another net, or one gate
+  put in at the pin (``or2``, ``and2``, ``and2b``, ``or2b``). A gate serves
+  every pin that needs the same value. Where no such edit serves, the input's
+  cone is copied from the new netlist, down to nets of the start that carry
+  the same value.
+* The new registers are scan flip-flops with their cones copied the same way.
+  Each hangs on the nearest leaf of the start that carries its own clock and
+  edge (at most four new sinks a leaf), takes the scan enable of its nearest
+  scan neighbour, and is put into the nearest chain link between two
+  flip-flops of that clock and edge.
+* Each reader of a net of the start takes the nearest net of that value with
+  at most eight new loads on it. A value whose nets have no room is copied
+  instead.
+* Cells of the start left without a load are taken out, and the report of the
+  patch lists them.
+* The patched start is simulated again on the same patterns and must equal
+  the new netlist at every register input.
+
+Random patterns can miss an input that only a rare case shows, such as one
+register address of a read-back. ``make patch-patterns`` therefore writes the
+patched start's netlist without layout, proves it against the stitched
+netlist of the new RTL with the equivalence checker, and adds the checker's
+counterexamples to the patch's patterns (``flow/patch_patterns.json``, a
+generated file) until the proof passes.
+
+Layout
+------
+
+The patch stage (``flow/patch.tcl``) reads release 1.2's database, takes out
+fill and filler cells and locks every cell of the start. It applies the
+patch, legalizes the new cells next to the places that the patch gives them
+(the centre of what each drives and reads), and routes the nets whose pins
+changed. The routed repair then works with every cell of the start and every
+untouched net held, so that only the patch's cells and new buffers change. The
+layout checks of the ECO stage (npc spacing, metal holes, antennas, router
+violations) follow, then fill, and a check that no cell of the start has
+moved.
+
 Verification
 ============
 
