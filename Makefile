@@ -254,6 +254,17 @@ $(OUT)/patch.odb: $(OUT)/patch.sum
 		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK))
 	@grep -E '^Patch:' $(OUT)/logs/patch.log
 
+# worst paths through the patch's logic, and to the same registers in the start, one session a corner
+PATCH_PATHS = $(LAYOUT_ENV) DB_IN=$(1).odb REPORT_SPEF=$(1)_$(2).spef REPORT_CORNER=$(2) \
+	REPORT_LIB_FILES="$(if $(filter fast,$(2)),$(FAST_LIB_FILES),$(LIB_FILES))" $(PNR) flow/patch_paths.tcl
+
+.PHONY: patch-paths
+patch-paths: $(OUT)/patch.odb flow/patch_paths.tcl | $(OUT)/reports
+	@for layout in $(PATCH_START) $(OUT)/patch; do for corner in slow fast; do \
+		echo "Patch paths: $$layout, $$corner corner"; \
+		$(call PATCH_PATHS,$$layout,$$corner) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
+	done; done | tee $(OUT)/reports/patch_paths.log
+
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.
 $(OUT)/views.sdc: $(SDC_FILE)
