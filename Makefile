@@ -233,8 +233,11 @@ $(PATCH_START).def: $(PATCH_START).odb
 # The patch: what the new netlist has and the start lacks, as edits of the start's database. The patterns
 # file holds inputs that random simulation misses, found by make patch-patterns.
 PATCH_PATTERNS := flow/patch_patterns.json
+# Release 1.2's core clock trunk runs at y 768 to 782 um. New cells keep 10 um off it, so that the patch's
+# long nets do not run along it: in run R44 they added 0.020 pF to its second stage and 0.045 ns at its end.
+PATCH_KEEP_OUT := 758:792
 PATCH_OPTIONS = --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
-	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*'
+	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' --keep-out $(PATCH_KEEP_OUT)
 
 $(OUT)/reports:
 	mkdir -p $@
@@ -243,7 +246,7 @@ $(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_
 	python3 scripts/eco_patch.py $(PATCH_OPTIONS) --patterns $(PATCH_PATTERNS) --tcl $@.tmp --report $(OUT)/reports/patch.json
 	mv $@.tmp $@
 
-STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
+STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_LAYER_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
 	flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) \
 	scripts/layout_mend.py $(CELL_GDS)
 STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
@@ -251,7 +254,7 @@ STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 $(OUT)/patch.sum: $(OUT)/patch.tcl $(OUT)/fill.json
 $(OUT)/patch.odb: $(OUT)/patch.sum
 	$(call layout_stage,patch,$(PATCH_START).odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) PATCH_TCL=$(OUT)/patch.tcl \
-		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK))
+		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK) PATCH_LAYER_HOOK=$(PATCH_LAYER_HOOK))
 	@grep -E '^Patch:' $(OUT)/logs/patch.log
 
 # worst paths through the patch's logic, and to the same registers in the start, one session a corner

@@ -69,6 +69,19 @@ foreach {name location} $wanted {
 puts [format "Patch: new cells legalized, %.1f um from their places at most, %.1f um on average" $largest \
     [expr {$total / max(1, [llength $placed])}]]
 
+# the nets that the patch made or whose pins it changed, clocks aside
+set patch_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        lappend patch_nets $net
+    }
+}
+source $::env(PATCH_LAYER_HOOK)
+
 # route the nets whose pins changed, and the new ones
 global_route -start_incremental
 set touched 0

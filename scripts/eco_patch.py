@@ -292,6 +292,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--inserted", action="append", default=[], help="ports that only the layout drives")
     parser.add_argument("--patterns", help="patterns that the random ones miss, by source name")
+    parser.add_argument("--keep-out", action="append", default=[], help="LOW:HIGH, a band of y in um with no new cell")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--sinks-per-leaf", type=int, default=4)
     parser.add_argument("--loads-per-net", type=int, default=8, help="new loads on one net of the start")
@@ -357,6 +358,8 @@ def main():
     for name, pin in targets:
         if not is_register(start, name) or not start.instances[name][0].startswith("sky130_fd_sc_hd__s"):
             sys.exit(f"eco_patch: {name}/{pin} changes but is not a scan flip-flop's input")
+
+    bands = [tuple(float(value) * 1000 for value in band.split(":")) for band in arguments.keep_out]
 
     # A cut whose start nets have no room for its readers is copied instead, and the plan made again.
     forced = set()
@@ -551,6 +554,14 @@ def main():
             def centre_of(points):
                 return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+            # a new cell inside a band that must stay clear goes to its nearer edge
+            def clear_of_bands(point):
+                x, y = point
+                for low, high in bands:
+                    if low < y < high:
+                        y = low if y - low < high - y else high
+                return (x, y)
+
             # Each reader of a cut takes the start net of that value with a pin nearest to it, and no net takes more
             # than a few new loads, so that no driver of the start is overloaded.
             reader_order = sorted({(reader, net) for reader, (kind, net) in readers if kind == "start"})
@@ -570,7 +581,7 @@ def main():
                             if point is not None:
                                 points.append(point)
                         if points:
-                            position[name] = centre_of(points)
+                            position[name] = clear_of_bands(centre_of(points))
                 added_loads = defaultdict(int)
                 for reader, net in reader_order:
                     point = position[reader] if reader in position else start.locations.get(reader)
@@ -717,7 +728,8 @@ def main():
             if twin is None:
                 sys.exit(f"eco_patch: register {name} ({master}) has no scan twin")
             master = master.replace(base_name(master), twin)
-            cell_names[name] = name
+            # the database keeps a register's index brackets escaped, as read from the netlist
+            cell_names[name] = re.sub(r"([\[\]])", r"\\\1", name)
         else:
             cell_names[name] = arguments.prefix + name.strip("_")
         masters[name] = master
@@ -756,13 +768,13 @@ def main():
                                   "to": net_name(reference, cell), "reason": reason})
     for name in new_registers:
         net, neighbour = register_clock[name]
-        lines.append(f"patch_pin {tcl(name)} CLK {tcl(net)}")
-        lines.append(f"patch_pin {tcl(name)} SCE {tcl(enable_net[name])}")
+        lines.append(f"patch_pin {tcl(cell_names[name])} CLK {tcl(net)}")
+        lines.append(f"patch_pin {tcl(cell_names[name])} SCE {tcl(enable_net[name])}")
         report["clock"][name] = {"leaf": net, "beside": neighbour}
     for following, (previous, link_net, order) in chain.items():
         scan_in = link_net
         for name in order:
-            lines.append(f"patch_pin {tcl(name)} SCD {tcl(scan_in)}")
+            lines.append(f"patch_pin {tcl(cell_names[name])} SCD {tcl(scan_in)}")
             scan_in = net_name(("new", new.instances[name][1]["Q"]))
         lines.append(f"patch_pin {tcl(following)} SCD {tcl(scan_in)}")
         report["chain"].append({"after": previous, "before": following, "registers": order})
@@ -784,7 +796,8 @@ def main():
     for line in lines:
         used.update(re.findall(r"patch_pin \{[^}]*\} \w+ \{([^}]*)\}", line))
     removed = []
-    pending = [net for net in touched if not loads.get(net) and net not in used]
+    # sorted, so that the patch comes out the same on every run
+    pending = sorted((net for net in touched if not loads.get(net) and net not in used), reverse=True)
     while pending:
         net = pending.pop()
         driver, _ = start.driver.get(net, (None, None))
@@ -800,6 +813,8 @@ def main():
                 loads[input_net].discard((driver, pin))
                 if not loads[input_net] and input_net not in used:
                     pending.append(input_net)
+        pending.sort(reverse=True)
+    removed.sort()
     for name in removed:
         lines.append(f"odb::dbInst_destroy [$block findInst {tcl(name)}]")
         report["removed"].append({"name": name, "master": start.instances[name][0],
@@ -816,9 +831,9 @@ def main():
     for line in lines:
         fields = re.match(r"patch_pin \{([^}]*)\} (\w+) \{([^}]*)\}", line)
         if fields:
-            edits[fields.group(1)][fields.group(2)] = fields.group(3)
+            edits[unescape(fields.group(1))][fields.group(2)] = fields.group(3)
     for name in position:
-        patched.instances[cell_names[name]] = (masters[name], {})
+        patched.instances[unescape(cell_names[name])] = (masters[name], {})
     for name, pins in edits.items():
         master, old_pins = patched.instances[name]
         patched.instances[name] = (master, {**old_pins, **pins})
