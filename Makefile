@@ -265,7 +265,7 @@ PATCH_PATHS = $(LAYOUT_ENV) DB_IN=$(1).odb REPORT_SPEF=$(1)_$(2).spef REPORT_COR
 patch-paths: $(OUT)/patch.odb flow/patch_paths.tcl | $(OUT)/reports
 	@for layout in $(PATCH_START) $(OUT)/patch; do for corner in slow fast; do \
 		echo "Patch paths: $$layout, $$corner corner"; \
-		$(call PATCH_PATHS,$$layout,$$corner) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
+		$(call PATCH_PATHS,$${layout},$${corner}) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
 	done; done | tee $(OUT)/reports/patch_paths.log
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
