@@ -255,8 +255,9 @@ payload and the equality of a fully masked lane with a disabled one sound.
      - The mask adds a gate to every map register input, and a locked start
        cannot be repaired at those endpoints.
      - Medium
-     - The mask enters where the lane's use term does, by one gate for each
-       element, and the patch's cells are repaired with the start held.
+     - The mask enters where the lane's use term does, by a gate for each
+       element and polarity of that term (160 gates for 880 inputs), and the
+       patch's cells are repaired with the start held.
      - ``slack`` group of the ECO run
    * - 6
      - New loads on nets of the start (the command register, the reset and

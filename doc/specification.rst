@@ -698,7 +698,15 @@ The patch stage (``flow/patch.tcl``) reads release 1.2's database, takes out
 fill and filler cells and locks every cell of the start. It applies the
 patch, legalizes the new cells next to the places that the patch gives them
 (the centre of what each drives and reads), and routes the nets whose pins
-changed. The routed repair then works with every cell of the start and every
+changed.
+
+The element map straddles the core clock trunk, which runs at y 768 to
+782 um, and the trunk had only 0.023 ns of its 2.15 ns budget to spare in
+release 1.2. New wires that run along it add coupling to its stages: in a
+first layout of the patch its second stage gained 0.020 pF and the trunk
+came to 2.173 ns. The patch therefore keeps its new cells 10 um off the
+trunk's band, and its new and rewired nets to met1 and met2, so that none
+of them runs beside the trunk on met3. The routed repair then works with every cell of the start and every
 untouched net held, so that only the patch's cells and new buffers change. The
 layout checks of the ECO stage (npc spacing, metal holes, antennas, router
 violations) follow, then fill, and a check that no cell of the start has
