@@ -435,24 +435,29 @@ Planned size
 The statement of work estimated the block at about 38,000 cells as placed.
 The design is larger than that at the smallest legal buffer depth, so the plan
 below is the size measured on run R39, with no margin added and nothing left
-out.
+out. Release 1.3 adds the element masks by the functional ECO, and its column
+gives run R52's size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
      - Statement of work
      - Plan (run R39)
+     - Release 1.3 (run R52)
    * - Cells after synthesis, six SRAMs included
      -
      - 55,149
+     - 56,121
    * - Registers after synthesis
      -
      - 13,956
+     - 14,044
    * - Cells as placed (sign-off count)
      - 38,000
      - 87,956
+     - 89,299
 
 Three things take the design past the estimate:
 
@@ -468,13 +473,13 @@ Three things take the design past the estimate:
   620,200 um\ :sup:`2` to 707,380 um\ :sup:`2` (14%). Stitching adds a
   buffer at each scan output, and the scan enable and scan data nets get
   buffer trees of their own during repair (counted below the tables).
-* Layout. Repair, clock trees and port buffers add 32,671 cells, and repair
+* Layout. Repair, clock trees and port buffers add 32,671 cells in run R39, and repair
   takes out or rebuilds a few synthesized ones, so the placed count is 60%
   above the synthesized one.
 
-The tables below give the split. Logic from synthesis is 63% of the
-placed count and repair buffers are 32%. The clock trees, port buffers, hold
-buffers and antenna cells together add about 4.7%. The window stage is the
+The tables below give the split on run R52's layout. Logic from synthesis is
+63% of the placed count and repair buffers are 33%. The clock trees, port
+buffers, hold buffers and antenna cells together add about 4.6%. The window stage is the
 largest single unit.
 
 The sign-off count leaves out tap, fill and decap cells and the SRAMs, and it
@@ -482,7 +487,9 @@ counts the antenna diodes. In the DEF, the filler placement gives fill cells
 and decap cells the same names (``FILLER_*``), but only the fill cells have
 the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
 therefore tells them apart by master. The sign-off placement check reports
-the same 87,956 cells for this layout.
+the same 87,956 cells for run R39's layout. The tables, generated from run
+R52's layout, count the ECO's copied logic and gates with the logic and the
+buffers of its repair with the repair buffers.
 
 Synthesis flattens the design. Registers and a few other cells keep the
 hierarchical name of their source (``g_lane[3].u_lane...``,
