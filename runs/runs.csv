@@ -39,3 +39,18 @@ R36,f127ff2,ECO round on R33's routed layout,+0.405,,+0.097,,,,,14_trunk_tree.rs
 R37,23cb7be+,ECO round,+0.132,,+0.098,,,,,14_trunk_tree.rst
 R38,23cb7be+,ECO round,-0.025,,+0.102,,,,,14_trunk_tree.rst
 R39,4cc9b9d,whole sign-off from a clean checkout,+0.463,0.00,+0.098,0,0,963706,87956,15_release_1_2.rst
+R40,ab210d0+,functional ECO stage without repair,-6.385,,,,,,,16_functional_eco.rst
+R41,ab210d0+,functional ECO stage without repair,-8.886,,,,,,,16_functional_eco.rst
+R42,ab210d0+,functional ECO stage (stopped by the Gray check),,,,,,,,16_functional_eco.rst
+R43,f83ef94,functional ECO stage,+0.321,,+0.097,,,,,16_functional_eco.rst
+R44,946c6f3,functional ECO stage,+0.321,,+0.097,,,,,16_functional_eco.rst
+R45,946c6f3+,functional ECO stage,+0.312,,+0.097,,,,,16_functional_eco.rst
+R46,50d2fef,whole sign-off from a clean checkout,+0.417,0.00,+0.098,,0,,,16_functional_eco.rst
+R47,50d2fef+,functional ECO stage,+0.204,,+0.073,,,,,16_functional_eco.rst
+R48,50d2fef+,functional ECO stage,+0.256,,+0.097,,,,,16_functional_eco.rst
+R49,50d2fef+,functional ECO stage,+0.300,,+0.097,,,,,16_functional_eco.rst
+R50,50d2fef+,functional ECO stage,+0.260,,+0.097,,,,,16_functional_eco.rst
+R51,fb401bc,functional ECO stage,+0.260,,+0.097,,,,,16_functional_eco.rst
+R52,fb401bc,whole sign-off from a clean checkout,+0.389,0.00,+0.098,,4,976544,89299,16_functional_eco.rst
+R53,1e4aa7f,functional ECO stage,+0.389,0.00,+0.098,,,,,16_functional_eco.rst
+R54,1e4aa7f,whole sign-off from a clean checkout,+0.389,0.00,+0.098,,4,976539,89298,16_functional_eco.rst
