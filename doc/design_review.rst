@@ -239,9 +239,10 @@ payload and the equality of a fully masked lane with a disabled one sound.
        clears its synchronizer, and the Contention table allowed abort-gap
        crossings either setting.
      - Medium
-     - The Contention table names the mask as the exception. The testbench's
-       model checks the first masked crossing of each command of a payload
-       exactly.
+     - The Contention table names the mask as the exception. The testbench
+       checks the first masked crossing exactly for a payload that waited
+       for the gate (crossings 3450 and 3451 for its two commands), and for
+       other payloads that one application cycle fits every result.
      - ``config_deposit``
    * - 4
      - A mask flip-flop hung on a falling-edge branch loads at mid-cycle and

@@ -267,6 +267,21 @@ registers lengthened core chains 11 to 14 by 2, 38, 47 and 1 flip-flops, to
 1,453, 1,490, 1,499 and 1,744 shift cycles, and the scan shift and capture
 checks followed the new chains (52 captures, 54,912 bits, none wrong).
 
+Testbench
+---------
+
+The mask cases run in ``config_deposit``, ``readback`` and ``vectors`` (the
+specification's Verification section lists them), and the bench stays at
+twelve runs of about 11 s together. Coverage is 99.7% of lines and 98.9% of
+branches, mutants 28 of 30 and 19 of 20; the one mutant drawn in the new
+logic (a mask write address compare stuck at 1) is caught. The new tests
+were seen failing on two altered copies of the RTL, not committed: with the
+mask applied one crossing late, ``config_deposit`` and ``readback`` fail at
+crossing 3450, and with one read-back bit of ``ELEMENT_MASK_7`` inverted,
+``readback`` fails at the reset-value read. The gate-level runs of the
+``gatesim`` group pass on the new synthesized netlist and on the patched
+layout's netlist.
+
 Equivalence
 -----------
 

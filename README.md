@@ -82,6 +82,10 @@ measured by unit.
 
 ## Open items
 
+- DRC of the ECO layout: 4 markers of ct.1_b (mcon longer than 0.17 um) at
+  two set pins on a core reset branch that the patch rewired and kept to
+  met1 and met2 (runs record 16, pending list). Until it is mended the ECO
+  layout is not released.
 - The `signoff` command's own rtl group leaves 1,073 compare points to random
   runs. The full proof of them is the project's `final-equiv` check, in two
   steps: the stitched netlist of the new RTL against the RTL, then the
