@@ -24,8 +24,9 @@ FAIL from the `signoff` command: 29 groups pass, `frozen`, equivalence, LVS,
 slack, electrical and clocks among them, and DRC fails on 4 markers of rule
 ct.1_b: at the set pins of `u_config.threshold_value[46]` and `[4]`, on a
 core reset branch that the patch rewired and kept to met1 and met2, the
-router's contacts form mcon shapes 0.295 um long against 0.17 um. Every one of the project's own reports and checks passes. The
-pending list names the DRC item. The figures below come from run R54 (commit
+router's contacts form mcon shapes 0.295 um long against 0.17 um. Every one
+of the project's own reports and checks passes. The pending list names the
+DRC item. The figures below come from run R54 (commit
 1e4aa7f) unless a row names another run. Release 1.2's figures, signed off
 at every target by run R39 (commit 4cc9b9d), are in runs record 15 and the
 integration guide, which describes the hand-off. Timing through the SRAMs
