@@ -99,7 +99,7 @@ STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow
 ROUTE_SLACK_FLOOR ?= -2.5
 STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
 STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
-STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
@@ -233,11 +233,15 @@ $(PATCH_START).def: $(PATCH_START).odb
 # The patch: what the new netlist has and the start lacks, as edits of the start's database. The patterns
 # file holds inputs that random simulation misses, found by make patch-patterns.
 PATCH_PATTERNS := flow/patch_patterns.json
-# Release 1.2's core clock trunk runs at y 768 to 782 um. New cells keep 10 um off it, so that the patch's
-# long nets do not run along it: in run R44 they added 0.020 pF to its second stage and 0.045 ns at its end.
-PATCH_KEEP_OUT := 758:792
+# The core clock trunk's band comes from the start's trunk nets, their runs of 50 um or more on met3. New
+# cells keep 10 um off it, so that the patch's long nets do not run along it: in run R44 they added 0.020 pF
+# to its second stage and 0.045 ns at its end. New wires keep off met3 within 5 um of each run, outside the
+# 0.9 um that the trunk's own wire and double spacing take. While the patch is routed they also cross the
+# trunk below it, on met2: in run R59, with met4 crossings allowed, the trunk had 638 of them against
+# release 1.2's 457 and came to 2.164 ns.
 PATCH_OPTIONS = --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
-	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' --keep-out $(PATCH_KEEP_OUT)
+	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' \
+	--trunk-nets 'clock_spine_*_net' --trunk-clearance 10 --trunk-keep-off 5 --trunk-free 0.9 --trunk-over-layer met4
 
 $(OUT)/reports:
 	mkdir -p $@
@@ -246,7 +250,7 @@ $(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_
 	python3 scripts/eco_patch.py $(PATCH_OPTIONS) --patterns $(PATCH_PATTERNS) --tcl $@.tmp --report $(OUT)/reports/patch.json
 	mv $@.tmp $@
 
-STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_LAYER_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
+STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
 	flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) \
 	scripts/layout_mend.py $(CELL_GDS)
 STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
@@ -254,7 +258,7 @@ STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 $(OUT)/patch.sum: $(OUT)/patch.tcl $(OUT)/fill.json
 $(OUT)/patch.odb: $(OUT)/patch.sum
 	$(call layout_stage,patch,$(PATCH_START).odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) PATCH_TCL=$(OUT)/patch.tcl \
-		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK) PATCH_LAYER_HOOK=$(PATCH_LAYER_HOOK))
+		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK))
 	@grep -E '^Patch:' $(OUT)/logs/patch.log
 
 # worst paths through the patch's logic, and to the same registers in the start, one session a corner

@@ -106,31 +106,8 @@ if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
     puts "ECO: [llength $moved] cells new, resized or moved, $rewired nets to route again"
     global_route -end_incremental
 
-    route_eco
-
-    # Wires of the nets in a violation and of their neighbours are taken off and routed again.
-    for {set round 1} {$round <= $eco_route_rounds && [violation_count] > 0} {incr round} {
-        set names [violation_nets]
-        puts "ECO: round $round, [violation_count] router violations on [llength $names] nets, routed again"
-        global_route -start_incremental
-        foreach name $names {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        route_eco
-    }
-
-    # Rerouted long nets can break the antenna rules again.
-    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
-    for {set round 1} {$round <= $eco_route_rounds && $antennas > 0} {incr round} {
-        puts "ECO: antenna round $round, $antennas violations"
-        repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-        route_eco
-        set antennas [check_antennas -report_file $::env(REPORTS)/antenna_eco.rpt]
-    }
+    route_rounds ECO
+    set antennas [antenna_rounds ECO $::env(REPORTS)/antenna_eco.rpt]
     set violations [violation_count]
     puts "ECO: $violations router violations, $antennas antenna violations"
     if {$violations > 0 || $antennas > 0} {
@@ -162,15 +139,6 @@ check_placement -verbose
 
 check_gray_first_stages
 
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog [file rootname $::env(DB_OUT)].v
-write_verilog -include_pwr_gnd [file rootname $::env(DB_OUT)]_power.v
-write_abstract_lef -bloat_occupied_layers [file rootname $::env(DB_OUT)].lef
-
-foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file rootname $::env(DB_OUT)]_$corner.spef
-}
-read_parasitics [file rootname $::env(DB_OUT)]
+write_layout
+write_parasitics
 puts [format "ECO: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]

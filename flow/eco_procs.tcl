@@ -82,20 +82,13 @@ proc npc_pairs {} {
     return $pairs
 }
 
-# Take the wires off the given nets and route them again, with rounds on the router's violations.
-proc route_nets_again {nets} {
-    global_route -start_incremental
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
+# Route the nets that have lost their wires, then take the wires off the nets in the router's violations
+# and route those again, for a few rounds.
+proc route_rounds {label} {
     route_eco
     for {set round 1} {$round <= $::eco_route_rounds && [violation_count] > 0} {incr round} {
         set names [violation_nets]
-        puts "ECO: round $round, [violation_count] router violations on [llength $names] nets, routed again"
+        puts "$label: round $round, [violation_count] router violations on [llength $names] nets, routed again"
         global_route -start_incremental
         foreach name $names {
             set wire [[$::block findNet $name] getWire]
@@ -106,6 +99,244 @@ proc route_nets_again {nets} {
         global_route -end_incremental
         route_eco
     }
+}
+
+# Take the wires off the given nets and route them again.
+proc route_nets_again {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    route_rounds ECO
+}
+
+# Rerouted long nets can break the antenna rules again.
+proc antenna_rounds {label report} {
+    set antennas [check_antennas -report_file $report]
+    for {set round 1} {$round <= $::eco_route_rounds && $antennas > 0} {incr round} {
+        puts "$label: antenna round $round, $antennas violations"
+        repair_antennas $::antenna_diode_cell -ratio_margin $::antenna_ratio_margin
+        route_eco
+        set antennas [check_antennas -report_file $report]
+    }
+    return $antennas
+}
+
+# The router takes a special net's wiring as fixed. A held net becomes special for a while, with its wiring
+# copied as special wiring and its own wire set aside, so that routing around it cannot move it.
+proc hold_nets {nets} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set boxes 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set special [odb::dbSWire_create $net ROUTED]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    error "hold: a via on [$net getName] that is not the technology's"
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+            incr boxes
+        }
+        $wire detach
+        $net setSpecial
+        lappend ::held_wires $net $wire
+    }
+    puts "Hold: [expr {[llength $::held_wires] / 2}] nets held with $boxes shapes"
+}
+
+proc release_nets {} {
+    foreach {net wire} $::held_wires {
+        foreach special [$net getSWires] {
+            odb::dbSWire_destroy $special
+        }
+        $net clearSpecial
+        $wire attach $net
+    }
+    puts "Hold: [expr {[llength $::held_wires] / 2}] nets released"
+    set ::held_wires {}
+}
+set held_wires {}
+
+# Blockages beside the clock trunk keep new wiring off the layer of its runs there, and off the layer above
+# where that crosses the trunk. They take only the free room, the given spacing away from every wire and via
+# already on their layer, which the router would otherwise count as shorts.
+proc block_beside_trunk {boxes spacing} {
+    set layers [dict create]
+    foreach box $boxes {
+        dict lappend layers [lindex $box 0] [lrange $box 1 end]
+    }
+    set blockages {}
+    dict for {layer_name layer_boxes} $layers {
+        lappend blockages {*}[block_free_room $layer_boxes $layer_name $spacing]
+    }
+    return $blockages
+}
+
+proc block_free_room {boxes layer_name spacing} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set gap [expr {round($spacing * [$::block getDbUnitsPerMicron])}]
+    set tile [expr {10 * [$::block getDbUnitsPerMicron]}]
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+    set area [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::max {*}$ys]]
+
+    # the metal on the layer within reach, by tile
+    set taken [dict create]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$::block getNets] {
+        set rects {}
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [overlaps [list [[$wire getBBox] xMin] [[$wire getBBox] yMin] \
+                [[$wire getBBox] xMax] [[$wire getBBox] yMax]] $area]} {
+            $shapes begin $wire
+            while {[$shapes next $shape]} {
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    set origin [$via getBBox]
+                    foreach part [$via getBoxes] {
+                        if {[$part getTechLayer] eq $layer} {
+                            set dx [expr {[$shape xMin] - [$origin xMin]}]
+                            set dy [expr {[$shape yMin] - [$origin yMin]}]
+                            lappend rects [list [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+                                [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+                        }
+                    }
+                } elseif {[$shape getTechLayer] eq $layer} {
+                    lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach special [$net getSWires] {
+            foreach sbox [$special getWires] {
+                if {[$sbox isVia]} {
+                    foreach part [$sbox getViaBoxes] {
+                        if {[$part getTechLayer] eq $layer} {
+                            lappend rects [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                        }
+                    }
+                } elseif {[$sbox getTechLayer] eq $layer} {
+                    lappend rects [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            set rect [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+            if {![overlaps $rect $area]} {
+                continue
+            }
+            for {set i [expr {[lindex $rect 0] / $tile}]} {$i <= [lindex $rect 2] / $tile} {incr i} {
+                for {set j [expr {[lindex $rect 1] / $tile}]} {$j <= [lindex $rect 3] / $tile} {incr j} {
+                    dict lappend taken $i,$j $rect
+                }
+            }
+        }
+    }
+
+    # each box less the metal near it
+    set blockages {}
+    foreach box $boxes {
+        set parts [list $box]
+        lassign $box x0 y0 x1 y1
+        set near [dict create]
+        for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+            for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+                if {[dict exists $taken $i,$j]} {
+                    foreach rect [dict get $taken $i,$j] {
+                        dict set near $rect 1
+                    }
+                }
+            }
+        }
+        foreach rect [dict keys $near] {
+            set left {}
+            foreach part $parts {
+                lappend left {*}[box_less $part $rect]
+            }
+            set parts $left
+        }
+        foreach part $parts {
+            lassign $part x0 y0 x1 y1
+            if {$x1 - $x0 >= $gap && $y1 - $y0 >= $gap} {
+                lappend blockages [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    puts "Hold: [llength $blockages] blockages on $layer_name by the trunk"
+    return $blockages
+}
+
+proc overlaps {first second} {
+    lassign $first a0 b0 a1 b1
+    lassign $second c0 d0 c1 d1
+    return [expr {$a0 < $c1 && $a1 > $c0 && $b0 < $d1 && $b1 > $d0}]
+}
+
+# the parts of a box outside another
+proc box_less {box cut} {
+    if {![overlaps $box $cut]} {
+        return [list $box]
+    }
+    lassign $box x0 y0 x1 y1
+    lassign $cut c0 d0 c1 d1
+    set parts {}
+    if {$d0 > $y0} {
+        lappend parts [list $x0 $y0 $x1 $d0]
+    }
+    if {$d1 < $y1} {
+        lappend parts [list $x0 $d1 $x1 $y1]
+    }
+    set low [expr {max($y0, $d0)}]
+    set high [expr {min($y1, $d1)}]
+    if {$c0 > $x0} {
+        lappend parts [list $x0 $low $c0 $high]
+    }
+    if {$c1 < $x1} {
+        lappend parts [list $c1 $low $x1 $high]
+    }
+    return $parts
+}
+
+# Every output of a routed layout, before extraction, which drops the router's patches
+proc write_layout {} {
+    write_db $::env(DB_OUT)
+    write_def $::env(DEF_OUT)
+    write_verilog [file rootname $::env(DB_OUT)].v
+    write_verilog -include_pwr_gnd [file rootname $::env(DB_OUT)]_power.v
+    write_abstract_lef -bloat_occupied_layers [file rootname $::env(DB_OUT)].lef
+}
+
+# parasitics, maximum rules at the slow corner and minimum at the fast one
+proc write_parasitics {} {
+    foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef [file rootname $::env(DB_OUT)]_$corner.spef
+    }
+    read_parasitics [file rootname $::env(DB_OUT)]
 }
 
 proc mend_npc_cells {} {

@@ -1,6 +1,7 @@
 # Fill, checks and outputs
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 set ::clock_tree_built 1
 load_corners
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
@@ -16,21 +17,10 @@ set antennas [check_antennas -report_file $::env(REPORTS)/antenna_final.rpt]
 puts "Finish: $antennas antenna violations"
 detailed_route -check_only -output_drc $::env(REPORTS)/final_drc.rpt
 
-# Write the layout before extraction, which drops the router's patches.
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog [file rootname $::env(DB_OUT)].v
-write_verilog -include_pwr_gnd [file rootname $::env(DB_OUT)]_power.v
-write_abstract_lef -bloat_occupied_layers [file rootname $::env(DB_OUT)].lef
-
-# parasitics, maximum rules at the slow corner and minimum at the fast one
-foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file rootname $::env(DB_OUT)]_$corner.spef
-}
+write_layout
+write_parasitics
 
 # timing on the extracted parasitics, setup at the slow corner and hold at the fast one
-read_parasitics [file rootname $::env(DB_OUT)]
 report_checks -path_delay max -scenes slow -format end -group_path_count 5 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -scenes fast -format end -group_path_count 5 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -scenes {shift_slow shift_fast} -format end -group_path_count 5 -endpoint_path_count 1 \

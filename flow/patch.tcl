@@ -20,6 +20,15 @@ proc net_pins {net} {
 foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
+proc lost_pins {before after} {
+    set lost {}
+    foreach pin $before {
+        if {[lsearch -exact -sorted $after $pin] < 0} {
+            lappend lost $pin
+        }
+    }
+    return $lost
+}
 
 # take out fill and the filler and decap cells, which would block new cells and wires
 foreach fill [$block getFills] {
@@ -69,70 +78,154 @@ foreach {name location} $wanted {
 puts [format "Patch: new cells legalized, %.1f um from their places at most, %.1f um on average" $largest \
     [expr {$total / max(1, [llength $placed])}]]
 
-# the nets that the patch made or whose pins it changed, clocks aside
-set patch_nets {}
+# Classify the nets. A net of the start whose pins the patch left alone is held while the patch is routed,
+# unless its wiring on the layers of the pins' ways in passes near a cell whose pins changed, where the router
+# must have room to reach them. The clock trunk is held all the same. One that only gained loads keeps its
+# wiring, and the router joins the new pins to it. One that lost a pin loses its wire, which would end on a
+# pin of another net.
+set changed_cells [dict create]
+foreach inst $placed {
+    dict set changed_cells [$inst getName] 1
+}
+set unchanged {}
+set gained {}
+set lost {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    if {[$net isSpecial]} {
         continue
     }
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-        lappend patch_nets $net
+    set pins [net_pins $net]
+    if {![info exists pins_before($name)]} {
+        set gone {}
+    } elseif {$pins_before($name) eq $pins} {
+        lappend unchanged $net
+        continue
+    } else {
+        set gone [lost_pins $pins_before($name) $pins]
+        lappend [expr {[llength $gone] == 0 ? "gained" : "lost"}] $net
+    }
+    set old [expr {[info exists pins_before($name)] ? $pins_before($name) : {}}]
+    foreach pin [concat $gone [lost_pins $pins $old]] {
+        dict set changed_cells [lindex [split $pin /] 0] 1
     }
 }
-source $::env(PATCH_LAYER_HOOK)
-
-# route the nets whose pins changed, and the new ones
-global_route -start_incremental
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
+set zones [dict create]
+set reach [expr {round($patch_hold_reach * [$block getDbUnitsPerMicron])}]
+set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+foreach name [dict keys $changed_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
         continue
     }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+        for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+            dict lappend zones $i,$j [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+set access_layers [dict create]
+foreach name $patch_access_layers {
+    dict set access_layers $name 1
+}
+proc on_access_layers {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        return [expr {[dict exists $::access_layers [[$via getBottomLayer] getName]] ||
+            [dict exists $::access_layers [[$via getTopLayer] getName]]}]
+    }
+    return [dict exists $::access_layers [[$shape getTechLayer] getName]]
+}
+proc near_change {net} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        if {![on_access_layers $shape]} {
+            continue
+        }
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set i [expr {$x0 / $::tile}]} {$i <= $x1 / $::tile} {incr i} {
+            for {set j [expr {$y0 / $::tile}]} {$j <= $y1 / $::tile} {incr j} {
+                if {![dict exists $::zones $i,$j]} {
+                    continue
+                }
+                foreach zone [dict get $::zones $i,$j] {
+                    lassign $zone zx0 zy0 zx1 zy1
+                    if {$x0 < $zx1 && $x1 > $zx0 && $y0 < $zy1 && $y1 > $zy0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+set held {}
+set free 0
+foreach net $unchanged {
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[lsearch -exact $trunk_nets [$net getName]] < 0 && [near_change $net]} {
+        incr free
+    } else {
+        lappend held $net
+    }
+}
+puts "Patch: [llength $held] nets of the start held, $free left free within $patch_hold_reach um of\
+    [dict size $changed_cells] changed cells, [llength $gained] that gained loads keep their wiring,\
+    [llength $lost] that lost pins are routed again"
+hold_nets $held
+set blockages [block_beside_trunk $trunk_blockages $patch_trunk_spacing]
+set beside {}
+
+# route the new nets and the nets that lost pins, and join the new pins of the others
+global_route -start_incremental
+foreach net $lost {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    incr touched
 }
-puts "Patch: $touched nets to route"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
 }
-route_eco
-for {set round 1} {$round <= $eco_route_rounds && [violation_count] > 0} {incr round} {
-    set names [violation_nets]
-    puts "Patch: round $round, [violation_count] router violations on [llength $names] nets, routed again"
-    global_route -start_incremental
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
-    route_eco
-}
+route_rounds Patch
 
-# Repair the patch's nets with every cell of the start held, none resized or taken out, and every net of the
-# start whose pins the patch left alone held too.
+# Take the blockages on met4 out before the repair. The clock leaves keep to met3 and met4, and the repair
+# moves them: with met4 closed over the trunk every repair round of run R60 broke hold and was undone.
+foreach blockage $blockages {
+    if {[[$blockage getBBox] getTechLayer] ne [[ord::get_db_tech] findLayer $trunk_layer]} {
+        odb::dbObstruction_destroy $blockage
+    } else {
+        lappend beside $blockage
+    }
+}
+set blockages $beside
+
+# Repair the patch's nets with every cell of the start held, none resized or taken out, and the untouched
+# nets too. The repair checks the placement, which fails with special nets over the cells, so the held nets
+# are let go first.
+release_nets
 foreach name $locked {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setDoNotTouch 1
     }
 }
-set held_nets {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
+foreach net $unchanged {
+    $net setDoNotTouch 1
 }
-puts "Patch: [llength $held_nets] nets of the start held for the repair"
 free_test_ports {func shift}
 free_test_mode
 source $::env(PATCH_REPAIR_HOOK)
@@ -143,21 +236,17 @@ foreach name $locked {
         $inst setDoNotTouch 0
     }
 }
-foreach net $held_nets {
+foreach net $unchanged {
     $net setDoNotTouch 0
 }
-
-# Rerouted long nets can break the antenna rules again.
-set antennas [check_antennas -report_file $::env(REPORTS)/antenna_patch.rpt]
-for {set round 1} {$round <= $eco_route_rounds && $antennas > 0} {incr round} {
-    puts "Patch: antenna round $round, $antennas violations"
-    repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
-    route_eco
-    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_patch.rpt]
-}
-
+set antennas [antenna_rounds Patch $::env(REPORTS)/antenna_patch.rpt]
 mend_npc_cells
 patch_metal_holes
+
+# take the trunk's blockages out, then check the whole layout
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 set antennas [check_antennas -report_file $::env(REPORTS)/antenna_patch.rpt]
 detailed_route -check_only -output_drc $drc_report
 set violations [violation_count]
@@ -194,15 +283,6 @@ density_fill -rules $::env(FILL_RULES)
 check_placement -verbose
 check_gray_first_stages
 
-write_db $::env(DB_OUT)
-write_def $::env(DEF_OUT)
-write_verilog [file rootname $::env(DB_OUT)].v
-write_verilog -include_pwr_gnd [file rootname $::env(DB_OUT)]_power.v
-write_abstract_lef -bloat_occupied_layers [file rootname $::env(DB_OUT)].lef
-
-foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file rootname $::env(DB_OUT)]_$corner.spef
-}
-read_parasitics [file rootname $::env(DB_OUT)]
+write_layout
+write_parasitics
 puts [format "Patch: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]

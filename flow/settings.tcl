@@ -133,6 +133,13 @@ set route_cap_margin 10
 # detailed route
 set route_slack_floor -0.1
 set eco_route_rounds 3
+# The functional ECO holds every untouched net of the start while it routes, but those with wire on the
+# layers of the pins' ways in within this many um of a cell whose pins changed, which the router may move
+# to reach the pins.
+set patch_hold_reach 5
+set patch_access_layers {li1 met1 met2}
+# Blockages beside the trunk keep this far, in um, from the metal already on their layer.
+set patch_trunk_spacing 0.35
 # Kit layout rules that the technology LEF leaves out, kept by the ECO stage: npc spacing (npc.2), um, and
 # the smallest hole in each metal (m1.7 to m4.7), um2.
 set npc_space 0.27
@@ -167,6 +174,24 @@ proc load_design {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_thread_count $::env(THREADS)
+}
+
+# Load a layout for a report at one corner, timed on REPORT_SPEF where it is given
+proc load_report_corner {} {
+    foreach lib $::env(REPORT_LIB_FILES) {
+        read_liberty $lib
+    }
+    read_db $::env(DB_IN)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_thread_count $::env(THREADS)
+    if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+        read_spef $::env(REPORT_SPEF)
+        return extracted
+    }
+    estimate_parasitics -placement
+    return "placement estimate"
 }
 
 # Time both modes at both corners: setup at the slow corner and hold at the fast one, scan shift as well

@@ -87,6 +87,8 @@ class Netlist:
     def __init__(self):
         self.instances = {}
         self.locations = {}
+        self.trunk_nets = []
+        self.trunk_runs = []
         self.inputs = set()
         self.outputs = set()
 
@@ -146,7 +148,66 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_def(path):
+def straight_runs(text):
+    """Straight wire pieces of a routed DEF net, as (layer, x0, y0, x1, y1) in database units."""
+    runs = []
+    routing = re.split(r"\+ (?:USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE)\b", text.split("+ ROUTED", 1)[-1])[0]
+    for piece in re.split(r"\bNEW\b", routing):
+        words = piece.split()
+        if not words or "RECT" in words:
+            continue
+        points = []
+        for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", piece):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            runs.append((words[0], min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return runs
+
+
+def trunk_band(runs, layer, least_run, clearance):
+    """The box round a trunk's long runs on one layer, widened by the clearance, in database units."""
+    long_runs = [run for run in runs if run[0] == layer and run[3] - run[1] >= least_run]
+    if not long_runs:
+        sys.exit(f"eco_patch: the trunk has no run of {least_run / 1000} um on {layer}")
+    return (min(run[1] for run in long_runs) - clearance, min(run[2] for run in long_runs) - clearance,
+            max(run[3] for run in long_runs) + clearance, max(run[4] for run in long_runs) + clearance)
+
+
+def subtract(box, cut):
+    """The parts of a box outside another, as up to four boxes."""
+    x0, y0, x1, y1 = box
+    c0, d0, c1, d1 = cut
+    if c0 >= x1 or c1 <= x0 or d0 >= y1 or d1 <= y0:
+        return [box]
+    parts = []
+    if d0 > y0:
+        parts.append((x0, y0, x1, d0))
+    if d1 < y1:
+        parts.append((x0, d1, x1, y1))
+    low, high = max(y0, d0), min(y1, d1)
+    if c0 > x0:
+        parts.append((x0, low, c0, high))
+    if c1 < x1:
+        parts.append((c1, low, x1, high))
+    return parts
+
+
+def trunk_blockages(runs, layer, clearance, free, over_layer):
+    """Boxes on the trunk's layer within the clearance of its runs, less its own wire and spacing, and boxes on
+    the layer above that cover each run, as (layer, x0, y0, x1, y1)."""
+    own = [run for run in runs if run[0] == layer]
+    boxes = [(x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance) for _, x0, y0, x1, y1 in own]
+    for _, x0, y0, x1, y1 in own:
+        cut = (x0 - free, y0 - free, x1 + free, y1 + free)
+        boxes = [part for box in boxes for part in subtract(box, cut)]
+    beside = sorted(set((layer,) + box for box in boxes if box[2] > box[0] and box[3] > box[1]))
+    over = sorted(set((over_layer, x0 - free, y0 - free, x1 + free, y1 + free) for _, x0, y0, x1, y1 in own)) \
+        if over_layer else []
+    return beside + over
+
+
+def read_def(path, trunk_nets=None):
     netlist = Netlist()
     section = None
     statement = []
@@ -180,6 +241,9 @@ def read_def(path):
             head = text.split("+", 1)[0]
             fields = re.match(r"\s*-\s+(\S+)", head)
             net = unescape(fields.group(1))
+            if trunk_nets and fnmatch.fnmatchcase(net, trunk_nets):
+                netlist.trunk_nets.append(net)
+                netlist.trunk_runs.extend(straight_runs(text))
             for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
                 if instance == "PIN":
                     continue
@@ -292,7 +356,14 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--inserted", action="append", default=[], help="ports that only the layout drives")
     parser.add_argument("--patterns", help="patterns that the random ones miss, by source name")
-    parser.add_argument("--keep-out", action="append", default=[], help="LOW:HIGH, a band of y in um with no new cell")
+    parser.add_argument("--trunk-nets", help="pattern of the names of the clock trunk's nets")
+    parser.add_argument("--trunk-layer", default="met3", help="layer of the trunk's long runs")
+    parser.add_argument("--trunk-run", type=float, default=50.0, help="least length in um of a run that counts")
+    parser.add_argument("--trunk-clearance", type=float, default=10.0, help="um round the trunk with no new cell")
+    parser.add_argument("--trunk-keep-off", type=float, default=5.0, help="um round the trunk's runs with no new wire")
+    parser.add_argument("--trunk-over-layer", help="layer above the trunk that no new wire crosses it on")
+    parser.add_argument("--trunk-free", type=float, default=0.9,
+                        help="um from a run's centre line that its own wire and spacing take")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--sinks-per-leaf", type=int, default=4)
     parser.add_argument("--loads-per-net", type=int, default=8, help="new loads on one net of the start")
@@ -310,7 +381,7 @@ def main():
     held = {name: int(level) for name, level in (item.split("=") for item in arguments.hold)}
     log(f"{len(library)} cells in the library")
 
-    start = read_def(arguments.layout)
+    start = read_def(arguments.layout, arguments.trunk_nets)
     start.drivers_and_loads(library)
     new = read_verilog(arguments.netlist)
     new.drivers_and_loads(library)
@@ -359,7 +430,19 @@ def main():
         if not is_register(start, name) or not start.instances[name][0].startswith("sky130_fd_sc_hd__s"):
             sys.exit(f"eco_patch: {name}/{pin} changes but is not a scan flip-flop's input")
 
-    bands = [tuple(float(value) * 1000 for value in band.split(":")) for band in arguments.keep_out]
+    band = ()
+    bands = []
+    blockages = []
+    if arguments.trunk_nets:
+        band = trunk_band(start.trunk_runs, arguments.trunk_layer, arguments.trunk_run * 1000,
+                          arguments.trunk_clearance * 1000)
+        log(f"trunk band x {band[0] / 1000:.3f} to {band[2] / 1000:.3f} um, "
+            f"y {band[1] / 1000:.3f} to {band[3] / 1000:.3f} um")
+        bands = [(band[1], band[3])]
+        blockages = trunk_blockages(start.trunk_runs, arguments.trunk_layer, round(arguments.trunk_keep_off * 1000),
+                                    round(arguments.trunk_free * 1000), arguments.trunk_over_layer)
+        log(f"{len(blockages)} blockages keep new wires {arguments.trunk_keep_off} um off the trunk on "
+            f"{arguments.trunk_layer} and off its runs on {arguments.trunk_over_layer}")
 
     # A cut whose start nets have no room for its readers is copied instead, and the plan made again.
     forced = set()
@@ -686,6 +769,11 @@ def main():
              "set block [ord::get_db_block]",
              "set db [ord::get_db]",
              "set placed {}",
+             "set trunk_band {" + " ".join(str(int(value)) for value in band) + "}",
+             "set trunk_nets {" + " ".join("{" + name + "}" for name in sorted(start.trunk_nets)) + "}",
+             f"set trunk_layer {arguments.trunk_layer}",
+             "set trunk_blockages {" + " ".join("{" + " ".join(str(value) for value in box) + "}" for box in blockages)
+             + "}",
              "proc patch_net {name} {",
              "    set net [$::block findNet $name]",
              "    if {$net eq \"NULL\"} {",
@@ -714,7 +802,8 @@ def main():
              "    lappend ::placed $instance",
              "    return $instance",
              "}"]
-    report = {"added": [], "rewired": [], "removed": [], "chain": [], "clock": {}}
+    report = {"added": [], "rewired": [], "removed": [], "chain": [], "clock": {},
+              "trunk_band_um": [value / 1000 for value in band]}
 
     def tcl(text):
         return "{" + text + "}"

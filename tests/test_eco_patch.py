@@ -104,6 +104,37 @@ def test_patch_adds_register_and_gate(tmp_path):
 
 
 @pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="the kit's Liberty is needed")
+def test_patch_keeps_off_the_trunk(tmp_path):
+    layout, netlist = write_inputs(tmp_path)
+    trunk = ("    - clock_spine_0_net + ROUTED met3 ( 5000 40000 ) ( 95000 * ) NEW met3 ( 95000 40000 ) "
+             "( * 42000 ) NEW met2 ( 60000 30000 ) ( * 90000 ) + USE CLOCK ;\n")
+    layout.write_text(START.replace("END NETS", trunk + "END NETS"))
+    result = subprocess.run([sys.executable, SCRIPT] + arguments(tmp_path, layout, netlist) +
+                            ["--trunk-nets", "clock_spine_*_net", "--trunk-clearance", "10", "--trunk-keep-off", "5",
+                             "--trunk-free", "0.9", "--trunk-over-layer", "met4"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    report = json.loads((tmp_path / "patch.json").read_text())
+    assert report["trunk_band_um"] == [-5.0, 30.0, 105.0, 50.0]
+    tcl = (tmp_path / "patch.tcl").read_text()
+    boxes = eval_boxes(tcl)
+    beside = [box[1:] for box in boxes if box[0] == "met3"]
+    over = [box[1:] for box in boxes if box[0] == "met4"]
+    assert beside and len(over) == 2
+    for x0, y0, x1, y1 in beside:
+        assert y1 <= 39100 or y0 >= 40900 or x1 <= 94100 or x0 >= 95900, (x0, y0, x1, y1)
+        assert x0 >= 0 and x1 <= 100000 and y0 >= 35000 and y1 <= 47000
+    for x, y in [(50000, 37000), (50000, 43000), (97000, 41000)]:
+        assert any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in beside), (x, y)
+    assert (4100, 39100, 95900, 40900) in over
+
+
+def eval_boxes(tcl):
+    line = next(line for line in tcl.splitlines() if line.startswith("set trunk_blockages "))
+    words = line[len("set trunk_blockages {"):-1].strip("{}").split("} {")
+    return [(box.split()[0],) + tuple(int(value) for value in box.split()[1:]) for box in words]
+
+
+@pytest.mark.skipif(not os.path.isfile(LIBERTY), reason="the kit's Liberty is needed")
 def test_patch_check_fails_on_a_wrong_patch(tmp_path, monkeypatch, capsys):
     layout, netlist = write_inputs(tmp_path)
     calls = []
