@@ -7,21 +7,7 @@ if {[info exists ::env(GRAY_SETTINGS)] && $::env(GRAY_SETTINGS) ne ""} {
 }
 source $settings
 set corner $::env(REPORT_CORNER)
-foreach lib $::env(REPORT_LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(DB_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_thread_count $::env(THREADS)
-if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
-    read_spef $::env(REPORT_SPEF)
-    set parasitics "extracted"
-} else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
-}
+set parasitics [load_report_corner]
 
 set block [ord::get_db_block]
 set failures {}

@@ -2,15 +2,9 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(REPORT_CORNER)
-foreach lib $::env(REPORT_LIB_FILES) {
-    read_liberty $lib
+if {[load_report_corner] ne "extracted"} {
+    error "patch paths: REPORT_SPEF names no parasitics"
 }
-read_db $::env(DB_IN)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_thread_count $::env(THREADS)
-read_spef $::env(REPORT_SPEF)
 
 # setup at the slow corner, hold at the fast one
 set kind [expr {$corner eq "slow" ? "max" : "min"}]
