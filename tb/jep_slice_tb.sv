@@ -1126,12 +1126,17 @@ module jep_slice_tb;
 
     // bookkeeping at the release of rst_n
     function automatic void block_release();
+        realtime first_edge;
         reset_release_cycle = cycle;
         rebase_value = 6890;
         ro_release_time = $realtime;
+
+        // The core leaves reset at its second edge, a lane's core side up to two edges later, and the forwarding
+        // register loads one edge after that. The receiver starts at the second rx_clk edge after that load.
+        first_edge = period * ($floor($realtime / period - 0.5) + 1.5);
         for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
+            lane_model[i][0].release_after(first_edge + 2.0 * period - 0.5);
+            lane_model[i][1].release_after(first_edge + 4.0 * period + 0.5);
         end
         round_results.delete();
         round_link.delete();

@@ -228,6 +228,7 @@ package jep_tb_pkg;
     int variant;
     bit active;
     int skip;
+    realtime start_after;
     bit locked;
     logic [71:0] window [4];
     int window_count;
@@ -258,6 +259,7 @@ package jep_tb_pkg;
       LaneModel other;
       other = new(lane, variant);
       other.active = active;
+      other.start_after = start_after;
       other.locked = locked;
       other.write_count = write_count;
       other.write_time = write_time;
@@ -271,6 +273,7 @@ package jep_tb_pkg;
 
     function void reset_rx();
       active = 0;
+      start_after = -1.0;
       skip = 0;
       locked = 0;
       window_count = 0;
@@ -286,6 +289,11 @@ package jep_tb_pkg;
     function void release_rx(int delay);
       active = 1;
       skip = delay;
+    endfunction
+
+    // start as a receiver whose reset synchronizer input rises at time t
+    function void release_after(realtime t);
+      start_after = t;
     endfunction
 
     static function bit good_pair(logic [71:0] p, logic [71:0] q);
@@ -353,6 +361,10 @@ package jep_tb_pkg;
     // one rising rx edge
     function void rise(realtime now, logic [71:0] launched);
       config_hit = 0;
+      if (!active && start_after >= 0.0 && now > start_after) begin
+        start_after = -1.0;
+        release_rx(1);
+      end
       if (!active) return;
       if (pipe_valid[1]) examine(pipe[1], now);
       pipe[1] = pipe[0];
@@ -410,7 +422,8 @@ package jep_tb_pkg;
       int found, found_late;
       ambiguous = 0;
       towers = '0;
-      w_early = count_by(s_time - 3.0 * period - 1.0);
+      // the first synchronizer stage samples at S - 2T, with about 1 ns of setup before it
+      w_early = count_by(s_time - 2.0 * period - 1.0);
       w_late = count_by(s_time - 2.0 * period + 0.1);
       if (!aligned) status = 1;
       else begin
