@@ -105,6 +105,8 @@ module jep_slice_tb;
     bit      lane_zero [LANES];
     int      lane_slip [LANES];
     int      lane_label_offset [LANES];
+    realtime sparse_from [LANES];
+    int      sparse_first [LANES];
     bit      rx_stop [LANES];
     bit      ro_stop;
     int      energy_mode;
@@ -461,6 +463,13 @@ module jep_slice_tb;
         a = {1'b1, label == 0, cfg_flag, 5'(label), t[63:0]};
         b = {1'b0, 7'd0, t[127:64]};
         kind = fault_of(lane, n);
+
+        // Frames made after sparse_from are bad up to crossing 0, all but every fourth. That keeps a locked
+        // receiver locked and never locks a hunting one.
+        if (sparse_from[lane] > 0.0 && $realtime > sparse_from[lane]) begin
+            if (sparse_first[lane] < 0) sparse_first[lane] = n;
+            if (n >= sparse_first[lane] && (n - sparse_first[lane]) % 4 != 3) kind = 1;
+        end
         if (lane_zero[lane]) kind = 2;
         if (kind == 3) a[70] = 1'b0;
         if (kind == 4) a[64] = ~a[64];
@@ -1439,6 +1448,40 @@ module jep_slice_tb;
         add_fault(9, 1, 230, 230);
         wait_crossing(300);
         expect_aligned(11'h7FF & ~11'h2B8 & ~11'h050, "after the faults");
+        framing_release();
+    endtask
+
+    // Lanes 1 to 10 send good frames up to the pair that holds the second word their receivers can take at the
+    // earliest start, and then frames that lock no receiver. Pairs sent before a receiver leaves reset must not
+    // count, so these lanes stay masked after the first crossing 0, while lane 0 aligns as usual.
+    task automatic framing_release();
+        realtime first_edge, phase, stage;
+        note("block reset with good pairs sent before the receivers leave reset");
+        fault_lane.delete();
+        fault_kind.delete();
+        fault_from.delete();
+        fault_to.delete();
+        lane_slip[5] = 0;
+        for (int i = 0; i < LANES; i++)
+            lane_offset[i] = (6.0 + real'(i % 3)) * period + 2.0 + (period - 4.0) * real'($urandom_range(1000)) / 1000.0;
+        block_reset(16);
+
+        // find each receiver's first word at its earliest start, as the lane model takes it
+        first_edge = period * ($floor($realtime / period - 0.5) + 1.5);
+        for (int i = 1; i < LANES; i++) begin
+            phase = period / 2.0 - lane_offset[i];
+            stage = phase + period * $ceil((first_edge + 2.0 * period - 0.5 - phase) / period);
+            sparse_from[i] = stage + 2.5 * period;
+            sparse_first[i] = -1;
+        end
+        wait_crossing(20);
+        expect_aligned(11'h001, "lanes that had good pairs only before their release");
+        for (int i = 0; i < LANES; i++) sparse_from[i] = 0.0;
+        wait_crossing(40);
+        early_bc0();
+        wait_crossing(20);
+        expect_aligned(11'h7FF, "every lane at the next crossing 0");
+        wait_crossing(40);
     endtask
 
     task automatic test_config_deposit();
@@ -2344,6 +2387,8 @@ module jep_slice_tb;
             lane_zero[i] = 0;
             lane_slip[i] = 0;
             lane_label_offset[i] = 0;
+            sparse_from[i] = 0.0;
+            sparse_first[i] = -1;
             rx_stop[i] = 0;
             lane_reset_end[i] = 0;
         end
