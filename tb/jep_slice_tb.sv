@@ -1760,6 +1760,40 @@ module jep_slice_tb;
         configure('{cmd_write(8'h03, 32'd2), cmd_read(8'h21, 16'h0D0D)});
         wait_crossing(60);
         accepts_every(4, 40);
+        resets_unread();
+    endtask
+
+    // Every lane is reset while bc0 is held high with an odd READ_DELAY, so that no crossing is read from before
+    // the assertion until after the core has seen the release. Only the reset itself can then take a lane out of
+    // alignment, and every lane must stay masked, without res_flags[1], until the next crossing-0 search.
+    task automatic resets_unread();
+        note("every lane reset while no crossing is read, bc0 held high with READ_DELAY 17");
+        start(17, '{cmd_write(8'h03, 32'd2), cmd_write(8'h02, 32'd20)});
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lanes before the unread reset");
+
+        // hold c at 0 from an even phase, which leaves r odd
+        do @(negedge core_clk); while (timeline % 2 != 0);
+        #1;
+        bc0_early = 1;
+        bc0 = 1;
+        wait_cycles(4);
+        for (int i = 0; i < LANES; i++)
+            fork
+                automatic int lane = i;
+                lane_reset(lane, 10.0 * period);
+            join_none
+        #(10.0 * period + 1.0);
+        wait_cycles(8);
+        #1;
+        bc0_early = 0;
+        bc0 = bc0_force || (bc0_enable && rst_n && timeline == 7126);
+
+        wait_crossing(4);
+        expect_aligned(11'h000, "lanes after a reset that no read saw");
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lanes at the crossing 0 after the unread reset");
+        accepts_every(3, 40);
     endtask
 
     task automatic test_resets_min();
