@@ -1961,7 +1961,7 @@ module jep_slice_tb;
                 note($sformatf("search round %0d, faults by lane %s, lanes aligned %03h", r, plan, lane_status()));
             end
 
-            // draw new lane phases inside the window, so that every lane searches at every distance
+            // draw new lane phases inside the window, 3 to 5 words behind the synchronized pointer
             for (int i = 0; i < LANES; i++) begin
                 home[i] = 6.0 * period + 2.0 + (3.0 * period - 4.0) * real'($urandom_range(1000)) / 1000.0;
                 lane_target[i] = home[i];
@@ -2049,6 +2049,42 @@ module jep_slice_tb;
         end
         wait_phase(100);
         note("late lanes searched at every buffer pair");
+        search_sweep();
+    endtask
+
+    // Each round moves every lane's crossing-0 frame by one buffer pair and its distance behind the synchronized
+    // pointer by one word (2 to 5, the whole window). In 28 rounds every lane meets each pair at each distance,
+    // whatever the pointer's offset, so nothing may reset a lane or break its lock in between.
+    task automatic search_sweep();
+        int rd, span;
+        logic [10:0] missed;
+        note("search at every buffer pair and distance");
+        energy_mode = 1;
+        for (int i = 0; i < LANES; i++) begin
+            lane_hot[i] = 0;
+            lane_drift[i] = 1.0;
+            lane_offset[i] = 7.0 * period + 2.0 + (period - 4.0) * real'($urandom_range(1000)) / 1000.0;
+            lane_target[i] = lane_offset[i];
+        end
+        start(16, '{cmd_write(8'h08, 32'd40), cmd_write(8'h09, 32'h0001_0090)});
+        wait_crossing(24);
+        expect_aligned(11'h7FF, "lanes before the search sweep");
+        rd = int'(cfg.read_delay);
+        span = 36;
+        missed = '0;
+        for (int r = 0; r < 28; r++) begin
+            for (int i = 0; i < LANES; i++)
+                lane_target[i] = (5.0 + real'((r + i) % 4)) * period + 1.5
+                                 + (period - 3.0) * real'($urandom_range(1000)) / 1000.0;
+            wait_phase(2 * span);
+            early_bc0();
+            wait_phase(rd + 8);
+            missed |= ~lane_status();
+            if (lane_status() != 11'h7FF)
+                fail($sformatf("search sweep round %0d: model lanes aligned %03h", r, lane_status()));
+            if (r % 7 == 6) note($sformatf("search sweep, %0d rounds", r + 1));
+        end
+        if (missed == 0) note("every lane found its frame at every buffer pair and distance");
     endtask
 
     task automatic test_vectors();
