@@ -300,3 +300,59 @@ payload and the equality of a fully masked lane with a disabled one sound.
      - Low
      - The interface description was corrected on each point.
      - Reading of the interface description
+
+Surviving mutants
+=================
+
+The mutants group of the sign-off runs the testbench against mutants drawn
+from the RTL. In the whole sign-off run of runs record 16, three of the 50
+mutants survived. Each row gives the mutant, the reason that the testbench
+missed it, the change to the testbench and the run that now fails with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The select of lane 3's core reset bypass stuck at 1
+       (``rtl/reset_sync.sv:23``). Lane 3's core side then follows ``rst_n``
+       and leaves reset before the core, and its receiver starts four
+       ``rx_clk`` edges early. The lane model let a receiver start anywhere
+       from the second to the ninth ``rx_clk`` edge after the release, so
+       the early start could not show.
+     - Medium
+     - The lane model starts a receiver at the second ``rx_clk`` edge after
+       its forwarding register loads, one to three edges after the core
+       leaves reset. After a block reset, lanes 1 to 10 send good pairs only
+       up to one word past the earliest start and then frames that lock no
+       receiver, and must stay masked after the first crossing 0.
+     - ``framing``
+   * - 2
+     - Lane 4's ``rx_reset`` stuck at 0 (``rtl/lane_receiver.sv:326``), so
+       the core never sees that lane's reset. The reset still clears the
+       marker bits in the buffer, and the next read fails its checks and
+       ends the alignment with ``res_flags[1]`` in the same crossing as the
+       reset would. The two differ only if no crossing is read while the core
+       sees the reset.
+     - Medium
+     - Every lane is reset while ``bc0`` is held high with ``READ_DELAY``
+       at 17, which keeps r odd, so no crossing is read. Every lane must then
+       be masked without ``res_flags[1]`` until the next crossing-0 search.
+     - ``resets_alone``
+   * - 3
+     - Lane 1's search hit stuck at 0 for a candidate two words behind
+       pointer value 2 (``rtl/lane_receiver.sv:404``). The model took the
+       synchronized pointer anywhere from S - 3T - 1 ns to S - 2T, so a lane
+       two words behind was always ambiguous, and the testbench kept its
+       lanes three to five words behind at random pointer values.
+     - Medium
+     - The model takes the pointer from S - 2T - 1 ns to S - 2T + 0.1 ns, as
+       Lane skew and BUFFER_DEPTH derives. Twenty-eight search rounds without
+       resets or faults then bring every lane to each buffer pair at each
+       distance from 2 to 5 words.
+     - ``skew``

@@ -749,7 +749,9 @@ that the two models are checked against each other.
      - Orbit wrap, accepts on both sides of ``bc0`` at small and largest
        accept latency.
    * - ``framing``
-     - CRC errors, slipped words and zero data, lock and loss.
+     - CRC errors, slipped words and zero data, lock and loss. Good pairs
+       sent only before the receivers can leave a block reset, which must
+       not lock them.
    * - ``config_deposit``
      - A configuration frame beside a deposit in phi row 1. Element masks at
        every class of position on every lane and eta, with their effect on
@@ -763,13 +765,16 @@ that the two models are checked against each other.
      - Accepts during a copy, queue full, derandomizer full.
    * - ``resets_alone``
      - Each reset alone in mid-traffic, with an access in the first cycle
-       after it ends.
+       after it ends. Every lane reset while no crossing is read (``bc0``
+       held high with an odd ``READ_DELAY``), after which every lane must be
+       masked without ``res_flags[1]``.
    * - ``resets_min``
      - Resets at their minimum length, alone and together, from a random
        start and in each cycle of a transfer between clocks.
    * - ``skew``
      - Lane phases and skews up to 25 ns at both read-cycle parities, with the
-       result latency checked to stay the same.
+       result latency checked to stay the same. A crossing-0 search of every
+       lane at each buffer pair and at each distance from 2 to 5 words.
    * - ``vectors``
      - Comparison against the reference model's vectors, with element masks
        written from the vector file.
