@@ -105,6 +105,8 @@ module jep_slice_tb;
     bit      lane_zero [LANES];
     int      lane_slip [LANES];
     int      lane_label_offset [LANES];
+    realtime sparse_from [LANES];
+    int      sparse_first [LANES];
     bit      rx_stop [LANES];
     bit      ro_stop;
     int      energy_mode;
@@ -461,6 +463,13 @@ module jep_slice_tb;
         a = {1'b1, label == 0, cfg_flag, 5'(label), t[63:0]};
         b = {1'b0, 7'd0, t[127:64]};
         kind = fault_of(lane, n);
+
+        // Frames made after sparse_from are bad up to crossing 0, all but every fourth. That keeps a locked
+        // receiver locked and never locks a hunting one.
+        if (sparse_from[lane] > 0.0 && $realtime > sparse_from[lane]) begin
+            if (sparse_first[lane] < 0) sparse_first[lane] = n;
+            if (n >= sparse_first[lane] && (n - sparse_first[lane]) % 4 != 3) kind = 1;
+        end
         if (lane_zero[lane]) kind = 2;
         if (kind == 3) a[70] = 1'b0;
         if (kind == 4) a[64] = ~a[64];
@@ -1126,12 +1135,17 @@ module jep_slice_tb;
 
     // bookkeeping at the release of rst_n
     function automatic void block_release();
+        realtime first_edge;
         reset_release_cycle = cycle;
         rebase_value = 6890;
         ro_release_time = $realtime;
+
+        // The core leaves reset at its second edge, a lane's core side up to two edges later, and the forwarding
+        // register loads one edge after that. The receiver starts at the second rx_clk edge after that load.
+        first_edge = period * ($floor($realtime / period - 0.5) + 1.5);
         for (int i = 0; i < LANES; i++) begin
-            lane_model[i][0].release_rx(1);
-            lane_model[i][1].release_rx(8);
+            lane_model[i][0].release_after(first_edge + 2.0 * period - 0.5);
+            lane_model[i][1].release_after(first_edge + 4.0 * period + 0.5);
         end
         round_results.delete();
         round_link.delete();
@@ -1434,6 +1448,40 @@ module jep_slice_tb;
         add_fault(9, 1, 230, 230);
         wait_crossing(300);
         expect_aligned(11'h7FF & ~11'h2B8 & ~11'h050, "after the faults");
+        framing_release();
+    endtask
+
+    // Lanes 1 to 10 send good frames up to the pair that holds the second word their receivers can take at the
+    // earliest start, and then frames that lock no receiver. Pairs sent before a receiver leaves reset must not
+    // count, so these lanes stay masked after the first crossing 0, while lane 0 aligns as usual.
+    task automatic framing_release();
+        realtime first_edge, phase, stage;
+        note("block reset with good pairs sent before the receivers leave reset");
+        fault_lane.delete();
+        fault_kind.delete();
+        fault_from.delete();
+        fault_to.delete();
+        lane_slip[5] = 0;
+        for (int i = 0; i < LANES; i++)
+            lane_offset[i] = (6.0 + real'(i % 3)) * period + 2.0 + (period - 4.0) * real'($urandom_range(1000)) / 1000.0;
+        block_reset(16);
+
+        // find each receiver's first word at its earliest start, as the lane model takes it
+        first_edge = period * ($floor($realtime / period - 0.5) + 1.5);
+        for (int i = 1; i < LANES; i++) begin
+            phase = period / 2.0 - lane_offset[i];
+            stage = phase + period * $ceil((first_edge + 2.0 * period - 0.5 - phase) / period);
+            sparse_from[i] = stage + 2.5 * period;
+            sparse_first[i] = -1;
+        end
+        wait_crossing(20);
+        expect_aligned(11'h001, "lanes that had good pairs only before their release");
+        for (int i = 0; i < LANES; i++) sparse_from[i] = 0.0;
+        wait_crossing(40);
+        early_bc0();
+        wait_crossing(20);
+        expect_aligned(11'h7FF, "every lane at the next crossing 0");
+        wait_crossing(40);
     endtask
 
     task automatic test_config_deposit();
@@ -1712,6 +1760,40 @@ module jep_slice_tb;
         configure('{cmd_write(8'h03, 32'd2), cmd_read(8'h21, 16'h0D0D)});
         wait_crossing(60);
         accepts_every(4, 40);
+        resets_unread();
+    endtask
+
+    // Every lane is reset while bc0 is held high with an odd READ_DELAY, so that no crossing is read from before
+    // the assertion until after the core has seen the release. Only the reset itself can then take a lane out of
+    // alignment, and every lane must stay masked, without res_flags[1], until the next crossing-0 search.
+    task automatic resets_unread();
+        note("every lane reset while no crossing is read, bc0 held high with READ_DELAY 17");
+        start(17, '{cmd_write(8'h03, 32'd2), cmd_write(8'h02, 32'd20)});
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lanes before the unread reset");
+
+        // hold c at 0 from an even phase, which leaves r odd
+        do @(negedge core_clk); while (timeline % 2 != 0);
+        #1;
+        bc0_early = 1;
+        bc0 = 1;
+        wait_cycles(4);
+        for (int i = 0; i < LANES; i++)
+            fork
+                automatic int lane = i;
+                lane_reset(lane, 10.0 * period);
+            join_none
+        #(10.0 * period + 1.0);
+        wait_cycles(8);
+        #1;
+        bc0_early = 0;
+        bc0 = bc0_force || (bc0_enable && rst_n && timeline == 7126);
+
+        wait_crossing(4);
+        expect_aligned(11'h000, "lanes after a reset that no read saw");
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "lanes at the crossing 0 after the unread reset");
+        accepts_every(3, 40);
     endtask
 
     task automatic test_resets_min();
@@ -1879,7 +1961,7 @@ module jep_slice_tb;
                 note($sformatf("search round %0d, faults by lane %s, lanes aligned %03h", r, plan, lane_status()));
             end
 
-            // draw new lane phases inside the window, so that every lane searches at every distance
+            // draw new lane phases inside the window, 3 to 5 words behind the synchronized pointer
             for (int i = 0; i < LANES; i++) begin
                 home[i] = 6.0 * period + 2.0 + (3.0 * period - 4.0) * real'($urandom_range(1000)) / 1000.0;
                 lane_target[i] = home[i];
@@ -1967,6 +2049,42 @@ module jep_slice_tb;
         end
         wait_phase(100);
         note("late lanes searched at every buffer pair");
+        search_sweep();
+    endtask
+
+    // Each round moves every lane's crossing-0 frame by one buffer pair and its distance behind the synchronized
+    // pointer by one word (2 to 5, the whole window). In 28 rounds every lane meets each pair at each distance,
+    // whatever the pointer's offset, so nothing may reset a lane or break its lock in between.
+    task automatic search_sweep();
+        int rd, span;
+        logic [10:0] missed;
+        note("search at every buffer pair and distance");
+        energy_mode = 1;
+        for (int i = 0; i < LANES; i++) begin
+            lane_hot[i] = 0;
+            lane_drift[i] = 1.0;
+            lane_offset[i] = 7.0 * period + 2.0 + (period - 4.0) * real'($urandom_range(1000)) / 1000.0;
+            lane_target[i] = lane_offset[i];
+        end
+        start(16, '{cmd_write(8'h08, 32'd40), cmd_write(8'h09, 32'h0001_0090)});
+        wait_crossing(24);
+        expect_aligned(11'h7FF, "lanes before the search sweep");
+        rd = int'(cfg.read_delay);
+        span = 36;
+        missed = '0;
+        for (int r = 0; r < 28; r++) begin
+            for (int i = 0; i < LANES; i++)
+                lane_target[i] = (5.0 + real'((r + i) % 4)) * period + 1.5
+                                 + (period - 3.0) * real'($urandom_range(1000)) / 1000.0;
+            wait_phase(2 * span);
+            early_bc0();
+            wait_phase(rd + 8);
+            missed |= ~lane_status();
+            if (lane_status() != 11'h7FF)
+                fail($sformatf("search sweep round %0d: model lanes aligned %03h", r, lane_status()));
+            if (r % 7 == 6) note($sformatf("search sweep, %0d rounds", r + 1));
+        end
+        if (missed == 0) note("every lane found its frame at every buffer pair and distance");
     endtask
 
     task automatic test_vectors();
@@ -2339,6 +2457,8 @@ module jep_slice_tb;
             lane_zero[i] = 0;
             lane_slip[i] = 0;
             lane_label_offset[i] = 0;
+            sparse_from[i] = 0.0;
+            sparse_first[i] = -1;
             rx_stop[i] = 0;
             lane_reset_end[i] = 0;
         end
