@@ -262,14 +262,18 @@ $(OUT)/patch.odb: $(OUT)/patch.sum
 	@grep -E '^Patch:' $(OUT)/logs/patch.log
 
 # worst paths through the patch's logic, and to the same registers in the start, one session a corner
+# The corner is a shell variable of the loop, so the corner's Liberty is chosen in the shell too. Until
+# run R61 the fast corner was timed with the slow Liberty, because make's own test of it saw only the
+# variable's name.
 PATCH_PATHS = $(LAYOUT_ENV) DB_IN=$(1).odb REPORT_SPEF=$(1)_$(2).spef REPORT_CORNER=$(2) \
-	REPORT_LIB_FILES="$(if $(filter fast,$(2)),$(FAST_LIB_FILES),$(LIB_FILES))" $(PNR) flow/patch_paths.tcl
+	REPORT_LIB_FILES="$(3)" $(PNR) flow/patch_paths.tcl
 
 .PHONY: patch-paths
 patch-paths: $(OUT)/patch.odb flow/patch_paths.tcl | $(OUT)/reports
 	@for layout in $(PATCH_START) $(OUT)/patch; do for corner in slow fast; do \
+		libs="$(LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
 		echo "Patch paths: $$layout, $$corner corner"; \
-		$(call PATCH_PATHS,$${layout},$${corner}) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
+		$(call PATCH_PATHS,$${layout},$${corner},$${libs}) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
 	done; done | tee $(OUT)/reports/patch_paths.log
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from

@@ -704,17 +704,37 @@ Layout
 The patch stage (``flow/patch.tcl``) reads release 1.2's database, takes out
 fill and filler cells and locks every cell of the start. It applies the
 patch, legalizes the new cells next to the places that the patch gives them
-(the centre of what each drives and reads), and routes the nets whose pins
-changed.
+(the centre of what each drives and reads), and routes what changed.
 
-The element map straddles the core clock trunk, which runs at y 768 to
+The router moves wires that are in its way, so a plain incremental route of
+the patch moves nets of the start far from the change. While the patch is
+routed, every net of the start whose pins the patch left alone is therefore
+held: its wiring becomes special wiring, which the router takes as fixed,
+and goes back afterwards. The nets with wire on li1, met1 or met2 within
+5 um of a cell whose pins changed stay free, because the router must be
+able to move them to reach those pins, but the trunk's nets are held
+all the same. A net of the start that only gained loads, such as a reset
+branch that feeds new mask registers, keeps its wiring and gets branches
+to the new pins. A net that lost a pin is routed again, because its old wire
+ends on a pin of another net.
+
+The element map straddles the core clock trunk, whose runs lie at y 768 to
 782 um, and the trunk had only 0.023 ns of its 2.15 ns budget to spare in
-release 1.2. New wires that run along it add coupling to its stages: in a
-first layout of the patch its second stage gained 0.020 pF and the trunk
-came to 2.173 ns. The patch therefore keeps its new cells 10 um off the
-trunk's band, and its new and rewired nets to met1 and met2, so that none
-of them runs beside the trunk on met3. The routed repair then works with every cell of the start and every
-untouched net held, so that only the patch's cells and new buffers change. The
+release 1.2. New wires beside it or across it add capacitance to its
+stages: in a first layout of the patch its second stage gained 0.020 pF and
+the trunk came to 2.173 ns. The patch stage reads the trunk from the start's
+database, as the runs of 50 um or more of its nets on met3. New cells keep
+10 um off that band. Blockages keep new wires off met3 within 5 um of each
+run, outside the trunk's own wire and spacing, and, while the patch's nets
+are routed, off met4 over the runs, so that those nets cross the trunk on
+met2. The blockages take only free room, so no wire of the start lies in
+one.
+
+The routed repair then works with every cell of the start and every
+untouched net under dont_touch, so that only the patch's cells and new
+buffers change. Its placement check fails with special nets over the cells,
+so the held nets are let go first, and the blockages on met4 go too, since
+the clock leaves keep to met3 and met4 and the repair may move them. The
 layout checks of the ECO stage (npc spacing, metal holes, antennas, router
 violations) follow, then fill, and a check that no cell of the start has
 moved.
