@@ -12,23 +12,11 @@ set_extraction_rules_file $::env(RCX_SLOW)
 read_parasitics [file rootname $::env(DB_IN)]
 puts [format "ECO: before, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]
 
-# Take out fill and the filler and decap cells, which would block new cells and wires.
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-puts "ECO: $fillers filler and decap cells taken out"
+source [file join [file dirname [info script]] eco_procs.tcl]
+remove_fill ECO
 
 buffer_bare_ports
 free_test_ports {func shift}
-
-source [file join [file dirname [info script]] eco_procs.tcl]
 
 # The tool's own routed repair, where the tools give one, takes the place of the round below.
 if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {

@@ -82,6 +82,21 @@ proc npc_pairs {} {
     return $pairs
 }
 
+# Take out fill and the filler and decap cells, which would block new cells and wires.
+proc remove_fill {label} {
+    foreach fill [$::block getFills] {
+        odb::dbFill_destroy $fill
+    }
+    set fillers 0
+    foreach inst [$::block getInsts] {
+        if {[string match FILLER_* [$inst getName]]} {
+            odb::dbInst_destroy $inst
+            incr fillers
+        }
+    }
+    puts "$label: $fillers filler and decap cells taken out"
+}
+
 # Route the nets that have lost their wires, then take the wires off the nets in the router's violations
 # and route those again, for a few rounds.
 proc route_rounds {label} {

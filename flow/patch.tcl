@@ -30,18 +30,7 @@ proc lost_pins {before after} {
     return $lost
 }
 
-# take out fill and the filler and decap cells, which would block new cells and wires
-foreach fill [$block getFills] {
-    odb::dbFill_destroy $fill
-}
-set fillers 0
-foreach inst [$block getInsts] {
-    if {[string match FILLER_* [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr fillers
-    }
-}
-puts "Patch: $fillers filler and decap cells taken out"
+remove_fill Patch
 
 # Every cell of the start stays where it is: lock them for the whole stage, so that legalization and the
 # npc mend move new cells only.
@@ -217,28 +206,23 @@ set blockages $beside
 # nets too. The repair checks the placement, which fails with special nets over the cells, so the held nets
 # are let go first.
 release_nets
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setDoNotTouch 1
+proc hold_start {value} {
+    foreach name $::locked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch $value
+        }
+    }
+    foreach net $::unchanged {
+        $net setDoNotTouch $value
     }
 }
-foreach net $unchanged {
-    $net setDoNotTouch 1
-}
+hold_start 1
 free_test_ports {func shift}
 free_test_mode
 source $::env(PATCH_REPAIR_HOOK)
 read_modes
-foreach name $locked {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setDoNotTouch 0
-    }
-}
-foreach net $unchanged {
-    $net setDoNotTouch 0
-}
+hold_start 0
 set antennas [antenna_rounds Patch $::env(REPORTS)/antenna_patch.rpt]
 mend_npc_cells
 patch_metal_holes
