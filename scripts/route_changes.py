@@ -7,6 +7,7 @@ JSON file and, one line each, to the log.
 """
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -94,6 +95,24 @@ def read_def(path):
     return components, nets
 
 
+def trunk_crossings(nets, pattern):
+    """Pieces of other nets that cross the horizontal met3 runs of the nets matching the pattern, on met2 and met4."""
+    runs = [piece for name, (_, pieces) in nets.items() if fnmatch.fnmatchcase(name, pattern)
+            for piece in pieces if piece[0] == "wire" and piece[1] == "met3" and piece[3] == piece[5]]
+    if not runs:
+        raise ValueError(f"no met3 run on a net that matches {pattern}")
+    count = Counter()
+    for name, (_, pieces) in nets.items():
+        if fnmatch.fnmatchcase(name, pattern):
+            continue
+        for piece in pieces:
+            if piece[0] != "wire" or piece[1] not in ("met2", "met4") or piece[2] != piece[4]:
+                continue
+            x, low, high = piece[2], piece[3], piece[5]
+            count[piece[1]] += sum(1 for run in runs if run[2] <= x <= run[4] and low <= run[3] <= high)
+    return dict(sorted(count.items()))
+
+
 def piece_points(piece, step):
     """Points along a piece of wire, at most step apart."""
     if piece[0] == "via" or piece[0] == "point":
@@ -110,6 +129,7 @@ def main():
     parser.add_argument("--radius", type=float, default=50.0, help="um from a touched cell that counts as near")
     parser.add_argument("--json", required=True)
     parser.add_argument("--far-list", help="file for the names of the nets changed far from the patch")
+    parser.add_argument("--trunk", help="pattern of clock trunk nets whose met2 and met4 crossings are counted")
     args = parser.parse_args()
 
     start_cells, start_nets = read_def(args.start)
@@ -174,6 +194,9 @@ def main():
         "nets_of_start_with_pins_unchanged": len([n for n in start_nets if n in patch_nets and n not in changed_pins]),
         "changed_pieces_by_layer": dict(sorted(layers.items())),
     }
+    if args.trunk:
+        summary["trunk_crossings_start"] = trunk_crossings(start_nets, args.trunk)
+        summary["trunk_crossings_patched"] = trunk_crossings(patch_nets, args.trunk)
     with open(args.json, "w") as handle:
         json.dump(summary, handle, indent=1)
     if args.far_list:
