@@ -54,3 +54,13 @@ R51,fb401bc,functional ECO stage,+0.260,,+0.097,,,,,16_functional_eco.rst
 R52,fb401bc,whole sign-off from a clean checkout,+0.389,0.00,+0.098,,4,976544,89299,16_functional_eco.rst
 R53,1e4aa7f,functional ECO stage,+0.389,0.00,+0.098,,,,,16_functional_eco.rst
 R54,1e4aa7f,whole sign-off from a clean checkout,+0.389,0.00,+0.098,,4,976539,89298,16_functional_eco.rst
+R55,2152324+,functional ECO stage with every untouched net held,,,,,,,,16_functional_eco.rst
+R56,2152324+,functional ECO stage with nets near changed cells free,,,,,,,,16_functional_eco.rst
+R57,2152324+,functional ECO stage,+0.266,,+0.097,,,,,16_functional_eco.rst
+R58,2152324+,functional ECO stage with clock nets held,,,,,,,,16_functional_eco.rst
+R59,2152324+,functional ECO stage with the trunk held,+0.283,,+0.097,,,,,16_functional_eco.rst
+R60,2152324+,functional ECO stage with met4 blocked over the trunk,-6.885,,+0.097,,,,,16_functional_eco.rst
+R61,2152324+,functional ECO stage and partial sign-off,+0.376,0.00,+0.098,,0,975021,89124,16_functional_eco.rst
+R62,1fe1f6e,functional ECO stage in a second clone,+0.283,,+0.097,,,,,16_functional_eco.rst
+R63,1fe1f6e,whole sign-off from a clean checkout stopped at the own checks,,,,,,,,16_functional_eco.rst
+R64,741a5a3,whole sign-off from a clean checkout (release 1.3),+0.376,0.00,+0.098,,0,975021,89124,16_functional_eco.rst
