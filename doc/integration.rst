@@ -8,13 +8,13 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-The figures come from run R39, the layout that the hand-off of release 1.2
+The figures come from run R64, the layout that the hand-off of release 1.3
 is built from, and from its reports.
 
 Outline and pins
 ================
 
-The die is 5,190.64 um x 1,047.20 um (DEF of run R39). Every signal pin
+The die is 5,190.64 um x 1,047.20 um (DEF of run R64). Every signal pin
 sits on the north, south or west edge, and the east edge carries only the ends
 of the met5 straps.
 
@@ -26,7 +26,7 @@ of the met5 straps.
      - Pins
      - Count
      - Layer
-     - Span along the edge (um, run R39)
+     - Span along the edge (um, run R64)
    * - North
      - ``rx_clk[i]``, ``rx_rst_n[i]`` and ``rx_data_ii[71:0]`` of the eleven
        lanes
@@ -99,11 +99,11 @@ of it.
    * - Figure at ss, 1.60 V
      - VDD
      - VSS
-   * - Static IR drop (run R39)
-     - 1.93% (30.8 mV)
-     - 1.78% (28.5 mV)
-   * - Power with the workload's activity (run R39)
-     - 170.5 mW
+   * - Static IR drop (run R64)
+     - 1.94% (31.1 mV)
+     - 1.81% (29.0 mV)
+   * - Power with the workload's activity (run R64)
+     - 172.0 mW
      -
 
 Both figures are estimates, because each SRAM counts a fixed 8 mW (see
@@ -120,14 +120,14 @@ Clocks
      - Frequency
      - Edge
      - Limit at ss: insertion / skew (ns)
-     - Run R39 at ss: insertion / skew (ns)
-     - Run R39 at ff: insertion / skew (ns)
+     - Run R64 at ss: insertion / skew (ns)
+     - Run R64 at ff: insertion / skew (ns)
    * - ``core_clk``
      - 80.16 MHz
      - West
      - 4.0 / 0.8
-     - 3.612 / 0.548
-     - 1.390 / 0.275
+     - 3.654 / 0.590
+     - 1.395 / 0.280
    * - ``rx_clk[i]``
      - 80.16 MHz
      - North
@@ -163,14 +163,14 @@ the clock tree delay of each clock pin, and the mean lies between them.
    :header-rows: 1
    :widths: 28 24 24 24
 
-   * - Mean register arrival (ns, run R39)
+   * - Mean register arrival (ns, run R64)
      - ss
      - tt
      - ff
    * - ``core_clk``
-     - 3.314
-     - 1.909
-     - 1.296
+     - 3.333
+     - 1.919
+     - 1.302
    * - ``ro_clk``
      - 1.942
      - 1.084
@@ -267,18 +267,18 @@ slack to within 25 ps.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Worst port slack through the views (ns, run R39)
+   * - Worst port slack through the views (ns, run R64)
      - ss
      - tt
      - ff
    * - Setup
-     - 0.580
+     - 0.571
      - 0.911
      - 0.920
    * - Hold
-     - 0.873
-     - 0.461
-     - 0.280
+     - 0.882
+     - 0.464
+     - 0.282
 
 Gray pointer buses
 ==================
@@ -289,12 +289,12 @@ derandomizer's write and read pointers cross between ``core_clk`` and
 stage, which is placed beside it. The limits are 6.0 ns for that delay and
 1.0 ns for the skew between the bits of a bus, at ss with on-chip variation.
 
-In run R39 the longest flight at ss is 1.011 ns and the largest skew
+In run R64 the longest flight at ss is 1.011 ns and the largest skew
 0.203 ns, on lane 0's and lane 6's write pointers. Every Gray register drives
 its first synchronizer stage directly, without a repair buffer between them,
 and every bus meets both limits at both corners. The table, generated from the
-Gray report by ``python3 scripts/gray_table.py --run R39
-build/jep_slice/gray_eco.log``, is in the runs (Gray pointer buses, run R39).
+Gray report by ``python3 scripts/gray_table.py --run R64
+build/jep_slice/gray_patch.log``, is in the runs (Gray pointer buses, run R64).
 
 Test mode
 =========

@@ -436,7 +436,7 @@ The statement of work estimated the block at about 38,000 cells as placed.
 The design is larger than that at the smallest legal buffer depth, so the plan
 below is the size measured on run R39, with no margin added and nothing left
 out. The functional ECO adds the element masks to release 1.2's layout, and its
-column gives run R54's size.
+column gives the size of release 1.3, run R64.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ column gives run R54's size.
    * - Quantity
      - Statement of work
      - Plan (run R39)
-     - With the ECO (run R54)
+     - Release 1.3, with the ECO (run R64)
    * - Cells after synthesis, six SRAMs included
      -
      - 55,149
@@ -457,7 +457,7 @@ column gives run R54's size.
    * - Cells as placed (sign-off count)
      - 38,000
      - 87,956
-     - 89,298
+     - 89,124
 
 Three things take the design past the estimate:
 
@@ -477,7 +477,7 @@ Three things take the design past the estimate:
   takes out or rebuilds a few synthesized ones, so the placed count is 60%
   above the synthesized one.
 
-The tables below give the split on run R54's layout. Logic from synthesis is
+The tables below give the split on run R64's layout. Logic from synthesis is
 63% of the placed count and repair buffers are 33%. The clock trees, port
 buffers, hold buffers and antenna cells together add about 4.6%. The window stage is the
 largest single unit.
@@ -488,7 +488,7 @@ and decap cells the same names (``FILLER_*``), but only the fill cells have
 the LEF class CORE SPACER, while decap cells are plain CORE cells. The count
 therefore tells them apart by master. The sign-off placement check reports
 the same 87,956 cells for run R39's layout. The tables, generated from run
-R54's layout, count the ECO's copied logic and gates with the logic and the
+R64's layout, count the ECO's copied logic and gates with the logic and the
 buffers of its repair with the repair buffers.
 
 Synthesis flattens the design. Registers and a few other cells keep the

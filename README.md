@@ -10,39 +10,33 @@ block with six `sky130_sram_2kbyte_1rw1r_32x512_8` macros on a 5:1 outline of
 5,190.64 um x 1,047.20 um, with an 80.16 MHz core clock, eleven asynchronous lane
 clocks, a 40 MHz readout clock and full scan.
 
-The RTL now has one mask bit for every element of the map
-(`ELEMENT_MASK_p`, interface description, Element masks). The layout that
-carries it is release 1.2's routed layout with that logic added by a
-functional ECO, not a new layout, and it is the candidate for release 1.3.
+Release 1.3 adds one mask bit for every element of the map
+(`ELEMENT_MASK_p`, interface description, Element masks). Its layout is
+release 1.2's routed layout with that logic added by a functional ECO, not a
+new layout.
 
-![Routed layout with the functional ECO, run R54](doc/images/layout.png)
+![Routed layout of release 1.3, run R64](doc/images/layout.png)
 
-**The functional ECO is not signed off, and release 1.2 stays the
-hand-off.** Run R54, made from a clean checkout of commit 1e4aa7f beside the
-project's lock by `make signoff SIGNOFF_OPTIONS=--record`, ends in SIGNOFF
-FAIL from the `signoff` command: 29 groups pass, `frozen`, equivalence, LVS,
-slack, electrical and clocks among them, and DRC fails on 4 markers of rule
-ct.1_b: at the set pins of `u_config.threshold_value[46]` and `[4]`, on a
-core reset branch that the patch rewired and kept to met1 and met2, the
-router's contacts form mcon shapes 0.295 um long against 0.17 um. Every one
-of the project's own reports and checks passes. The pending list names the
-DRC item. The figures below come from run R54 (commit
-1e4aa7f) unless a row names another run. Release 1.2's figures, signed off
-at every target by run R39 (commit 4cc9b9d), are in runs record 15 and the
-integration guide, which describes the hand-off. Timing through the SRAMs
-rests on their typical-only Liberty view with a 10% derate and is an
-estimate, and so are the power figures. The run records are in `runs/` (the
-ECO: runs record 16).
+**Release 1.3 is signed off and is the hand-off.** Run R64, made from a
+clean checkout of commit 741a5a3 beside the project's lock by
+`make signoff SIGNOFF_OPTIONS=--record`, ends in SIGNOFF PASS from the
+`signoff` command with `frozen` passing (no cell of release 1.2 moved or
+resized), and every one of the project's own reports and checks passes;
+`make signoff` exits 0. The figures below come from run R64 (commit 741a5a3)
+unless a row names another run. Timing through the SRAMs rests on their
+typical-only Liberty view with a 10% derate and is an estimate, and so are
+the power figures. The run records are in `runs/` (the ECO and release 1.3:
+runs record 16; release 1.2: runs record 15).
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.389 ns (tt +0.836, ff +0.872) | signoff |
+| Setup, functional mode, ss 1.60 V 100 C, 5% OCV, 3% uncertainty | >= 0 | +0.376 ns (tt +0.836, ff +0.872) | signoff |
 | Hold and removal, functional mode, 50 ps uncertainty | >= 0 | +0.098 ns at ff (ss +0.378, tt +0.176), figures hold_slack_func_* | signoff |
-| Setup and hold, shift mode | >= 0 | setup +3.794 ns at ss, hold +0.098 ns at ff, outputs included | signoff |
-| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.593 ns (shift, ss) | signoff |
-| Core clock insertion / skew at ss | 4.0 / 0.8 ns | 3.655 / 0.592 ns (ff 1.396 / 0.281 ns); trunk 2.148 ns against its budget of 2.15 ns | clock report |
+| Setup and hold, shift mode | >= 0 | setup +3.817 ns at ss, hold +0.098 ns at ff, outputs included | signoff |
+| Port registers within the bar of the mean clock arrival (shift: 1.2 ns) | pass | pass, worst 0.602 ns (shift, ss) | signoff |
+| Core clock insertion / skew at ss | 4.0 / 0.8 ns | 3.654 / 0.590 ns (ff 1.395 / 0.280 ns); trunk 2.145 ns against its budget of 2.15 ns | clock report |
 | Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.634 / 0.342 ns (worst lanes) | clock report |
 | ro_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.033 / 0.153 ns | clock report |
 | Clock-pin slew at tt | 150 ps | 141.6 ps, 0 of 14,044 pins over | signoff |
@@ -53,17 +47,17 @@ ECO: runs record 16).
 | Aligned read to result register, bench | <= 12 cycles | 10 cycles | signoff goals |
 | Throughput | 1 crossing / 2 cycles | 2.0 cycles a crossing | signoff goals |
 | Accepts dropped at 1 in 40 crossings | 0 | 0 | signoff goals |
-| Static IR drop at ss, met5 fed at its ends, 8 mW per SRAM | 3% | 1.95% VDD (31.2 mV), 1.82% VSS (29.1 mV) | signoff |
+| Static IR drop at ss, met5 fed at its ends, 8 mW per SRAM | 3% | 1.94% VDD (31.1 mV), 1.81% VSS (29.0 mV) | signoff |
 | Die area | <= 5,450,000 um2 | 5,435,638 um2 (5,190.64 um x 1,047.20 um) | signoff goals |
-| DRC (kit deck, 236 rules) | no marker | 4 markers of ct.1_b (mcon longer than 0.17 um), open | signoff |
-| LVS | clean | clean (387,174 instances, SRAMs as the kit's black boxes) | signoff |
+| DRC (kit deck, 236 rules) | no marker | clean | signoff |
+| LVS | clean | clean (387,067 instances, SRAMs as the kit's black boxes) | signoff |
 | Router and antenna checks | no marker | clean | signoff |
 | Final netlist against the synthesized netlist (equiv) | pass | pass | signoff |
 | Final netlist against the RTL (rtl) | full proof | the `signoff` rtl group passes with 1,073 of 42,641 compare points on 20,000 random cycles (wide sums, products and CRC trees); the project's `final-equiv` check proves all of them in two steps (stitched netlist of the RTL against the RTL, patched netlist against the stitched one) | signoff, own checks |
 | Crossings, structure, constraints, exceptions | pass | pass | signoff |
 | Bench on RTL and gate-level netlists | pass | 28 of 28 bench items, 24 of 24 gate-level items | signoff |
 | Coverage lines / branches | 90% | 99.7% / 98.9% | signoff |
-| Mutants all / control | 85% / 70% | 93.3% / 95% | signoff |
+| Mutants all / control | 85% / 70% | 100% / 100% (30 of 30, 20 of 20) | signoff |
 | Scan shift through 16 chains, partial resets low | pass | pass | own checks |
 | Scan capture, each domain alone | pass | 52 captures, 54,912 bits compared, 0 wrong | own checks |
 | Shift-mode false paths proven on the netlist | pass | 3 of 3 | own checks |
@@ -71,9 +65,9 @@ ECO: runs record 16).
 | No unknown output after reset (RTL and netlist) | pass | pass | own checks |
 | Hand-off views read back against the layout | pass | LEF, GDS, netlists and SPEF at ss, tt, ff; port slack within 25 ps | `make handoff` |
 | Utilization | 45% start | 45.0% at release 1.2's floorplan, 50.0% final | signoff |
-| Cells | 38,000 estimated | 56,115 synthesized (the six SRAMs aside), 89,298 placed (corrected plan in the specification) | signoff |
-| Power (workload) | | 172.3 mW, an estimate | signoff |
-| Functional ECO: cells of release 1.2 moved / resized | 0 / 0 | 0 / 0; 1,477 cells added, 142 taken out, 14,467 nets routed again | signoff frozen, goals |
+| Cells | 38,000 estimated | 56,115 synthesized (the six SRAMs aside), 89,124 placed (corrected plan in the specification) | signoff |
+| Power (workload) | | 172.0 mW, an estimate | signoff |
+| Functional ECO: cells of release 1.2 moved / resized | 0 / 0 | 0 / 0; 1,294 cells added, 142 taken out, 7,084 nets routed again (14,467 in run R54) | signoff frozen, goals |
 | Release 1.2 rebuilt from its commit | byte for byte | the same DEF (SHA-256 checked) | `make release-1.2` |
 
 `BUFFER_DEPTH` is 7, the smallest legal value. With it the design
@@ -83,29 +77,25 @@ measured by unit.
 
 ## Open items
 
-- DRC of the ECO layout: 4 markers of ct.1_b (mcon longer than 0.17 um) at
-  two set pins on a core reset branch that the patch rewired and kept to
-  met1 and met2 (runs record 16, pending list). Until it is mended the ECO
-  layout is not released.
 - The `signoff` command's own rtl group leaves 1,073 compare points to random
   runs. The full proof of them is the project's `final-equiv` check, in two
   steps: the stitched netlist of the new RTL against the RTL, then the
   patched layout's netlist against that stitched netlist. It covers
   functional mode only (`scan_en` and `test_mode` at 0), starts from reset
   and takes the copies of a clock gate to power up alike.
-- The core clock trunk is 2.148 ns against its 2.15 ns budget. The ECO keeps
-  its cells off the trunk's band and its nets off met3 to get there, and the
-  band is given from release 1.2's trunk as fixed numbers in the Makefile.
-  The core clock's skew is 0.592 ns, against the 0.3 ns that the clock tree
-  stage aimed for.
+- The core clock trunk is 2.145 ns against its 2.15 ns budget. The ECO holds
+  the trunk's nets while it routes, keeps its cells 10 um off the trunk's
+  band, and keeps new wires off met3 beside the trunk and off met4 over it
+  (the latter only while the patch's own nets are routed). The core clock's
+  skew is 0.590 ns, against the 0.3 ns that the clock tree stage aimed for.
 - The patch is found by simulation and by the equivalence checker's
   counterexamples, and its own check of the patched layout is a simulation.
   The proofs are the `equiv` group and `final-equiv`, which both pass.
-- The patch's nets are kept to met1 and met2, so its long nets are slower
-  than on met3; one that took a detour is routed again on every layer. The
-  router also moved wires of nets that the patch did not touch (the `frozen`
-  group's nets_rerouted figure), and 142 cells of release 1.2 were taken out
-  as the patch replaced them (runs record 16 lists them in the patch report).
+- The router still routes nets of release 1.2 again (7,084, the `frozen`
+  group's nets_rerouted, against 14,467 in run R54): those near the patch's
+  changed cells, and those that the repair and the antenna and npc rounds
+  move, since those steps run with every net free. 142 cells of release 1.2
+  were taken out as the patch replaced them (listed in `runs/patch_r64.csv`).
 - The testbench checks the first masked crossing exactly only for a payload
   that waited for the gate; for a payload taken while the gate is open it
   checks that one application cycle fits every result.
@@ -114,35 +104,35 @@ measured by unit.
   the kit's deck in the `signoff` command stays the only DRC.
 - Weaknesses found by the checks and listed in the runs records: the
   capture simulation uses random patterns and no delays; the latency
-  simulation does not model metastability, jitter or frequency offset; three
-  mutants survive (`rtl/reset_sync.sv:23`, `rtl/lane_receiver.sv:326` and
-  `:404`), none in the new logic and no better test written for them; the crossing-0
-  search flags sample the slot being written at the read of crossing 0
-  (only flags of written slots are used, by reasoning, not by proof).
-- The patch stage repeats the routing rounds and output writing of the ECO
-  stage rather than sharing them, and the report scripts repeat their
-  loading steps.
+  simulation does not model metastability, jitter or frequency offset; the
+  crossing-0 search flags sample the slot being written at the read of
+  crossing 0 (only flags of written slots are used, by reasoning, not by
+  proof); the case that kills the lane reset mutant holds `bc0` high for
+  about 22 cycles; the interface description gives the core's view of a
+  lane reset as two to three core cycles after the pin, where simulation
+  shows four to five (runs record 16).
 
 ## Releases
 
-Release 1.2 (commit 4cc9b9d, run R39) is the hand-off. The candidate for
-release 1.3 is release 1.2's routed layout with the element masks added by
-the functional ECO (runs record 16); its run R54 fails DRC on 4 markers, so it
-is not released. `make signoff` builds it from committed files in three steps: release 1.2 is rebuilt from its own commit 4cc9b9d in
-`build/release_1_2/` and checked byte for byte against the released DEF, the
-new RTL is synthesized, and the patch stage adds the difference to release
-1.2's database (`make release-1.2`, `make patch`). Nothing else of the layout
-is built anew. The sign-off reads the ECO's configuration
+Release 1.3 (commit 741a5a3, run R64) is the hand-off. It is release 1.2's
+routed layout with the element masks added by the functional ECO (runs
+record 16). `make signoff` builds it from committed files in three steps:
+release 1.2 is rebuilt from its own commit 4cc9b9d in `build/release_1_2/`
+and checked byte for byte against the released DEF, the new RTL is
+synthesized, and the patch stage adds the difference to release 1.2's
+database (`make release-1.2`, `make patch`). Nothing else of the layout is
+built anew. The sign-off reads the ECO's configuration
 (`signoff/jep_slice_eco.toml`), whose `[frozen]` table compares the result
 with release 1.2's layout.
 
-Release 1.2 stays buildable: `make release-1.2` rebuilds its layout alone,
-and a clean checkout of 4cc9b9d with `make signoff` repeats run R39
-(`runs/15_release_1_2.rst`). Against release 1.1 it has the fourth core clock
-design and Gray first stages driven directly by their registers. Release 1.1
-(commit c40afd4, run R31, `runs/13_release_1_1.rst`) missed the core clock
-insertion; release 1.0 (commit e14e887, run R18, `runs/10_release_1_0.rst`)
-failed on clocks and electrical.
+Release 1.2 (commit 4cc9b9d, run R39, `runs/15_release_1_2.rst`) stays
+buildable: `make release-1.2` rebuilds its layout alone, and a clean
+checkout of 4cc9b9d with `make signoff` repeats run R39. Against release 1.1
+it has the fourth core clock design and Gray first stages driven directly by
+their registers. Release 1.1 (commit c40afd4, run R31,
+`runs/13_release_1_1.rst`) missed the core clock insertion; release 1.0
+(commit e14e887, run R18, `runs/10_release_1_0.rst`) failed on clocks and
+electrical.
 
 ## Building
 
@@ -186,7 +176,7 @@ review record, Review of the element masks).
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | One layout script per stage |
 | `scripts/` | The project's own checks and flow utilities |
-| `signoff/` | Sign-off configurations (the ECO's and the full flow's, with their shared settings) and locked limits; the pending list goes here as `signoff/pending` |
+| `signoff/` | Sign-off configurations (the ECO's and the full flow's, with their shared settings) and locked limits; a pending list would go here as `signoff/pending` (none stands) |
 | `tools/` | Tool commands, synthesis script and tool notes |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs and their records |
