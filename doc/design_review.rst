@@ -301,6 +301,73 @@ payload and the equality of a fully masked lane with a disabled one sound.
      - The interface description was corrected on each point.
      - Reading of the interface description
 
+Review of the power plan
+========================
+
+The power plan of release 1.4 (see the specification, Power plan) was
+reviewed before the RTL was changed, with the hunt aimed at gates that change
+what a register or a macro holds, and at the cost of the gates to the clock
+trees, to hold and to scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``read_delay_write`` and ``cfg_take`` are pulses that return to 0 in
+       the cycle after they load. Behind the gate of the configuration
+       registers they would hold 1 after a write until the next command, so
+       the aligner would take a new read delay on every cycle.
+     - High
+     - Pulse and handshake registers stay on the free clock, and only
+       registers that hold their value between loads are gated.
+     - ``config_reset``, ``readback``; equivalence of the RTL against
+       release 1.3
+   * - 2
+     - The clusters and row sums load in both cycles of a crossing today. If
+       the map changed in the second cycle, loading once would keep the first
+       value. The map loads only on ``aligned_valid`` and ``map_valid`` is
+       that strobe one cycle later, so the two loads are equal, but after a
+       block reset the gated registers keep their power-up value until the
+       first map, where today they take the sums of a zero map.
+     - Medium
+     - No output reads a cluster or row sum before the first valid crossing
+       reaches it, because the result registers load only on their strobes.
+     - equivalence of the RTL against release 1.3 from reset; ``workload``,
+       ``vectors`` on the RTL and the netlists
+   * - 3
+     - A gated SRAM port sees no edge while its chip select is off. The
+       macro's own registers then hold the last request, and its read data
+       holds the last row, where today the port is clocked with chip select
+       off and the data also hold.
+     - Low
+     - The readout uses read data only in the cycle after a read, as
+       before.
+     - ``derand``, ``orbit``, ``workload``; gate-level runs of the sign-off
+   * - 4
+     - A gate adds about 0.4 ns at the slow corner to its branch. Hung on the
+       trunk or ahead of a tap, it would add that to the insertion of the
+       core clock (3.654 ns in R64 against 4.0 ns), and a gated branch that
+       the tree does not balance would add it to the skew.
+     - High
+     - Gates are split into copies beside their registers, each a sink of
+       its tap's leaf tree, which the tree builder balances.
+     - clock insertion and skew report at ss and ff; sign-off clocks and
+       slack
+   * - 5
+     - In shift a closed gate would stop part of a chain, and in capture a
+       gate whose enable is not scanned would hide its registers from the
+       test.
+     - High
+     - Every gate's test enable is ``scan_en``, and every enable comes from
+       scanned registers.
+     - scan shift and capture checks on the final netlist
+
 Surviving mutants
 =================
 

@@ -579,6 +579,132 @@ partial sums run along the length to the centre, where the result register,
 the readout logic and the derandomizer control sit above the centre gap. The
 ``res_`` and ``ro_`` pins are on the south edge below the centre gap.
 
+Power
+=====
+
+Release 1.3 draws 172.0 mW at the slow corner with the workload's activity
+(run R64), against the 73 mW estimated before layout. The 8 mW of each SRAM
+stays counted, so 48 mW of it is fixed. The rest is spent by clock pins that
+see an edge on every cycle whether or not their register or memory port
+loads. The SRAM view charges each clock-pin edge the same energy with chip
+select on or off, and all twelve macro ports are clocked on every edge of their
+clock. Only the lane buffer words sit behind clock gates, while the core
+datapath, the configuration and readout registers and the SRAM clocks have
+none. A flip-flop whose clock runs on every cycle takes about 3 uW at the slow
+corner in R64 (the configuration registers, which never change in the
+workload, take 3.0 uW each), against 0.55 uW for a gated buffer word. The
+22,000 buffers of design repair take 23 mW.
+
+Power plan
+----------
+
+Release 1.4 gates the clocks of the macro ports and of the core registers that
+do not load on every cycle, and removes design-repair buffers at their cause.
+The function does not change. In the system a crossing enters every two core
+cycles, one crossing in 40 is accepted, an event reads four crossings at most,
+and configuration frames come only in the abort gap. The workload run has the
+same crossing and accept rates (55 accepts 80 core cycles apart, four crossings
+an event) and writes 18 configuration registers once, after the block reset.
+Savings are taken from the R64 per-instance power at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 18 14 24
+
+   * - Change
+     - Registers or ports
+     - Load rate (workload, system)
+     - Saving expected
+     - Cost
+   * - Pipeline memory write ports
+     - ``clk0`` of ``u_pipe0`` to ``u_pipe3``, gated by the registered write
+       enable
+     - 1/2, 1/2
+     - 4.4 mW
+     - The gate delays each macro's clock, and the tree builder starts the
+       branch earlier to match. Hold at the macro inputs keeps its half
+       cycle. The read data of a port comes later by any part of the gate's
+       delay that the tree does not absorb.
+   * - Pipeline memory read ports
+     - ``clk1`` of ``u_pipe0`` to ``u_pipe3``, gated by the registered read
+       enable
+     - 1/20, 1/20
+     - 8.4 mW
+     - As above, on the read half cycle into ``pipe_row``.
+   * - Derandomizer write ports
+     - ``clk0`` of ``u_derand0`` and ``u_derand1``
+     - 1/9, 1/9 (one header and two words a crossing an event)
+     - 3.9 mW
+     - As above.
+   * - Derandomizer read ports
+     - ``clk1`` of ``u_derand0`` and ``u_derand1``, on ``ro_clk``
+     - 1/4, 1/4 of the ``ro_clk`` cycles
+     - 1.6 mW
+     - As above, inside the ``ro_clk`` tree.
+   * - Element sums of word A
+     - ``first_sums`` (440 flip-flops), enabled in phase A
+     - 1/2, 1/2
+     - 0.6 mW and their share of the tree
+     - Gate copies beside the registers, each a sink of its tap's leaf tree,
+       so that the tap's tree takes in the gate's delay.
+   * - Element map
+     - ``map_elements``, ``map_bcn`` and ``map_flags`` (894), enabled by
+       ``aligned_valid``
+     - 1/2, 1/2
+     - 1.6 mW and tree
+     - As above. ``map_valid`` stays on the free clock.
+   * - Clusters and row sums
+     - ``u_window.cluster`` (720) and ``u_energy.row_sum`` (104), enabled by
+       ``map_valid``
+     - 1/2, 1/2
+     - 1.3 mW and tree
+     - Both load the same value in the second cycle of a crossing today,
+       because the map holds for two cycles, so loading only in the first
+       changes no later value.
+   * - Stage outputs and result register
+     - window and energy output registers (106) and the ``res_`` register
+       (120 without ``res_valid``), enabled by their strobes
+     - 1/2, 1/2
+     - 0.4 mW and tree
+     - As above.
+   * - Configuration registers
+     - the register file of ``config_regs`` (437), the command register (60)
+       and the read-back request (56)
+     - 20 loads in 5,000 cycles, none outside the abort gap
+     - 1.7 mW and tree
+     - One gate each, in the configuration area.
+   * - Readout registers
+     - accept queue (144), read-back queue (112), pipeline row capture (128)
+       and the derandomizer word stage (about 90)
+     - 1/80 to 1/9, 1/80 to 1/9
+     - 1.2 mW and tree
+     - As above.
+   * - Design repair at its cause
+     - the nets that take ``load_slew`` buffers
+     - every cycle
+     - 5 mW
+     - Found by net class; no constraint or limit is eased.
+
+The tree behind the gated registers stops with them, which adds about 2 mW to
+the savings of the core registers. The 12 gates of the SRAM ports and the
+core gate copies add about 3 uW each. In all the plan expects about 33 mW,
+which gives 139 mW against the target of 140 mW, so the design repair must
+deliver its share.
+
+Every gate is a ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
+``scan_en``, so that every gate is open in shift and each gated register stays
+on its scan chain. In capture the gates follow their functional enables, which
+come from scanned registers. A gate adds a latch and an AND to its branch,
+about 0.4 ns at the slow corner with its buffer. The core tree must absorb
+that within its targets of 4.0 ns insertion and 0.8 ns skew at the slow
+corner, so no gate sits on the trunk. Each core gate is split into copies
+along the block, one for each group of its registers, and each copy is a sink
+of the tap that serves its group. The enable of a gate must arrive before the
+rising edge at the gate, whose clock is early by the depth of the tree below
+it. All enables come from registers or from one or two gates after a register,
+so this costs no setup. Hold between a gated and a free register of the same
+tap is set by the tap's balance.
+
 Power grid
 ==========
 
