@@ -3,6 +3,7 @@
 module config_regs (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         cfg_valid,
     input  logic [127:0] cfg_payload,
     output logic         cfg_take,
@@ -43,21 +44,29 @@ module config_regs (
                 && (read_count >= 13'(GATE_FIRST)) && (read_count <= 13'(GATE_LAST));
 
     // load command A, then B, then acknowledge
+    // Open the gate in reset too, so that a simulation that starts in reset, with no reset edge, still clears
+    // the registers behind it.
+    logic command_clk;
+
+    clock_gate u_command_gate (
+        .clk         (clk),
+        .enable      (start || stage == 2'd1 || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed    <= 1'b1;
             stage    <= 2'd0;
-            command  <= '0;
             cfg_take <= 1'b0;
         end else begin
             cfg_take <= 1'b0;
             if (start) begin
-                command <= {cfg_payload[127:124], cfg_payload[119:64]};
-                stage   <= 2'd1;
-                armed   <= 1'b0;
+                stage <= 2'd1;
+                armed <= 1'b0;
             end else if (stage == 2'd1) begin
-                command <= {cfg_payload[63:60], cfg_payload[55:0]};
-                stage   <= 2'd2;
+                stage <= 2'd2;
             end else if (stage == 2'd2) begin
                 stage    <= 2'd0;
                 cfg_take <= 1'b1;
@@ -65,6 +74,16 @@ module config_regs (
                 // rearm only once the request has dropped, so a payload is never taken twice
                 armed <= 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command <= '0;
+        end else if (start) begin
+            command <= {cfg_payload[127:124], cfg_payload[119:64]};
+        end else begin
+            command <= {cfg_payload[63:60], cfg_payload[55:0]};
         end
     end
 
@@ -89,10 +108,27 @@ module config_regs (
     assign read_back    = (stage != 2'd0) && (command_op == OP_READ_BACK);
 
     // registers
+    // The write strobe of the read delay is a one-cycle pulse, so it stays on the free clock.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_delay       <= 6'd16;
             read_delay_write <= 1'b0;
+        end else begin
+            read_delay_write <= write && command_addr == 8'h00;
+        end
+    end
+
+    logic register_clk;
+
+    clock_gate u_register_gate (
+        .clk         (clk),
+        .enable      (write || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_delay       <= 6'd16;
             lane_enable      <= 11'h7FF;
             accept_latency   <= 9'd100;
             event_crossings  <= 3'd1;
@@ -103,13 +139,9 @@ module config_regs (
             coeff_sin        <= '0;
             element_mask     <= '0;
         end else begin
-            read_delay_write <= 1'b0;
             if (write) begin
                 case (command_addr)
-                    8'h00: begin
-                        read_delay       <= command_data[5:0];
-                        read_delay_write <= 1'b1;
-                    end
+                    8'h00: read_delay <= command_data[5:0];
                     8'h01: lane_enable <= command_data[10:0];
                     8'h02: begin
                         if (command_data >= 32'd4 && command_data <= 32'd480) begin
@@ -190,19 +222,32 @@ module config_regs (
     end
 
     // read-back request to the readout
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (read_back || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rb_valid <= 1'b0;
-            rb_addr  <= '0;
-            rb_tag   <= '0;
-            rb_data  <= '0;
         end else begin
             rb_valid <= read_back;
-            if (read_back) begin
-                rb_addr <= command_addr;
-                rb_tag  <= command_tag;
-                rb_data <= read_value;
-            end
+        end
+    end
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_addr <= '0;
+            rb_tag  <= '0;
+            rb_data <= '0;
+        end else begin
+            rb_addr <= command_addr;
+            rb_tag  <= command_tag;
+            rb_data <= read_value;
         end
     end
 

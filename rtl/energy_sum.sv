@@ -3,6 +3,7 @@
 module energy_sum (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [879:0] map_elements,
     input  logic         map_valid,
     input  logic [7:0]   eta_mask,
@@ -145,13 +146,20 @@ module energy_sum (
     end
 
     // load the outputs
-    always_ff @(posedge clk) begin
-        if (valid_pipe[5]) begin
-            et      <= et_pipe[3];
-            ex      <= early_sum;
-            ey      <= late_sum;
-            clipped <= early_clipped | late_clipped;
-        end
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (valid_pipe[5]),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        et      <= et_pipe[3];
+        ex      <= early_sum;
+        ey      <= late_sum;
+        clipped <= early_clipped | late_clipped;
     end
 
 endmodule

@@ -208,6 +208,7 @@ module jep_slice #(
     ) u_elements (
         .clk             (core_clk_root),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .aligned_word    (aligned_word),
         .aligned_use     (aligned_use),
         .aligned_phase_b (aligned_phase_b),
@@ -230,6 +231,7 @@ module jep_slice #(
     window_stage u_window (
         .clk              (core_clk_root),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .map_elements     (map_elements),
         .map_valid        (map_valid),
         .threshold_value  (threshold_value),
@@ -250,6 +252,7 @@ module jep_slice #(
     energy_sum u_energy (
         .clk          (core_clk_root),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
         .map_elements (map_elements),
         .map_valid    (map_valid),
         .eta_mask     (eta_mask),
@@ -281,9 +284,27 @@ module jep_slice #(
     end
 
     // result register
+    // Open the gate in reset too, so that a simulation that starts in reset, with no reset edge, still clears
+    // the registers behind it.
+    logic result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (core_clk_root),
+        .enable      (win_valid || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
     always_ff @(posedge core_clk_root or negedge core_rst_n) begin
         if (!core_rst_n) begin
             res_valid <= 1'b0;
+        end else begin
+            res_valid <= win_valid;
+        end
+    end
+
+    always_ff @(posedge result_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             res_bcn   <= '0;
             res_mult  <= '0;
             res_roi   <= '0;
@@ -292,16 +313,13 @@ module jep_slice #(
             res_ey    <= '0;
             res_flags <= '0;
         end else begin
-            res_valid <= win_valid;
-            if (win_valid) begin
-                res_bcn   <= tag_pipe[TAG_DELAY-1][11:0];
-                res_mult  <= win_mult;
-                res_roi   <= win_roi;
-                res_et    <= sum_et;
-                res_ex    <= sum_ex;
-                res_ey    <= sum_ey;
-                res_flags <= {sum_clipped, win_saturated, tag_pipe[TAG_DELAY-1][13:12]};
-            end
+            res_bcn   <= tag_pipe[TAG_DELAY-1][11:0];
+            res_mult  <= win_mult;
+            res_roi   <= win_roi;
+            res_et    <= sum_et;
+            res_ex    <= sum_ex;
+            res_ey    <= sum_ey;
+            res_flags <= {sum_clipped, win_saturated, tag_pipe[TAG_DELAY-1][13:12]};
         end
     end
 
@@ -309,6 +327,7 @@ module jep_slice #(
     config_regs u_config (
         .clk              (core_clk_root),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .cfg_valid        (cfg_valid),
         .cfg_payload      (cfg_payload),
         .cfg_take         (cfg_take),

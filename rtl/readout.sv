@@ -115,7 +115,8 @@ module readout (
         .rd_clk (core_clk),
         .rd_en  (pipe_read && !scan_en),
         .rd_addr(pipe_read_row),
-        .rd_data(pipe_read_data[31:0])
+        .rd_data(pipe_read_data[31:0]),
+        .test_enable(scan_en)
     );
 
     sram_512x32 u_pipe1 (
@@ -126,7 +127,8 @@ module readout (
         .rd_clk (core_clk),
         .rd_en  (pipe_read && !scan_en),
         .rd_addr(pipe_read_row),
-        .rd_data(pipe_read_data[63:32])
+        .rd_data(pipe_read_data[63:32]),
+        .test_enable(scan_en)
     );
 
     sram_512x32 u_pipe2 (
@@ -137,7 +139,8 @@ module readout (
         .rd_clk (core_clk),
         .rd_en  (pipe_read && !scan_en),
         .rd_addr(pipe_read_row),
-        .rd_data(pipe_read_data[95:64])
+        .rd_data(pipe_read_data[95:64]),
+        .test_enable(scan_en)
     );
 
     sram_512x32 u_pipe3 (
@@ -148,7 +151,8 @@ module readout (
         .rd_clk (core_clk),
         .rd_en  (pipe_read && !scan_en),
         .rd_addr(pipe_read_row),
-        .rd_data(pipe_read_data[127:96])
+        .rd_data(pipe_read_data[127:96]),
+        .test_enable(scan_en)
     );
 
     // accepts
@@ -221,31 +225,49 @@ module readout (
     assign queue_pop   = start;
 
     // accept queue
+    // Open the gate in reset too, so that a simulation that starts in reset, with no reset edge, still clears
+    // the registers behind it.
+    logic queue_clk;
+
+    clock_gate u_queue_gate (
+        .clk         (core_clk),
+        .enable      (accept_push || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             queue_head  <= '0;
             queue_tail  <= '0;
             queue_count <= '0;
-            for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-                queue_row[entry]       <= '0;
-                queue_crossings[entry] <= '0;
-                queue_accepted[entry]  <= '0;
-            end
         end else if (ro_held) begin
             queue_head  <= '0;
             queue_tail  <= '0;
             queue_count <= '0;
         end else begin
             if (accept_push) begin
-                queue_row[queue_tail]       <= accept_row;
-                queue_crossings[queue_tail] <= event_crossings;
-                queue_accepted[queue_tail]  <= accept_number;
-                queue_tail                  <= queue_tail + 2'd1;
+                queue_tail <= queue_tail + 2'd1;
             end
             if (queue_pop) begin
                 queue_head <= queue_head + 2'd1;
             end
             queue_count <= queue_count + {2'd0, accept_push} - {2'd0, queue_pop};
+        end
+    end
+
+    // An accept is never pushed while the link is held, so the entries need no clear but the reset.
+    always_ff @(posedge queue_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+                queue_row[entry]       <= '0;
+                queue_crossings[entry] <= '0;
+                queue_accepted[entry]  <= '0;
+            end
+        end else begin
+            queue_row[queue_tail]       <= accept_row;
+            queue_crossings[queue_tail] <= event_crossings;
+            queue_accepted[queue_tail]  <= accept_number;
         end
     end
 
@@ -259,19 +281,32 @@ module readout (
     assign readback_write = !busy && !derand_write && queue_count == 3'd0 && readback_count != 2'd0
                          && !ro_held && used_words <= 10'd511;
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    logic readback_clk;
+
+    clock_gate u_readback_gate (
+        .clk         (core_clk),
+        .enable      (readback_push || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (readback_clk)
+    );
+
+    always_ff @(posedge readback_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             readback_entry[0] <= '0;
             readback_entry[1] <= '0;
-            readback_head     <= 1'b0;
-            readback_count    <= '0;
+        end else begin
+            readback_entry[readback_head ^ readback_count[0]] <= {rb_addr, rb_tag, rb_data};
+        end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            readback_head  <= 1'b0;
+            readback_count <= '0;
         end else if (ro_held) begin
             readback_head  <= 1'b0;
             readback_count <= '0;
         end else begin
-            if (readback_push) begin
-                readback_entry[readback_head ^ readback_count[0]] <= {rb_addr, rb_tag, rb_data};
-            end
             if (readback_write) begin
                 readback_head <= !readback_head;
             end
@@ -306,7 +341,6 @@ module readout (
             derand_write      <= 1'b0;
             derand_write_addr <= '0;
             derand_select     <= SELECT_WORD;
-            derand_word       <= '0;
             write_pointer     <= '0;
         end else if (ro_held) begin
             busy          <= 1'b0;
@@ -331,11 +365,8 @@ module readout (
                 pipe_read      <= 1'b1;
                 pipe_read_row  <= queue_row[queue_head];
                 derand_select  <= SELECT_WORD;
-                derand_word    <= {4'hE, 1'b0, queue_crossings[queue_head],
-                                   queue_accepted[queue_head], dropped_total, 16'd0};
             end else if (readback_write) begin
                 derand_select <= SELECT_WORD;
-                derand_word   <= {4'hB, 4'd0, readback_entry[readback_head]};
             end
 
             // record words
@@ -358,20 +389,53 @@ module readout (
         end
     end
 
+    // header and read-back words
+    // Both are taken only outside a held link, so the word needs no clear but the reset.
+    logic word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (core_clk),
+        .enable      (word_write || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            derand_word <= '0;
+        end else if (start_write) begin
+            derand_word <= {4'hE, 1'b0, queue_crossings[queue_head], queue_accepted[queue_head], dropped_total, 16'd0};
+        end else begin
+            derand_word <= {4'hB, 4'd0, readback_entry[readback_head]};
+        end
+    end
+
     // capture the pipeline row beside the macros, half a cycle after it appears
     logic [127:0] pipe_row;
+    logic         row_clk;
+
+    clock_gate u_row_gate (
+        .clk         (core_clk),
+        .enable      (pipe_capture || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             pipe_capture <= 1'b0;
-            pipe_row     <= '0;
             write_gray   <= '0;
         end else begin
             pipe_capture <= pipe_read;
-            if (pipe_capture) begin
-                pipe_row <= pipe_read_data;
-            end
-            write_gray <= to_gray(write_pointer);
+            write_gray   <= to_gray(write_pointer);
+        end
+    end
+
+    always_ff @(posedge row_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            pipe_row <= '0;
+        end else begin
+            pipe_row <= pipe_read_data;
         end
     end
 
@@ -443,7 +507,8 @@ module readout (
         .rd_clk (ro_clk),
         .rd_en  (derand_read && !scan_en),
         .rd_addr(derand_read_addr),
-        .rd_data(derand_read_data[31:0])
+        .rd_data(derand_read_data[31:0]),
+        .test_enable(scan_en)
     );
 
     sram_512x32 u_derand1 (
@@ -454,7 +519,8 @@ module readout (
         .rd_clk (ro_clk),
         .rd_en  (derand_read && !scan_en),
         .rd_addr(derand_read_addr),
-        .rd_data(derand_read_data[63:32])
+        .rd_data(derand_read_data[63:32]),
+        .test_enable(scan_en)
     );
 
     // write pointer into the readout domain

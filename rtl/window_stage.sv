@@ -3,6 +3,7 @@
 module window_stage (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic [879:0] map_elements,
     input  logic         map_valid,
     input  logic [111:0] threshold_value,
@@ -86,7 +87,16 @@ module window_stage (
     end
 
     // sum 2x2 clusters
+    // The map holds for the two cycles of a crossing, so the clusters load only in the first, on map_valid.
     logic [11:0] cluster [1:6][0:9];
+    logic        cluster_clk;
+
+    clock_gate u_cluster_gate (
+        .clk         (clk),
+        .enable      (map_valid),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_clk)
+    );
 
     for (genvar phi = 0; phi <= 9; phi++) begin : g_cluster_phi
         for (genvar eta = 1; eta <= 6; eta++) begin : g_cluster_eta
@@ -98,7 +108,7 @@ module window_stage (
             assign sum  = {2'b00, element[eta][phi]} + {2'b00, element[eta+1][phi]}
                         + {2'b00, element[eta][phi+1]} + {2'b00, element[eta+1][phi+1]};
 
-            always_ff @(posedge clk) begin
+            always_ff @(posedge cluster_clk) begin
                 cluster[eta][phi] <= full ? 12'hFFF : sum;
             end
         end
@@ -221,12 +231,19 @@ module window_stage (
     end
 
     // load the outputs
-    always_ff @(posedge clk) begin
-        if (valid_pipe[5]) begin
-            mult      <= {late_count, early_count};
-            roi       <= late_any | early_any;
-            saturated <= late_saturated;
-        end
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (valid_pipe[5]),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        mult      <= {late_count, early_count};
+        roi       <= late_any | early_any;
+        saturated <= late_saturated;
     end
 
 endmodule
