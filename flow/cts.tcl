@@ -99,8 +99,78 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
-# find the core clock's sinks, and those behind its inverter
+# Split the rising-edge sinks along x into groups of at most clock_tap_sinks registers and clock_tap_width
+# um, and a group taller than clock_tap_height um into its lower and upper half, so that each tap's leaf
+# tree serves a small area.
+proc split_by_x {iterms count width} {
+    set by_x [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] 0]}]]
+    set groups {}
+    set group {}
+    foreach pair $by_x {
+        lassign $pair iterm x
+        if {[llength $group] > 0 && ([llength $group] >= $count || $x - $group_x0 > $width * $::dbu)} {
+            lappend groups $group
+            set group {}
+        }
+        if {[llength $group] == 0} {
+            set group_x0 $x
+        }
+        lappend group $iterm
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+proc mean_xy {iterms} {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+# The core clock gates come from the RTL with one cell for each enable, whose registers can spread along the
+# block. Split each into copies beside groups of its registers along x, with the same enable and test enable,
+# so that each copy is a sink of the tap that serves its group and the tap's leaf tree takes in its delay.
 lassign [clock_root core_clk] core_mux root_net
+set core_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend core_gates $inst
+    }
+}
+set gate_copies 0
+foreach inst $core_gates {
+    $inst swapMaster [$db findMaster $clock_core_gate_cell]
+    set gate_net [output_net $inst]
+    set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
+    set index 0
+    foreach group [split_by_x $loads $clock_core_gate_group $clock_core_gate_width] {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$db findMaster $clock_core_gate_cell] ${name}_split_$index]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set split_net [odb::dbNet_create $block ${name}_split_${index}_net]
+            $split_net setSigType CLOCK
+            [$gate findITerm GCLK] connect $split_net
+            foreach member $group {
+                $member disconnect
+                $member connect $split_net
+            }
+            incr gate_copies
+        }
+        lassign [mean_xy $group] centre_x centre_y
+        place_cell $gate $centre_x $centre_y
+        incr index
+    }
+}
+puts [format "Clock: %d core clock gates, %d copies added" [llength $core_gates] $gate_copies]
+
+# find the core clock's sinks, and those behind its inverter
 set sinks {}
 set inverted_sinks {}
 set old_inverters {}
@@ -109,7 +179,7 @@ foreach iterm [$root_net getITerms] {
         continue
     }
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] && [is_clock_cell $inst]} {
+    if {![[$inst getMaster] isBlock] && [is_clock_cell $inst] && ![string match *dlclkp* [[$inst getMaster] getName]]} {
         if {![string match *inv* [[$inst getMaster] getName]]} {
             error "core clock buffer [$inst getName] ahead of the tree"
         }
@@ -145,35 +215,6 @@ proc input_cap {cell} {
     error "$cell has no input pin"
 }
 
-# Split the rising-edge sinks along x into groups of at most clock_tap_sinks registers and clock_tap_width
-# um, and a group taller than clock_tap_height um into its lower and upper half, so that each tap's leaf
-# tree serves a small area.
-proc split_by_x {iterms count width} {
-    set by_x [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] 0]}]]
-    set groups {}
-    set group {}
-    foreach pair $by_x {
-        lassign $pair iterm x
-        if {[llength $group] > 0 && ([llength $group] >= $count || $x - $group_x0 > $width * $::dbu)} {
-            lappend groups $group
-            set group {}
-        }
-        if {[llength $group] == 0} {
-            set group_x0 $x
-        }
-        lappend group $iterm
-    }
-    if {[llength $group] > 0} {
-        lappend groups $group
-    }
-    return $groups
-}
-proc mean_xy {iterms} {
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
-}
 set tap_groups {}
 foreach group [split_by_x $sinks $clock_tap_sinks $clock_tap_width] {
     set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]

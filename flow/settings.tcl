@@ -80,6 +80,10 @@ set clock_fall_width 600.0
 set clock_word_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_word_cell sky130_fd_sc_hd__clkbuf_16
 set clock_word_group 18
+# core clock gates, one copy for each group of registers, about one leaf cluster
+set clock_core_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_core_gate_group 40
+set clock_core_gate_width 150.0
 set clock_trunk_rule clock_trunk
 # Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
 # router took such wires round the power grid's via columns (run R34: 0.6 ns slower to the last tap).
