@@ -55,7 +55,7 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
 RESULT ?= patch
 
 .PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco patch \
-	ci-flow check-floorplan picture clean FORCE
+	ci-flow check-floorplan picture power-table clean FORCE
 
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
@@ -324,6 +324,14 @@ $(OUT)/check_placed.log: $(OUT)/placed.odb scripts/check_floorplan.py flow/setti
 	$(CHECK_FLOORPLAN) --def $(OUT)/placed.def --placed | tee $@.tmp && mv $@.tmp $@
 
 check-floorplan: $(OUT)/check_floorplan.log
+
+# Power by unit and by class from this build's sign-off run (make signoff first); the table's totals are held
+# against the run's report.json.
+POWER_LABEL ?= $(RESULT)
+POWER_RUN = $(BUILD)/signoff/$(DESIGN)/power/instances.tsv $(OUT)/$(RESULT).v $(BUILD)/signoff/$(DESIGN)/report.json
+power-table: scripts/power_table.py | $(OUT)/reports
+	python3 scripts/power_table.py --run $(POWER_LABEL) $(POWER_RUN) --liberty $(SLOW_LIB) --liberty $(SRAM_LIB_SOURCE) \
+		--rst $(OUT)/reports/power_table.rst
 
 $(OUT)/placed.png: $(OUT)/placed.odb flow/picture.tcl
 	@mkdir -p $(OUT)/logs
