@@ -109,6 +109,34 @@ proc trunk_entry {inst} {
     }
 }
 
+# Walk from a sink up its tree to the tap and tell whether a clock gate lies between them.
+proc behind_gate {iterm tap} {
+    set net [$iterm getNet]
+    while {1} {
+        set inst ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+            }
+        }
+        if {$inst eq "" || $inst eq $tap} {
+            return 0
+        }
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set net ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set net [$pin getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return 0
+        }
+    }
+}
+
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set mux_in [trunk_latency u_core_clk_mux.u_mux/A0]
 set mux_out [trunk_latency u_core_clk_mux.u_mux/X]
@@ -124,6 +152,7 @@ if {[llength $taps] == 0} {
     set tap_latest 0.0
     set tap_earliest 1e9
     set leaf_latest 0.0
+    set gated_leaf_latest 0.0
     set stage_latest 0.0
     set branch_latest 0.0
     set branches {}
@@ -156,21 +185,26 @@ if {[llength $taps] == 0} {
         }
         set tap_latest [expr {max($tap_latest, $tap_latency)}]
         set tap_earliest [expr {min($tap_earliest, $tap_latency)}]
-        set leaf_latest [expr {max($leaf_latest, $leaf)}]
+        if {[behind_gate [lindex $sinks [extreme $latencies >]] $last]} {
+            set gated_leaf_latest [expr {max($gated_leaf_latest, $leaf)}]
+        } else {
+            set leaf_latest [expr {max($leaf_latest, $leaf)}]
+        }
         puts [format "Clock core_clk %-4s $kind %2d  %5d sinks  trunk %6.3f ns  held %6.3f ns  tap out %6.3f ns  leaves %6.3f to %6.3f ns  latest %6.3f ns  %s" \
             $corner $tap [llength $sinks] $entry $held $tap_latency [expr {$earliest - $tap_latency}] $leaf $latest \
             [sink_name [lindex $sinks [extreme $latencies >]]]]
     }
     set trunk [expr {$trunk_latest - $mux_out}]
-    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns (budget %.2f), trunk %.3f ns (budget %.2f), held back up to %.3f ns, tap cell up to %.3f ns (budget %.2f), falling-edge branch up to %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f)" \
+    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns (budget %.2f), trunk %.3f ns (budget %.2f), held back up to %.3f ns, tap cell up to %.3f ns (budget %.2f), falling-edge branch up to %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f), leaves behind gates %.3f ns (budget %.2f)" \
         $corner $mux_in $mux_out $core_mux_budget $trunk $core_trunk_budget $hold_latest $stage_latest $core_tap_budget \
-        $branch_latest $core_branch_budget [expr {$tap_latest - $tap_earliest}] $leaf_latest $core_leaf_budget]
+        $branch_latest $core_branch_budget [expr {$tap_latest - $tap_earliest}] $leaf_latest $core_leaf_budget \
+        $gated_leaf_latest $core_gated_leaf_budget]
 
     # The segment budgets hold at the slow corner.
     if {$corner eq "slow"} {
         foreach {segment value budget} [list "mux" $mux_out $core_mux_budget "trunk" $trunk $core_trunk_budget \
                 "tap cell" $stage_latest $core_tap_budget "falling-edge branch" $branch_latest $core_branch_budget \
-                leaves $leaf_latest $core_leaf_budget] {
+                leaves $leaf_latest $core_leaf_budget "leaves behind gates" $gated_leaf_latest $core_gated_leaf_budget] {
             if {$value > $budget} {
                 fail [format "core_clk (%s): %s %.3f ns over the budget of %.2f ns" $corner $segment $value $budget]
             }

@@ -216,7 +216,12 @@ proc input_cap {cell} {
 }
 
 set tap_groups {}
-foreach group [split_by_x $sinks $clock_tap_sinks $clock_tap_width] {
+# Registers behind the core clock gates arrive later by the gate's delay, which the tree builder does not
+# balance against free registers on the same tap, so the gates and the free registers get taps of their own.
+set gate_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+set free_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+foreach group [concat [split_by_x $free_sinks $clock_tap_sinks $clock_tap_width] \
+        [split_by_x $gate_sinks $clock_tap_sinks $clock_tap_width]] {
     set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
     if {[lindex $by_y end 1] - [lindex $by_y 0 1] > $clock_tap_height * $dbu && [llength $by_y] > 1} {
         set half [expr {[llength $by_y] / 2}]

@@ -110,6 +110,7 @@ set core_trunk_budget 2.15
 set core_tap_budget 0.45
 set core_branch_budget 1.05
 set core_leaf_budget 1.0
+set core_gated_leaf_budget 1.6
 set core_insertion_limit 4.0
 set core_skew_limit 0.8
 set local_insertion_limit 3.0
