@@ -50,11 +50,11 @@ LAYOUT_ENV = NETLIST=$(OUT)/synth.v PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(TECH_LEF) --lef $(SC_LEF) \
 	--lef $(MACRO_LEF)
 
-# The layout that the outputs and reports come from: patch, release 1.2's layout with the functional ECO;
-# eco, the repaired layout of a full run of the flow; or final, before its repair.
-RESULT ?= patch
+# The layout that the outputs and reports come from: eco, the repaired layout of a full run of the flow, or
+# final, before its repair
+RESULT ?= eco
 
-.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco patch \
+.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco \
 	ci-flow check-floorplan picture power-table clean FORCE
 
 synth: $(OUT)/synth.v
@@ -71,7 +71,6 @@ gds: $(OUT)/$(RESULT).gds
 clock-report: $(OUT)/clock_$(RESULT).log
 gray-report: $(OUT)/gray_$(RESULT).log
 eco: $(OUT)/eco.odb
-patch: $(OUT)/patch.odb
 ci-flow: $(OUT)/place_global.odb $(OUT)/check_floorplan.log
 
 # Each stage keeps a checksum of its inputs, rewritten only when it changes, so that a stage is redone for
@@ -203,78 +202,42 @@ $(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
 $(OUT)/eco.odb: $(OUT)/eco.sum
 	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK))
 
-# Release 1.2 is rebuilt from its own commit, in a folder of its own, exactly as its sign-off run built it,
-# and is the start of the functional ECO. Its layout must come out byte for byte as it did then.
-RELEASE_1_2_COMMIT := 4cc9b9d8aa6bb5868b1e6563c9df00be87ba7e9e
-RELEASE_1_2_DEF_SHA256 := 2931f0fb4559a81c659b2f0694c32d2d299d246d2593d90cac883f63411f28f5
-RELEASE_1_2 := $(BUILD)/release_1_2
-RELEASE_1_2_OUT := $(RELEASE_1_2)/build/$(DESIGN)
-PATCH_START := $(RELEASE_1_2_OUT)/eco
+# Release 1.3 (run R64) is rebuilt from its own commit, in a folder of its own, exactly as its sign-off run
+# built it. Its own make builds release 1.2 inside its build folder from release 1.2's commit, checks that
+# layout and runs the functional ECO's patch on it. Its layout must come out byte for byte as it did then.
+RELEASE_1_3_COMMIT := 741a5a32164d6a2896ef8942f4717230dd3fe6cf
+RELEASE_1_3_DEF_SHA256 := 08e17de1c1848af964954e13382d934df64efb294b12e3cefcb80f516f988884
+RELEASE_1_3 := $(BUILD)/release_1_3
+RELEASE_1_3_OUT := $(RELEASE_1_3)/build/$(DESIGN)
+RELEASE_1_2_OUT := $(RELEASE_1_3)/build/release_1_2/build/$(DESIGN)
 
-.PHONY: release-1.2
-release-1.2: $(PATCH_START).odb
+# The release's own settings hold: nothing of this make call reaches the inner one. Its source is an archive
+# and no checkout, so git finds release 1.2's commit through this repository's GIT_DIR.
+RELEASE_1_3_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES GIT_DIR=$(shell git rev-parse --absolute-git-dir) \
+	$(MAKE) -C $(RELEASE_1_3)/source BUILD=$(abspath $(RELEASE_1_3))/build
 
-$(RELEASE_1_2)/source/Makefile:
-	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
-		|| { echo "release 1.2: commit $(RELEASE_1_2_COMMIT) is not in this checkout's history"; exit 1; }
-	rm -rf $(RELEASE_1_2)/source && mkdir -p $(RELEASE_1_2)/source
-	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/source
+.PHONY: release-1.3 release-1.2
+release-1.3: $(RELEASE_1_3_OUT)/patch.odb
 
-# The release's own settings hold: nothing of this make call reaches the inner one.
-$(PATCH_START).odb: $(RELEASE_1_2)/source/Makefile
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_1_2)/source eco BUILD=$(abspath $(RELEASE_1_2))/build
-	@echo "$(RELEASE_1_2_DEF_SHA256)  $(PATCH_START).def" | sha256sum --check --quiet \
-		|| { echo "release 1.2: the rebuilt layout differs from the released one"; exit 1; }
-	@echo "release 1.2: layout rebuilt as released"
+# release 1.2 alone, by release 1.3's own rule and checksum
+release-1.2: $(RELEASE_1_3)/source/Makefile
+	$(RELEASE_1_3_MAKE) release-1.2
+	@echo "release 1.2: $(RELEASE_1_2_OUT)/eco.def"
 
-$(PATCH_START).def: $(PATCH_START).odb
+$(RELEASE_1_3)/source/Makefile:
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null \
+		|| { echo "release 1.3: commit $(RELEASE_1_3_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_1_3)/source && mkdir -p $(RELEASE_1_3)/source
+	git archive $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3)/source
+
+$(RELEASE_1_3_OUT)/patch.odb: $(RELEASE_1_3)/source/Makefile
+	$(RELEASE_1_3_MAKE) patch
+	@echo "$(RELEASE_1_3_DEF_SHA256)  $(RELEASE_1_3_OUT)/patch.def" | sha256sum --check --quiet \
+		|| { echo "release 1.3: the rebuilt layout differs from the released one"; exit 1; }
+	@echo "release 1.3: layout rebuilt as released"
+
+$(RELEASE_1_3_OUT)/patch.def: $(RELEASE_1_3_OUT)/patch.odb
 	@test -f $@
-
-# The patch: what the new netlist has and the start lacks, as edits of the start's database. The patterns
-# file holds inputs that random simulation misses, found by make patch-patterns.
-PATCH_PATTERNS := flow/patch_patterns.json
-# The core clock trunk's band comes from the start's trunk nets, their runs of 50 um or more on met3. New
-# cells keep 10 um off it, so that the patch's long nets do not run along it: in run R44 they added 0.020 pF
-# to its second stage and 0.045 ns at its end. New wires keep off met3 within 5 um of each run, outside the
-# 0.9 um that the trunk's own wire and double spacing take. While the patch is routed they also cross the
-# trunk below it, on met2: in run R59, with met4 crossings allowed, the trunk had 638 of them against
-# release 1.2's 457 and came to 2.164 ns.
-PATCH_OPTIONS = --layout $(PATCH_START).def --netlist $(OUT)/synth.v --liberty $(SLOW_LIB) \
-	--hold scan_en=0 --hold test_mode=0 --inserted 'scan_out*' \
-	--trunk-nets 'clock_spine_*_net' --trunk-clearance 10 --trunk-keep-off 5 --trunk-free 0.9 --trunk-over-layer met4
-
-$(OUT)/reports:
-	mkdir -p $@
-
-$(OUT)/patch.tcl: $(PATCH_START).def $(OUT)/synth.v scripts/eco_patch.py $(SLOW_LIB) $(PATCH_PATTERNS) | $(OUT)/reports
-	python3 scripts/eco_patch.py $(PATCH_OPTIONS) --patterns $(PATCH_PATTERNS) --tcl $@.tmp --report $(OUT)/reports/patch.json
-	mv $@.tmp $@
-
-STAGE_INPUTS_patch = $(PATCH_REPAIR_HOOK) $(PATCH_START).odb $(OUT)/patch.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) flow/patch.tcl flow/eco_procs.tcl \
-	flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) \
-	scripts/layout_mend.py $(CELL_GDS)
-STAGE_SETTINGS_patch = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
-
-$(OUT)/patch.sum: $(OUT)/patch.tcl $(OUT)/fill.json
-$(OUT)/patch.odb: $(OUT)/patch.sum
-	$(call layout_stage,patch,$(PATCH_START).odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) PATCH_TCL=$(OUT)/patch.tcl \
-		PATCH_REPAIR_HOOK=$(PATCH_REPAIR_HOOK))
-	@grep -E '^Patch:' $(OUT)/logs/patch.log
-
-# worst paths through the patch's logic, and to the same registers in the start, one session a corner
-# The corner is a shell variable of the loop, so the corner's Liberty is chosen in the shell too. Until
-# run R61 the fast corner was timed with the slow Liberty, because make's own test of it saw only the
-# variable's name.
-PATCH_PATHS = $(LAYOUT_ENV) DB_IN=$(1).odb REPORT_SPEF=$(1)_$(2).spef REPORT_CORNER=$(2) \
-	REPORT_LIB_FILES="$(3)" $(PNR) flow/patch_paths.tcl
-
-.PHONY: patch-paths
-patch-paths: $(OUT)/patch.odb flow/patch_paths.tcl | $(OUT)/reports
-	@for layout in $(PATCH_START) $(OUT)/patch; do for corner in slow fast; do \
-		libs="$(LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
-		echo "Patch paths: $$layout, $$corner corner"; \
-		$(call PATCH_PATHS,$${layout},$${corner},$${libs}) 2>&1 | grep -E '^Patch path|^Error' || exit 1; \
-	done; done | tee $(OUT)/reports/patch_paths.log
 
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.
