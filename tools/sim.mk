@@ -8,3 +8,4 @@ SIM_OPTIONS = -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --threads $(THREADS
 SCAN_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_shift_tb
 RESET_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top reset_x_tb
 CAPTURE_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_capture_tb
+RESET_LATENCY_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top reset_latency_tb
