@@ -53,3 +53,20 @@ signoff-latency: $(SRAM_LIB)
 	@echo "signoff-latency: running"; start=$$(date +%s); \
 	if $(LATENCY_CHECK); then echo "signoff-latency: passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "signoff-latency: FAILED in $$(( $$(date +%s) - start )) s"; exit 1; fi
+
+# Lane and readout reset latency on the RTL
+# The bench counts core_clk edges from each pin edge to the core's view of rx_rst_n[i] and ro_rst_n, and checks
+# the release against the count from the domain clock's third edge.
+RESET_LATENCY_OUT = $(OUT)/reset_latency
+RESET_LATENCY_BENCH := tests/cases/reset_latency_tb.sv
+
+.PHONY: reset-latency
+
+reset-latency:
+	@mkdir -p $(RESET_LATENCY_OUT)
+	@echo "reset-latency: running"
+	@$(RESET_LATENCY_SIM) $(LATENCY_CELL_MODELS) $(RTL_FILES) $(RESET_LATENCY_BENCH) > $(RESET_LATENCY_OUT)/sim.log 2>&1; \
+		status=$$?; grep -E '^RESET LATENCY(:| PASS)' $(RESET_LATENCY_OUT)/sim.log; \
+		grep -E '^RESET LATENCY FAIL' $(RESET_LATENCY_OUT)/sim.log | head -10; \
+		if [ $$status -eq 0 ] && grep -q '^RESET LATENCY PASS$$' $(RESET_LATENCY_OUT)/sim.log; then \
+			echo "reset-latency: passed"; else echo "reset-latency: FAILED, see $(RESET_LATENCY_OUT)/sim.log"; exit 1; fi
