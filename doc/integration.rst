@@ -203,8 +203,10 @@ it clears running and with ``core_clk`` running.
      - The readout serializer
      - The link side. Events accepted meanwhile are dropped and counted.
 
-The core sees ``rx_rst_n[i]`` and ``ro_rst_n`` two to three core cycles after
-the pin at both edges, and ignores ``bc0`` and ``l1a`` while it is in reset.
+The core sees ``rx_rst_n[i]`` and ``ro_rst_n`` through synchronizers, a few
+core cycles after the pin and later at the release than at the assertion
+(the interface description gives the counts under Resets). The core ignores
+``bc0`` and ``l1a`` while it is in reset.
 The first result appears no later than ``READ_DELAY`` + 14 core cycles after
 ``rst_n`` is released. While ``test_mode`` is 1, ``rst_n`` alone resets every
 domain.

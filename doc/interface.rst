@@ -628,8 +628,29 @@ Resets
 
 No port takes a transfer while the logic behind it is in reset. ``l1a`` and
 ``bc0`` are ignored while the core is in reset, and configuration frames are
-ignored while lane 0 is in reset. The core's view of ``rx_rst_n[i]`` and
-``ro_rst_n`` follows the pin by two to three core cycles at both edges.
+ignored while lane 0 is in reset.
+
+The core sees ``rx_rst_n[i]`` and ``ro_rst_n`` through synchronizers. The
+table gives the rising ``core_clk`` edge, counted from the pin edge, after
+which the core's view has changed. The core acts on it at the next edge, so
+lane i is masked from the third edge after ``rx_rst_n[i]`` falls. A release
+is first taken through three rising edges of the domain's own clock, so its
+count depends on the phase of that clock against ``core_clk``. A pin edge
+that arrives together with a clock edge can be seen one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Pin
+     - Assertion seen at
+     - Release seen at
+   * - ``rx_rst_n[i]``
+     - 2nd ``core_clk`` edge
+     - 4th or 5th ``core_clk`` edge
+   * - ``ro_rst_n``
+     - 2nd ``core_clk`` edge
+     - 6th to 9th ``core_clk`` edge
 
 Every reset must be held low for at least 100 ns (8 core cycles, 4 ``ro_clk``
 cycles) with the clocks of the domains it clears running, including
@@ -675,9 +696,10 @@ queue or memory. Where the order is free, every listed outcome is correct.
        is dropped and counted. The free count can lag the link by one word,
        so at the boundary either outcome is correct.
    * - An accept while the link side is in reset
-     - Dropped and counted. Within three core cycles of either edge of
-       ``ro_rst_n`` the order is free, and the accept is handled as if it
-       came just before or just after that edge.
+     - Dropped and counted. Within three core cycles of the assertion of
+       ``ro_rst_n``, and within nine of its release, the order is free, and
+       the accept is handled as if it came just before or just after that
+       edge.
    * - Events in the derandomizer when ``ro_rst_n`` is asserted
      - Lost with the derandomizer contents and not counted as dropped. The
        accept count in the next header shows the gap.

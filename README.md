@@ -108,9 +108,7 @@ measured by unit.
   crossing-0 search flags sample the slot being written at the read of
   crossing 0 (only flags of written slots are used, by reasoning, not by
   proof); the case that kills the lane reset mutant holds `bc0` high for
-  about 22 cycles; the interface description gives the core's view of a
-  lane reset as two to three core cycles after the pin, where simulation
-  shows four to five (runs record 16).
+  about 22 cycles (runs record 16).
 
 ## Releases
 
