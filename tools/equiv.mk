@@ -76,35 +76,3 @@ final-equiv: $(SRAM_LIB)
 	@$(call equiv_job,tools/equiv_final_job.yaml,final.yaml,final.json)
 	@$(call equiv_step,rtl.yaml,../logs/equiv_final_rtl.log,stitched netlist against the RTL)
 	@$(call equiv_step,final.yaml,../logs/equiv_final_net.log,$(notdir $(FINAL_EQUIV_NETLIST)) against the stitched netlist)
-
-# Counterexamples for the functional ECO's patch
-#
-# The patch is found by random simulation, which can miss a rare input, such as one register address of a
-# read-back. Each round writes the patched start's netlist without layout, compares it with the stitched
-# netlist of the new RTL, and adds the checker's counterexamples to the patch's patterns, until the
-# comparison is a proof. The patterns file is committed, and make patch reads it.
-PATCH_EQUIV = $(OUT)/equiv_patch
-PATCH_EQUIV_DIR = $(realpath $(BUILD))/$(DESIGN)/equiv_patch
-PATCH_PATTERN_ROUNDS ?= 8
-
-.PHONY: patch-patterns
-
-patch-patterns: $(PATCH_START).def $(OUT)/synth.v $(OUT)/scan_stitch.v $(SRAM_LIB) $(OUT)/reports
-	@mkdir -p $(PATCH_EQUIV)/in $(OUT)/logs
-	python3 scripts/drop_ports.py $(OUT)/scan_stitch.v $(PATCH_EQUIV)/in/net.v --top $(DESIGN) --port scan_out
-	@sed -e 's#@CELL_LIB@#$(abspath $(SLOW_LIB))#' -e 's#@SRAM_LIB@#$(abspath $(SRAM_LIB))#' \
-		-e 's#@HINTS@#$(EQUIV_HINTS)#' -e 's#@WALL@#$(EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' \
-		-e "s#'final.json'#'patch.json'#" tools/equiv_final_job.yaml > $(PATCH_EQUIV)/patch.yaml
-	@for round in $$(seq 1 $(PATCH_PATTERN_ROUNDS)); do \
-		echo "patch-patterns: round $$round"; \
-		python3 scripts/eco_patch.py $(PATCH_OPTIONS) --patterns $(PATCH_PATTERNS) --tcl $(PATCH_EQUIV)/patch.tcl \
-			--report $(PATCH_EQUIV)/patch_report.json | grep -v 'chain link' || exit 1; \
-		$(LAYOUT_ENV) DB_IN=$(PATCH_START).odb PATCH_TCL=$(PATCH_EQUIV)/patch.tcl NETLIST_OUT=$(PATCH_EQUIV)/patched.v \
-			$(PNR) flow/write_netlist.tcl > $(OUT)/logs/patch_netlist.log 2>&1 || { tail -20 $(OUT)/logs/patch_netlist.log; exit 1; }; \
-		python3 scripts/drop_ports.py $(PATCH_EQUIV)/patched.v $(PATCH_EQUIV)/in/final.v --top $(DESIGN) --port scan_out; \
-		rm -f $(PATCH_EQUIV)/patch.json; \
-		( cd $(PATCH_EQUIV_DIR) && $(EQUIV_TOOL) --config patch.yaml > ../logs/equiv_patch.log 2>&1 ); status=$$?; \
-		grep -E 'Verdict' $(OUT)/logs/equiv_patch.log | tail -1 | cut -c1-300; \
-		if [ $$status -eq 0 ]; then echo "patch-patterns: the patched start is equivalent, round $$round"; exit 0; fi; \
-		python3 tools/equiv_patterns.py --report $(PATCH_EQUIV)/patch.json --patterns $(PATCH_PATTERNS) || exit 1; \
-	done; echo "patch-patterns: no proof after $(PATCH_PATTERN_ROUNDS) rounds"; exit 1

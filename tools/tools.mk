@@ -16,4 +16,3 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(THREADS)
 
 # The router's own repair of a routed layout, sourced by the ECO stage
 ECO_REPAIR_HOOK := tools/eco_repair.tcl
-PATCH_REPAIR_HOOK := tools/patch_repair.tcl
