@@ -1,7 +1,7 @@
 # Checks that CI runs on every landing
 
-# release 1.2's layout with the functional ECO; signoff/jep_slice.toml judges a full run of the flow
-SIGNOFF_CONFIG := signoff/jep_slice_eco.toml
+# a full run of the flow (signoff/jep_slice_eco.toml judged release 1.3, the patch of release 1.2)
+SIGNOFF_CONFIG := signoff/jep_slice.toml
 CI_OUT = $(realpath $(BUILD))/ci
 
 include tools/equiv.mk

@@ -114,18 +114,19 @@ measured by unit.
 
 Release 1.3 (commit 741a5a3, run R64) is the hand-off. It is release 1.2's
 routed layout with the element masks added by the functional ECO (runs
-record 16). `make signoff` builds it from committed files in three steps:
-release 1.2 is rebuilt from its own commit 4cc9b9d in `build/release_1_2/`
-and checked byte for byte against the released DEF, the new RTL is
+record 16). `make release-1.3` rebuilds it from its own commit in
+`build/release_1_3/` and checks its DEF byte for byte against the released
+one. The make of that commit does the work in three steps: release 1.2 is
+rebuilt from its commit 4cc9b9d in `build/release_1_3/build/release_1_2/`
+and checked against its own released DEF, the RTL of 741a5a3 is
 synthesized, and the patch stage adds the difference to release 1.2's
-database (`make release-1.2`, `make patch`). Nothing else of the layout is
-built anew. The sign-off reads the ECO's configuration
-(`signoff/jep_slice_eco.toml`), whose `[frozen]` table compares the result
-with release 1.2's layout.
+database. A clean checkout of 741a5a3 with `make signoff` repeats run R64,
+whose sign-off reads the ECO's configuration (`signoff/jep_slice_eco.toml`).
 
 Release 1.2 (commit 4cc9b9d, run R39, `runs/15_release_1_2.rst`) stays
-buildable: `make release-1.2` rebuilds its layout alone, and a clean
-checkout of 4cc9b9d with `make signoff` repeats run R39. Against release 1.1
+buildable: `make release-1.2` rebuilds its layout alone through release
+1.3's make, and a clean checkout of 4cc9b9d with `make signoff` repeats run
+R39. Against release 1.1
 it has the fourth core clock design and Gray first stages driven directly by
 their registers. Release 1.1 (commit c40afd4, run R31,
 `runs/13_release_1_1.rst`) missed the core clock insertion; release 1.0
@@ -143,19 +144,18 @@ project's sign-off: only its SIGNOFF PASS signs the design off.
 |---|---|
 | `bash .ci/run` | What CI runs: the model's tests, `signoff` on lock, design, bench, mutants and coverage, the flow through global placement and scan stitching, the equivalence proof of that netlist, the early sign-off and the floorplan check |
 | `make place` | Synthesis to detailed placement, with the floorplan check and a picture |
-| `make release-1.2` | Release 1.2's layout, rebuilt from commit 4cc9b9d in `build/release_1_2/` and checked byte for byte against the released DEF |
-| `make patch` | The functional ECO: synthesis of the RTL, the patch against release 1.2's layout (`scripts/eco_patch.py`) and the patch stage on its database |
-| `make patch-patterns` | Rounds of the equivalence checker on the patched start without layout, its counterexamples added to `flow/patch_patterns.json` until the proof passes |
-| `make patch-paths` | Worst paths through the patch's logic at ss and ff, and to the same registers of release 1.2 |
-| `make gds eco` | For a full run of the flow from the RTL: clock trees, routing, finish, the ECO round and the GDS of its result (`RESULT=eco`) |
+| `make release-1.3` | Release 1.3's layout, rebuilt from commit 741a5a3 in `build/release_1_3/` (release 1.2 and the functional ECO inside it) and checked byte for byte against the released DEF |
+| `make release-1.2` | Release 1.2's layout alone, by release 1.3's make, in `build/release_1_3/build/release_1_2/`, checked against its released DEF |
+| `make gds eco` | A full run of the flow from the RTL: clock trees, routing, finish, the ECO round and the GDS of its result |
+| `make reset-latency` | The RTL simulation that counts core cycles from each lane and readout reset edge to the core's view of it |
 | `make handoff` | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, the SDCs and the pin order file in `build/jep_slice/handoff`, each view read back against the layout |
 | `make signoff` | The whole flow, the hand-off, the clock and Gray-bus reports, the project's own checks and the whole `signoff` run (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make signoff-own` | Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization |
 | `make power-table` | The sign-off's power by unit and by class (`scripts/power_table.py`) in `build/jep_slice/reports/power_table.rst`, its totals held against the run's report.json; run R64's is `doc/power_r64.rst` |
 
-The patched layout (`patch`) is the one that the hand-off and the sign-off
-read. `RESULT=eco` selects the layout of a full run of the flow instead, which
-`signoff/jep_slice.toml` judges.
+The layout of a full run of the flow (`RESULT=eco`) is the one that the
+hand-off and the sign-off read, and `signoff/jep_slice.toml` judges it.
+`RESULT=final` selects the layout before the ECO round.
 
 `build/` is the flow's output folder. Each stage saves its database and is
 redone only when the content of its inputs changes.
