@@ -9,3 +9,9 @@ result = "eco"
 synth = "build/jep_slice/synth.v"
 def = "build/jep_slice/$result.def"
 gds = "build/jep_slice/$result.gds"
+
+# Power recovery of release 1.4: at most 140 mW at the power corner with the workload's activity, the 8 mW of
+# each SRAM counted
+[[goal]]
+figure = "power_mw"
+max = 140.0
