@@ -330,14 +330,17 @@ trees, to hold and to scan.
        release 1.3
    * - 2
      - The clusters and row sums load in both cycles of a crossing today. If
-       the map changed in the second cycle, loading once would keep the first
-       value. The map loads only on ``aligned_valid`` and ``map_valid`` is
-       that strobe one cycle later, so the two loads are equal, but after a
-       block reset the gated registers keep their power-up value until the
-       first map, where today they take the sums of a zero map.
+       an input changed in the second cycle, loading once would keep the
+       first value. The map loads only on ``aligned_valid`` and ``map_valid``
+       is that strobe one cycle later, so the two loads of a cluster are
+       equal, but the row sums also take ``ETA_MASK``, which a command can
+       change between the two cycles. After a block reset the clusters keep
+       their power-up value until the first map, where today they take the
+       sums of a zero map.
      - Medium
-     - No output reads a cluster or row sum before the first valid crossing
-       reaches it, because the result registers load only on their strobes.
+     - The row sums stay on the free clock. No output reads a cluster before
+       the first valid crossing reaches it, because the result registers load
+       only on their strobes.
      - equivalence of the RTL against release 1.3 from reset; ``workload``,
        ``vectors`` on the RTL and the netlists
    * - 3
@@ -360,6 +363,16 @@ trees, to hold and to scan.
      - clock insertion and skew report at ss and ff; sign-off clocks and
        slack
    * - 5
+     - A register with an asynchronous reset behind a closed gate is cleared
+       by the reset in silicon, but a two-state simulation that starts with
+       the reset already low sees no reset edge and runs its clause only on a
+       clock edge. The configuration registers then kept their random start
+       values and every run of the testbench failed in simulation with the
+       first gated RTL.
+     - High
+     - Each such gate is also enabled while its reset is asserted.
+     - every run of the testbench on the RTL and on the netlists
+   * - 6
      - In shift a closed gate would stop part of a chain, and in capture a
        gate whose enable is not scanned would hide its registers from the
        test.

@@ -653,14 +653,15 @@ Savings are taken from the R64 per-instance power at the slow corner.
      - 1/2, 1/2
      - 1.6 mW and tree
      - As above. ``map_valid`` stays on the free clock.
-   * - Clusters and row sums
-     - ``u_window.cluster`` (720) and ``u_energy.row_sum`` (104), enabled by
-       ``map_valid``
+   * - Clusters
+     - ``u_window.cluster`` (720), enabled by ``map_valid``
      - 1/2, 1/2
-     - 1.3 mW and tree
-     - Both load the same value in the second cycle of a crossing today,
-       because the map holds for two cycles, so loading only in the first
-       changes no later value.
+     - 1.1 mW and tree
+     - The clusters load the same value in the second cycle of a crossing
+       today, because the map holds for two cycles, so loading only in the
+       first changes no later value. The row sums of ``u_energy`` stay on the
+       free clock, because they also depend on ``ETA_MASK``, which a command
+       can change between the two cycles.
    * - Stage outputs and result register
      - window and energy output registers (106) and the ``res_`` register
        (120 without ``res_valid``), enabled by their strobes
@@ -675,7 +676,7 @@ Savings are taken from the R64 per-instance power at the slow corner.
      - One gate each, in the configuration area.
    * - Readout registers
      - accept queue (144), read-back queue (112), pipeline row capture (128)
-       and the derandomizer word stage (about 90)
+       and the header word of the derandomizer (64)
      - 1/80 to 1/9, 1/80 to 1/9
      - 1.2 mW and tree
      - As above.
@@ -689,7 +690,9 @@ The tree behind the gated registers stops with them, which adds about 2 mW to
 the savings of the core registers. The 12 gates of the SRAM ports and the
 core gate copies add about 3 uW each. In all the plan expects about 33 mW,
 which gives 139 mW against the target of 140 mW, so the design repair must
-deliver its share.
+deliver its share. Every gate whose registers have an asynchronous reset is
+also open while that reset is asserted, so that a simulation which starts in
+reset, with no reset edge, still clears them.
 
 Every gate is a ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
 ``scan_en``, so that every gate is open in shift and each gated register stays
