@@ -308,5 +308,6 @@ clean:
 
 include ci.mk
 include signoff.mk
+include power.mk
 include release.mk
 include latency.mk
