@@ -148,6 +148,7 @@ project's sign-off: only its SIGNOFF PASS signs the design off.
 | `make release-1.2` | Release 1.2's layout alone, by release 1.3's make, in `build/release_1_3/build/release_1_2/`, checked against its released DEF |
 | `make gds eco` | A full run of the flow from the RTL: clock trees, routing, finish, the ECO round and the GDS of its result |
 | `make reset-latency` | The RTL simulation that counts core cycles from each lane and readout reset edge to the core's view of it |
+| `make power-estimate POWER_STAGE=placed` | The workload's power on a saved stage (`synth`, `place_global`, `placed`, `cts`, `route_global`, or a finished layout with its slow-corner SPEF), from the port activity of the workload test on the RTL, in `build/jep_slice/reports/power_<stage>.txt` and `.tsv` (run record 17) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists with and without supply pins, the SDCs and the pin order file in `build/jep_slice/handoff`, each view read back against the layout |
 | `make signoff` | The whole flow, the hand-off, the clock and Gray-bus reports, the project's own checks and the whole `signoff` run (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make signoff-own` | Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization |
