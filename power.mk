@@ -23,11 +23,12 @@ POWER_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
 	$(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-# Before the tree the clocks are ideal. The synthesized netlist is read from the floorplan, where no cell
+# Before the tree the clocks are ideal. A routed layout before the finish stage has no SPEF yet, so its
+# routes are estimated. The synthesized netlist is read from the floorplan, where no cell
 # stands yet, so it carries pin loads only.
 power_db = $(OUT)/$(if $(filter synth,$(1)),floorplan,$(1)).odb
 power_parasitics = $(if $(filter synth,$(1)),none,$(if $(filter place_global placed cts,$(1)),placement,\
-	$(if $(filter route_global,$(1)),global_routing,spef)))
+	$(if $(filter route_global routed,$(1)),global_routing,spef)))
 power_clock_tree = $(if $(filter synth place_global placed,$(1)),0,1)
 
 POWER_DB ?= $(call power_db,$(POWER_STAGE))

@@ -26,7 +26,8 @@ Stage                   Parasitics                          Clocks
 ``place_global``        placement estimate                  ideal
 ``placed``              placement estimate                  ideal
 ``cts``                 placement estimate                  propagated
-``route_global``        global route estimate               propagated
+``route_global``,       global route estimate               propagated
+``routed``
 ``final``, ``eco``,     the stage's ``_slow.spef``          propagated
 ``patch``
 ======================  ==================================  =============
