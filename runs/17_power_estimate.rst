@@ -136,9 +136,12 @@ draw, or the simulator, moves the absolute figure by several mW.
 Stages of a full flow run
 -------------------------
 
-``make cts route-global`` on the current RTL (release 1.2's flow with the
-element masks, 56,121 cells from synthesis) gave the stages below. Each
-estimate took 7 to 25 s.
+``make finish`` on the current RTL (release 1.2's flow with the element
+masks, 56,121 cells from synthesis) gave the stages below. Detailed routing
+was started with ``ROUTE_SLACK_FLOOR=-10``, because the global route estimate
+stood at -4.799 ns worst setup slack, under the flow's floor of -2.5 ns. The
+finished layout came to -0.111 ns. Each estimate took 7 to 25 s. The last
+column is the estimate on the port dump of Verilator's draw.
 
 .. list-table:: Full flow on the current RTL, total and groups in mW
    :header-rows: 1
@@ -149,36 +152,56 @@ estimate took 7 to 25 s.
      - Clock
      - Sequential
      - Combinational
+     - Total, Verilator's draw
    * - ``synth``
      - 119.1
      - 72.5
      - 3.5
      - 29.0
      - 14.1
+     - -
    * - ``place_global``
      - 144.7
      - 73.2
      - 4.0
      - 38.3
      - 29.2
+     - -
    * - ``placed``
      - 151.1
      - 72.5
      - 4.0
      - 33.1
      - 41.5
+     - 144.1
    * - ``cts``
      - 172.5
      - 72.5
      - 23.8
      - 31.7
      - 44.5
+     - 164.8
    * - ``route_global``
      - 176.5
      - 72.5
      - 24.2
      - 31.8
      - 48.1
+     - -
+   * - ``routed``
+     - 176.4
+     - 72.5
+     - 24.1
+     - 31.8
+     - 48.0
+     - -
+   * - ``final`` (its slow SPEF)
+     - 176.7
+     - 72.5
+     - 24.0
+     - 31.8
+     - 48.4
+     - 168.7
 
 The gaps between the stages have these causes:
 
@@ -196,23 +219,29 @@ The gaps between the stages have these causes:
   Repair at ``placed`` moves that load onto buffers.
 * From ``placed`` to ``route_global`` the combinational group grows by
   6.6 mW with the repair buffers of the clock tree and global route stages
-  and the routed wire lengths.
+  and the routed wire lengths. From ``route_global`` to ``final`` the total
+  moves by 0.2 mW.
+* The simulator's draw of the workload stands 7.0 mW over Verilator's at
+  ``placed``, 7.7 mW at ``cts`` and 8.0 mW at ``final``, so the offset to
+  sign-off is nearly the same at every stage.
 * The plain placement estimate of the flow (wire values of the platform
   alone) gave 145.7 mW at ``placed``. On R64's layout it stood 9.8 mW under
   the extraction, where the estimate with the extraction rules stood 0.6 mW
   under it.
-* Glitches add 12.9 mW to the combinational group of R64, 8.9% of the
-  energy. Sign-off leaves them out, and so does the estimate.
+* Glitches add 12.9 mW to R64's total, 12.5 mW of it combinational, and
+  8.9% of the energy. Sign-off leaves them out, and so does the estimate.
 
 What failed or went unchecked
 -----------------------------
 
-Detailed routing of this full flow run stopped at the flow's slack floor:
-the global route estimate gave -4.799 ns worst setup slack against the floor
-of -2.5 ns, so no routed layout of the current RTL is estimated here, and the
-routed figures are R64's. No port dump was made from the synthesized netlist.
+With the flow's own slack floor, detailed routing of the current RTL stops
+(-4.799 ns against -2.5 ns), so the routed stages above needed
+``ROUTE_SLACK_FLOOR=-10``. The ECO stage and sign-off were not run on that
+layout. No port dump was made from the synthesized netlist, and the
+Verilator dump was made once, by hand, and is not reproducible from the
+project.
 
-The estimate stops with exit 1, and no figure, on a missing database, SPEF,
+The estimate stops with exit 1 (make with 2), and no figure, on a missing database, SPEF,
 Liberty, constraints or port dump, on an error of the router, on a report
 line that it cannot read, on an instance table that misses an instance or
 whose sum differs from the total by more than 0.1%, and on a dump that moves
