@@ -73,12 +73,12 @@ cells.
      - 23.9
      - 30.9
      - 51.5
-   * - Global route estimate
-     - 179.5
+   * - Global route estimate with the extraction rules
+     - 179.0
      - 72.5
-     - 23.9
-     - 30.9
-     - 52.2
+     - 23.8
+     - 31.0
+     - 51.7
    * - Extracted (R64's slow SPEF)
      - 179.4
      - 72.5
