@@ -30,27 +30,6 @@ proc is_clock_cell {inst} {
     return 0
 }
 
-# Follow a clock port through buffers to the output of its clock mux.
-proc clock_root {port} {
-    set net [[$::block findBTerm $port] getNet]
-    while {1} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match *__mux2_* [[$inst getMaster] getName]]} {
-                return [list $inst [output_net $inst]]
-            }
-            if {[string match *buf* [[$inst getMaster] getName]]} {
-                set next [output_net $inst]
-            }
-        }
-        if {$next eq ""} {
-            error "no clock mux behind $port"
-        }
-        set net $next
-    }
-}
-
 # Collect a clock net and the nets behind its gates, inverters and buffers.
 proc clock_nets_below {net} {
     set nets [list $net]
@@ -70,11 +49,6 @@ proc clock_nets_below {net} {
     return $nets
 }
 
-proc place_cell {inst x y} {
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-}
-
 proc add_cell {master_name name x y input_net} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
     place_cell $inst $x $y
@@ -89,86 +63,7 @@ proc add_cell {master_name name x y input_net} {
     return $inst
 }
 
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-
-# Split the rising-edge sinks along x into groups of at most clock_tap_sinks registers and clock_tap_width
-# um, and a group taller than clock_tap_height um into its lower and upper half, so that each tap's leaf
-# tree serves a small area.
-proc split_by_x {iterms count width} {
-    set by_x [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] 0]}]]
-    set groups {}
-    set group {}
-    foreach pair $by_x {
-        lassign $pair iterm x
-        if {[llength $group] > 0 && ([llength $group] >= $count || $x - $group_x0 > $width * $::dbu)} {
-            lappend groups $group
-            set group {}
-        }
-        if {[llength $group] == 0} {
-            set group_x0 $x
-        }
-        lappend group $iterm
-    }
-    if {[llength $group] > 0} {
-        lappend groups $group
-    }
-    return $groups
-}
-proc mean_xy {iterms} {
-    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
-    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
-    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
-        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
-}
-# The core clock gates come from the RTL with one cell for each enable, whose registers can spread along the
-# block. Split each into copies beside groups of its registers along x, with the same enable and test enable,
-# so that each copy is a sink of the tap that serves its group and the tap's leaf tree takes in its delay.
 lassign [clock_root core_clk] core_mux root_net
-set core_gates {}
-foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} {
-        lappend core_gates $inst
-    }
-}
-set gate_copies 0
-foreach inst $core_gates {
-    $inst swapMaster [$db findMaster $clock_core_gate_cell]
-    set gate_net [output_net $inst]
-    set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
-    set index 0
-    foreach group [split_by_x $loads $clock_core_gate_group $clock_core_gate_width] {
-        if {$index == 0} {
-            set gate $inst
-        } else {
-            set gate [odb::dbInst_create $block [$db findMaster $clock_core_gate_cell] ${name}_split_$index]
-            foreach pin {CLK GATE SCE} {
-                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set split_net [odb::dbNet_create $block ${name}_split_${index}_net]
-            $split_net setSigType CLOCK
-            [$gate findITerm GCLK] connect $split_net
-            foreach member $group {
-                $member disconnect
-                $member connect $split_net
-            }
-            incr gate_copies
-        }
-        lassign [mean_xy $group] centre_x centre_y
-        place_cell $gate $centre_x $centre_y
-        incr index
-    }
-}
-puts [format "Clock: %d core clock gates, %d copies added" [llength $core_gates] $gate_copies]
 
 # find the core clock's sinks, and those behind its inverter
 set sinks {}
@@ -259,14 +154,28 @@ foreach side {south north} {
     }
 }
 
-# Every tap and branch hangs on the trunk at its group's mean x.
+# Move a point that lies over an SRAM to just inside the nearer channel beside it.
+proc channel_x {x} {
+    set inside [expr {round(10.0 * $::dbu)}]
+    foreach box $::macro_boxes {
+        if {$x > [$box xMin] - $inside && $x < [$box xMax] + $inside} {
+            return [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - $inside : [$box xMax] + $inside}]
+        }
+    }
+    return $x
+}
+
+# Every tap and branch hangs on the trunk at its group's mean x. A branch to the write side drops to the
+# flops below the macro row through the channel nearest to them: in run R68 a branch that hung over the
+# middle of a derandomizer SRAM was routed round it, with 0.74 ns of slew at its second cell at ss.
 set points {}
 foreach group $tap_groups {
     lappend points [list [lindex [mean_xy $group] 0] tap $group]
 }
 foreach pair $fall_groups {
     lassign $pair side group
-    lappend points [list [lindex [mean_xy $group] 0] $side $group]
+    set x [lindex [mean_xy $group] 0]
+    lappend points [list [expr {$side eq "south" ? [channel_x $x] : $x}] $side $group]
 }
 set points [lsort -real -index 0 $points]
 
@@ -329,7 +238,7 @@ proc stage_at {x} {
 # inverter where the stage's output is in phase with the pin and a buffer where it is not, so that each
 # drives part of the wire (one buffer at the tap drove such a wire with 0.51 ns of slew at ss in runs R16
 # and R18). Above the macro row the inverter sits halfway to the flops' centre. Below it, the wire
-# runs through a channel between the SRAMs, and the inverter sits at the flops' centre, below the macros.
+# runs down a channel between the SRAMs, and the inverter sits at the channel's foot, below the macros.
 proc clear_of_macros {x y side} {
     set halo [expr {round($::macro_halo * 2 * $::dbu)}]
     foreach box $::macro_boxes {
@@ -362,7 +271,7 @@ foreach point $points {
         set inst [add_cell $clock_fall_buffer_cell clock_fall_$falls $x $trunk_y [lindex $stage_nets $stage]]
         lassign [mean_xy $group] centre_x centre_y
         if {$kind eq "south"} {
-            set half_x $centre_x
+            set half_x $x
             set half_y [clear_of_macros $half_x $centre_y south]
         } else {
             set half_x [expr {($x + $centre_x) / 2.0}]

@@ -95,6 +95,49 @@ foreach port $control_ports {
         $control_stretches [llength $loads] $removed]
 }
 
+# The core clock gates come from the RTL with one cell for each enable, whose registers can spread along the
+# block. Split each into copies beside groups of its registers along x, with the same enable and test enable,
+# so that each copy drives a short net and the clock tree
+# gives the copies taps of their own. Splitting them ahead of repair lets repair buffer the enables.
+lassign [clock_root core_clk] core_mux root_net
+set core_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend core_gates $inst
+    }
+}
+set gate_copies 0
+foreach inst $core_gates {
+    $inst swapMaster [$db findMaster $clock_core_gate_cell]
+    set gate_net [output_net $inst]
+    set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
+    set index 0
+    foreach group [split_by_x $loads $clock_core_gate_group $clock_core_gate_width] {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$db findMaster $clock_core_gate_cell] ${name}_split_$index]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set split_net [odb::dbNet_create $block ${name}_split_${index}_net]
+            $split_net setSigType CLOCK
+            [$gate findITerm GCLK] connect $split_net
+            foreach member $group {
+                $member disconnect
+                $member connect $split_net
+            }
+            incr gate_copies
+        }
+        lassign [mean_xy $group] centre_x centre_y
+        place_cell $gate $centre_x $centre_y
+        incr index
+    }
+}
+puts [format "Clock: %d core clock gates, %d copies added" [llength $core_gates] $gate_copies]
+
 # Repair slew and load with some in hand for the detailed routes, and buffer the test controls'
 # local trees too, although the constraints hold them constant.
 free_test_ports

@@ -355,6 +355,71 @@ proc output_net {inst} {
     return NULL
 }
 
+# Follow a clock port through buffers to the output of its clock mux.
+proc clock_root {port} {
+    set net [[$::block findBTerm $port] getNet]
+    while {1} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match *__mux2_* [[$inst getMaster] getName]]} {
+                return [list $inst [output_net $inst]]
+            }
+            if {[string match *buf* [[$inst getMaster] getName]]} {
+                set next [output_net $inst]
+            }
+        }
+        if {$next eq ""} {
+            error "no clock mux behind $port"
+        }
+        set net $next
+    }
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# Split the rising-edge sinks along x into groups of at most clock_tap_sinks registers and clock_tap_width
+# um, and a group taller than clock_tap_height um into its lower and upper half, so that each tap's leaf
+# tree serves a small area.
+proc split_by_x {iterms count width} {
+    set by_x [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [iterm_xy $iterm] 0]}]]
+    set groups {}
+    set group {}
+    foreach pair $by_x {
+        lassign $pair iterm x
+        if {[llength $group] > 0 && ([llength $group] >= $count || $x - $group_x0 > $width * $::dbu)} {
+            lappend groups $group
+            set group {}
+        }
+        if {[llength $group] == 0} {
+            set group_x0 $x
+        }
+        lappend group $iterm
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
+    return $groups
+}
+proc mean_xy {iterms} {
+    set xs [lmap iterm $iterms {lindex [iterm_xy $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [iterm_xy $iterm] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
 # Walk a clock network through muxes, gates, buffers and inverters to the register and macro pins.
 proc clock_sinks {net} {
     set sinks {}
