@@ -239,6 +239,18 @@ $(RELEASE_1_3_OUT)/patch.odb: $(RELEASE_1_3)/source/Makefile
 $(RELEASE_1_3_OUT)/patch.def: $(RELEASE_1_3_OUT)/patch.odb
 	@test -f $@
 
+$(OUT)/reports:
+	mkdir -p $@
+
+# worst paths through the clock gates' enables and the registers behind them, one session a corner
+.PHONY: gated-paths
+gated-paths: $(OUT)/$(RESULT).odb flow/gated_paths.tcl | $(OUT)/reports
+	@for corner in slow fast; do \
+		libs="$(LIB_FILES)"; [ $$corner = fast ] && libs="$(FAST_LIB_FILES)"; \
+		$(LAYOUT_ENV) DB_IN=$(OUT)/$(RESULT).odb REPORT_SPEF=$(OUT)/$(RESULT)_$${corner}.spef REPORT_CORNER=$${corner} \
+			REPORT_LIB_FILES="$${libs}" $(PNR) flow/gated_paths.tcl 2>&1 | grep -E '^Gated path|^Error' || exit 1; \
+	done | tee $(OUT)/reports/gated_paths.log
+
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.
 $(OUT)/views.sdc: $(SDC_FILE)
