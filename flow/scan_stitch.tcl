@@ -116,11 +116,14 @@ proc domain_flops {port edge} {
     return $flops
 }
 
-# Falling-edge flops lead each chain, so that no link goes from a rising to a falling edge.
+# Falling-edge flops lead each chain, so that no link goes from a rising to a falling edge. They run from
+# west to east, and the rising-edge flops after them from east to west, so that the chain ends on the
+# side of the scan pins at the west edge. Functional timing times scan_out against the domain's clock and
+# holds scan_in, so the long wire to a far tile goes on the scan_in side.
 set chains {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     lappend chains [concat [by_location [domain_flops "rx_clk\[$lane\]" fall]] \
-        [by_location [domain_flops "rx_clk\[$lane\]" rise]]]
+        [lreverse [by_location [domain_flops "rx_clk\[$lane\]" rise]]]]
 }
 set core_fall [by_location [domain_flops core_clk fall]]
 set core_rise [by_location [domain_flops core_clk rise]]
@@ -128,7 +131,10 @@ set core_all [concat $core_fall $core_rise]
 for {set part 0} {$part < $scan_core_chains} {incr part} {
     set first [expr {$part * [llength $core_rise] / $scan_core_chains}]
     set last [expr {($part + 1) * [llength $core_rise] / $scan_core_chains - 1}]
-    set chain [lrange $core_rise $first $last]
+    # Each quarter runs from east to west too. Run from west to east, the east quarter ended 5.6 mm from
+    # its scan_out pin, which missed by 0.04 ns after the clock tree and set off a repair of the whole
+    # design there.
+    set chain [lreverse [lrange $core_rise $first $last]]
     # The falling-edge flops of the SRAM inputs run west to east along the macro row, so they lead the
     # chain of the east quarter: their last link to a rising-edge flop then stays short, which matters
     # because functional timing also times the scan data pins.
@@ -137,7 +143,7 @@ for {set part 0} {$part < $scan_core_chains} {incr part} {
     }
     lappend chains $chain
 }
-lappend chains [concat [by_location [domain_flops ro_clk fall]] [by_location [domain_flops ro_clk rise]]]
+lappend chains [concat [by_location [domain_flops ro_clk fall]] [lreverse [by_location [domain_flops ro_clk rise]]]]
 
 set stitched 0
 foreach chain $chains {
