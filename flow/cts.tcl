@@ -590,7 +590,7 @@ estimate_parasitics -placement
 report_clock_latency
 
 # repair setup at the slow corner and hold at the fast one
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -102,6 +102,11 @@ set clock_cluster_diameter 150
 
 # repair after the tree, slow corner for setup and fast for hold
 set setup_margin 0.0
+# After the tree only ends that miss are repaired. Aiming beyond zero there, for the wires to come, took
+# 12,769 buffers and 24,480 resized cells in run R69 to take a tree that met setup from +0.04 to +0.22 ns,
+# and the timing repair's buffers drew 13.6 mW of the workload's power. Global routing repairs with better
+# wire estimates.
+set tree_setup_margin -0.01
 set hold_margin 0.1
 
 # clock budgets at the slow corner
