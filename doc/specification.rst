@@ -595,6 +595,23 @@ corner in R64 (the configuration registers, which never change in the
 workload, take 3.0 uW each), against 0.55 uW for a gated buffer word. The
 22,000 buffers of design repair take 23 mW.
 
+The table below is generated from the sign-off's power of every instance in
+run R64 by ``scripts/power_table.py``. Cells without a unit name (synthesis
+cells and repair buffers) count to the unit that drives their input cone. The
+estimate made before layout counted 6,500 flip-flops clocked on every cycle at
+25 fJ with their share of the tree (13 mW) and data nets of 38,000 cells
+(9 mW), and left out four things that the table shows:
+
+* the SRAM view's own power of 24.5 mW, a clock-pin edge on each of the twelve
+  ports in every cycle of its clock;
+* about 8,500 flip-flops on free clocks at about 3 uW each (37 fJ a cycle),
+  with a clock tree of 23.3 mW for 14,056 clock pins;
+* 22,000 design-repair buffers (23.4 mW) and 6,800 timing-repair buffers
+  (5.7 mW), which the layout added to 56,000 cells of synthesis;
+* the workload's data, which moves most nets on most cycles.
+
+.. include:: power_r64.rst
+
 Power plan
 ----------
 
@@ -721,14 +738,10 @@ Currents
 --------
 
 Each SRAM counts 8 mW, which is 5 mA a rail at 1.60 V and 30 mA for the six.
-The logic power is an estimate. About 6,500 flip-flops are clocked every cycle
-(the capture and re-register flip-flops of every lane, one buffer word in
-seven, and the core), at about 25 fJ a cycle each with their share of the
-tree, which gives 13 mW. The data nets of about 38,000 cells at 5 fF and 0.15
-transitions a cycle, with the cells' internal power, add about 9 mW. Rounded
-up, the estimate is 25 mW, or 15.6 mA a rail. The power analysis of sign-off
-at the slow corner, with the activity of the workload run, will give the
-figure that replaces this estimate.
+The rest is the sign-off's power with the workload's activity at the slow
+corner (see Power). The grid was sized for the 73 mW estimated before layout,
+and run R64 drew 172.0 mW, or 108 mA a rail, with a static drop of 1.94% on
+VDD and 1.81% on VSS against 3%.
 
 Met5 width and pitch
 --------------------
