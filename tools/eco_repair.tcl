@@ -9,9 +9,10 @@ repair_routed_timing -rounds 4 -fill_share 0.02 -setup_margin $::setup_margin -h
     -route_args [list -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max]
 
 # The round above ends by taking the fill's share off the wire capacitance, which leaves pins at or over
-# their slew limits less the margin (69 in a trial on run R23's layout). A last round repairs limits alone on
-# the plain extraction.
-repair_routed_timing -rounds 1 -skip_hold -setup_margin $::setup_margin \
+# their slew limits less the margin (69 in a trial on run R23's layout). Last rounds repair limits alone on
+# the plain extraction: in run R71 one round left 26 pins, and sign-off found 21 over the limit itself, up
+# to 0.94 ns on lane 0's inputs in the crowded north-west corner.
+repair_routed_timing -rounds 3 -skip_hold -setup_margin $::setup_margin \
     -extract_args [list -ext_model_file $::env(RCX_SLOW)] \
     -design_args [list -slew_margin $::route_slew_margin -cap_margin $::route_cap_margin] \
     -route_args [list -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max]
