@@ -19,7 +19,7 @@ report_worst_slack -min -digits 3
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 free_test_ports {func shift}
-repair_design
+repair_design -max_wire_length $route_wire_length
 read_modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

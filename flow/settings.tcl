@@ -138,6 +138,9 @@ set antenna_ratio_margin 30
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 # The repair after routing keeps some slew in hand for the wires and diodes it adds.
 set route_slew_margin 10
+# Longest unbuffered wire after global routing. The router's own timer read 0.18 ns of slew at the end of
+# an 880 um wire from a buf_12 in run R73, where sign-off's read 0.57 ns against the 0.5 ns limit.
+set route_wire_length 500
 set route_cap_margin 10
 
 # detailed route
