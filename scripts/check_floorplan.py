@@ -13,7 +13,7 @@ Pin = collections.namedtuple("Pin", "name x y layers supply")
 CLOCK_PORTS = ["core_clk", "ro_clk"]
 WEST_PORTS = ["core_clk", "rst_n", "bc0", "l1a", "scan_clk", "scan_en", "test_mode", "scan_in[*]", "scan_out[*]"]
 SOUTH_PORTS = ["res_*", "ro_*"]
-BUFFERS = ("__buf_", "__clkbuf_", "__dlygate", "__clkdlybuf")
+BUFFERS = ("__buf_", "__bufbuf_", "__clkbuf_", "__dlygate", "__clkdlybuf")
 INVERTERS = ("__inv_", "__clkinv_", "__clkinvlp_")
 
 
