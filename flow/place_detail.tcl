@@ -138,10 +138,76 @@ foreach inst $core_gates {
 }
 puts [format "Clock: %d core clock gates, %d copies added" [llength $core_gates] $gate_copies]
 
+proc input_capacitance {master} {
+    if {![info exists ::input_capacitance($master)]} {
+        set total 0.0
+        foreach pin [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
+            if {[get_property $pin direction] eq "input"} {
+                set total [expr {$total + [get_property $pin capacitance]}]
+            }
+        }
+        set ::input_capacitance($master) $total
+    }
+    return $::input_capacitance($master)
+}
+
+# Give each driver whose output slew is over the target the smallest larger size of its own kind that
+# brings it under, or else the smallest that meets the repair's own aim, and return the count. A size
+# may add the free input load on any path, and up to the growth where the output has the slack.
+proc size_drivers {target aim free growth slack} {
+    set db [ord::get_db]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || ![regexp {^(.*_)(\d+)$} $name all base drive]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+        if {$pin eq "" || [get_property $pin is_clock] || [get_property $pin slew_max] <= $target} {
+            continue
+        }
+        set allowed [expr {[get_property $pin slack_max] < $slack ? $free : $growth}]
+        set chosen ""
+        set within ""
+        foreach size {1 2 4 6 8 12 16} {
+            if {$size <= $drive || [$db findMaster $base$size] eq "NULL"} {
+                continue
+            }
+            if {[input_capacitance $base$size] - [input_capacitance $name] > $allowed} {
+                break
+            }
+            replace_cell [get_cells [$inst getName]] $base$size
+            set slew [get_property $pin slew_max]
+            if {$slew <= $target} {
+                set chosen $base$size
+                break
+            }
+            if {$within eq "" && $slew <= $aim} {
+                set within $base$size
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen [expr {$within eq "" ? $name : $within}]
+            replace_cell [get_cells [$inst getName]] $chosen
+        }
+        if {$chosen ne $name} {
+            incr resized
+        }
+    }
+    return $resized
+}
+
 # Repair slew and load with some in hand for the detailed routes, and buffer the test controls'
 # local trees too, although the constraints hold them constant.
 free_test_ports
 estimate_parasitics -placement
+set aim [expr {[sta::max_slew_check_limit] * (100 - $place_slew_margin) / 100.0}]
+puts "Drivers: [size_drivers $place_drive_slew $aim $place_drive_free $place_drive_growth $place_drive_slack] made larger"
 repair_design -case_ports -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 read_sdc $::env(SDC_FILE)
 

@@ -48,6 +48,17 @@ set control_stretches 8
 # Repair before routing keeps a share of each slew and load limit in hand for detours and coupling.
 set place_slew_margin 10
 set place_cap_margin 10
+# Ahead of that repair, a driver whose output slew is over place_drive_slew ns is made larger, where a size
+# of its own kind brings it under. The slow-corner extraction gives short nets about 18% more wire than
+# the placement estimate, which raises a small driver's slew by about 14%, so 0.40 ns as placed comes to
+# the repair's aim of 0.45 ns once routed. A size that adds at most place_drive_free pF to the cell's
+# inputs (registers, buffers and cells with an output stage) is taken on any path. One that adds up to
+# place_drive_growth pF is taken only with place_drive_slack ns of setup slack, so that the logic in
+# front of the cell keeps its timing.
+set place_drive_slew 0.40
+set place_drive_free 0.0005
+set place_drive_growth 0.002
+set place_drive_slack 1.0
 
 # checks
 set utilization_tolerance 0.02
