@@ -259,6 +259,10 @@ foreach point $points {
     lassign $point x kind group
     set stage [stage_at $x]
     set cell [expr {$stage % 2 == 0 ? $clock_tap_invert_cell : $clock_tap_buffer_cell}]
+    # A tap of gate copies drives the wires to copies that can lie far apart, so it gets stronger cells.
+    if {$kind eq "tap" && [string match *dlclkp* [[[[lindex $group 0] getInst] getMaster] getName]]} {
+        set cell [expr {$stage % 2 == 0 ? $clock_gate_tap_invert_cell : $clock_gate_tap_buffer_cell}]
+    }
     if {$kind eq "tap"} {
         set inst [add_cell $cell clock_tap_$taps $x $trunk_y [lindex $stage_nets $stage]]
         set net [output_net $inst]

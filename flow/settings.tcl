@@ -95,6 +95,10 @@ set clock_word_group 18
 set clock_core_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_core_gate_group 40
 set clock_core_gate_width 150.0
+# Taps of gate copies: in run R75 a clkbuf_8 tap left 0.52 ns of slew at ss at the first buffers of its
+# leaf tree, where the copies of six gates lay along 300 um of the block and up to 500 um from the trunk.
+set clock_gate_tap_buffer_cell sky130_fd_sc_hd__clkbuf_16
+set clock_gate_tap_invert_cell sky130_fd_sc_hd__clkinv_8
 set clock_trunk_rule clock_trunk
 # Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
 # router took such wires round the power grid's via columns (run R34: 0.6 ns slower to the last tap).
