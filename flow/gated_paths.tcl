@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     }
     set enable [timing_pin [$inst findITerm GATE]]
     set sinks [clock_sinks [output_net $inst]]
-    if {[[[lindex $sinks 0] getInst] getMaster] isBlock} {
+    if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
         lappend sram_enables $enable
         continue
     }
