@@ -11,6 +11,32 @@ port are specified in the interface description.
 The figures come from run R64, the layout that the hand-off of release 1.3
 is built from, and from its reports.
 
+Release 1.4
+===========
+
+Release 1.4 is not yet released, and release 1.3 stays the hand-off that the
+rest of this guide describes. Release 1.4 is a new layout of the whole flow
+with clock gates in the RTL. Its outline, pins and pin order, supply straps
+and port budgets are those of release 1.3, and its function is the same. You
+will see these changes:
+
+* Power. Run R77, release 1.4's last whole run, draws 144.18 mW at ss with
+  the workload's activity, against 172.0 mW for release 1.3, with the 8 mW of
+  each SRAM counted in both.
+* Gated clocks. Each SRAM port is clocked only in the cycles in which it
+  reads or writes. The element map, the element sums of word A, the
+  clusters, the stage outputs, the result register, the configuration and
+  read-back registers and the readout's queues, header word and pipeline row
+  sit behind ``sky130_fd_sc_hd__sdlclkp_4`` gates, 23 in the RTL and 113
+  copies in the layout. Every gate's test enable is ``scan_en``, so all gates
+  are open in shift and the chains keep their lengths. In capture the gates
+  follow their functional enables, which come from scanned registers.
+* Timing views. The gates add no port and no arc at a port. The clock
+  arrivals at the block's registers change: in run R77 the core clock reaches
+  its registers between 3.243 ns and 4.001 ns at ss and between 1.162 ns and
+  1.457 ns at ff. Balance your ``core_clk`` tree to the mean arrival that the
+  release's views give.
+
 Outline and pins
 ================
 

@@ -22,11 +22,25 @@ clean checkout of commit 741a5a3 beside the project's lock by
 `make signoff SIGNOFF_OPTIONS=--record`, ends in SIGNOFF PASS from the
 `signoff` command with `frozen` passing (no cell of release 1.2 moved or
 resized), and every one of the project's own reports and checks passes;
-`make signoff` exits 0. The figures below come from run R64 (commit 741a5a3)
-unless a row names another run. Timing through the SRAMs rests on their
-typical-only Liberty view with a 10% derate and is an estimate, and so are
-the power figures. The run records are in `runs/` (the ECO and release 1.3:
-runs record 16; release 1.2: runs record 15).
+`make signoff` exits 0 there. The table below comes from run R64 (commit
+741a5a3) unless a row names another run. Timing through the SRAMs rests on
+their typical-only Liberty view with a 10% derate and is an estimate, and so
+are the power figures. The run records are in `runs/` (the ECO and release
+1.3: runs record 16; release 1.2: runs record 15).
+
+**Release 1.4, the power recovery, is not released.** This commit's RTL
+gates the clocks of the twelve SRAM ports and of the core registers that do
+not load on every cycle (specification, Power plan), and `make signoff` now
+builds a new layout of the whole flow from it. Its goal of at most 140 mW is
+missed by three attempts (runs R68, R73 and R75 at 143.08, 143.12 and
+141.68 mW, against 172.0 mW for release 1.3), and stands on the pending
+list. The release run R77, a clean checkout of commit 95fef27 beside the
+lock, drew 144.18 mW and failed two targets beside the goal: five pins over
+the 0.5 ns slew limit at ss in the sign-off's reading (worst 0.547 ns), and
+the core clock's insertion at 4.001 ns against 4.0 ns in the project's
+clock report. Everything else that R77 judged passed (below, Release 1.4
+work). Runs records 17 to 19 give the power estimate, the repair buffers'
+causes and the layouts of release 1.4.
 
 ## Targets and results
 
@@ -76,6 +90,20 @@ estimate of about 38,000; the specification gives the corrected plan,
 measured by unit.
 
 ## Open items
+
+- Release 1.4's power goal (140 mW) is missed; the best layout, run R75,
+  drew 141.68 mW. The clock tree stage's repair sizes every cell and adds
+  about 10,000 buffers on a tree that already meets setup, and skipping it
+  leaves global routing 3.2 ns short (run R72). About 10,000 design-repair
+  buffers remain on the floorplan's long wires (runs record 18).
+- Release 1.4's layouts each leave two to 21 pins over the slew limit in the
+  sign-off's reading. On some the router's own timer reads far less on the
+  same parasitics (0.18 ns against 0.57 ns on an 880 um wire in run R73); on
+  R77 the last limit rounds of the routed repair were undone and left two
+  pins that the router also sees.
+- Release 1.4's core clock reaches 4.001 ns at ss in run R77 against 4.0 ns,
+  with the tap and gated-leaf budgets of the clock report also over: the tap
+  balance adds delay in rounds and never takes it back.
 
 - The `signoff` command's own rtl group leaves 1,073 compare points to random
   runs. The full proof of them is the project's `final-equiv` check, in two
