@@ -358,8 +358,10 @@ trees, to hold and to scan.
        core clock (3.654 ns in R64 against 4.0 ns), and a gated branch that
        the tree does not balance would add it to the skew.
      - High
-     - Gates are split into copies beside their registers, each a sink of
-       its tap's leaf tree, which the tree builder balances.
+     - Gates are split into copies beside their registers, on taps of
+       their own that the tap balance evens out with the free taps (in run
+       R66 copies on the free taps left 0.959 ns of skew, since the tree
+       builder does not balance them there).
      - clock insertion and skew report at ss and ff; sign-off clocks and
        slack
    * - 5

@@ -717,9 +717,12 @@ on its scan chain. In capture the gates follow their functional enables, which
 come from scanned registers. A gate adds a latch and an AND to its branch,
 about 0.4 ns at the slow corner with its buffer. The core tree must absorb
 that within its targets of 4.0 ns insertion and 0.8 ns skew at the slow
-corner, so no gate sits on the trunk. Each core gate is split into copies
-along the block, one for each group of its registers, and each copy is a sink
-of the tap that serves its group. The enable of a gate must arrive before the
+corner, so no gate sits on the trunk. Each core gate is split at detailed
+placement into copies along the block, one for each group of at most 40 of its
+registers within 150 um, so that the placement repair buffers the enables.
+The copies get taps of their own, apart from free registers, because the tree
+builder does not balance a gated branch against free registers on the same
+tap, and the taps' balance then takes in the gates' delay. The enable of a gate must arrive before the
 rising edge at the gate, whose clock is early by the depth of the tree below
 it. All enables come from registers or from one or two gates after a register,
 so this costs no setup. Hold between a gated and a free register of the same

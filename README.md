@@ -89,6 +89,30 @@ synthesizes to 56,115 cells and six SRAMs against the statement of work's
 estimate of about 38,000; the specification gives the corrected plan,
 measured by unit.
 
+## Release 1.4 work
+
+Run R77 is a clean checkout of commit 95fef27 beside the lock with
+`make signoff SIGNOFF_OPTIONS=--record`. Its `signoff` run ends in SIGNOFF
+FAIL: 27 groups pass, electrical fails and the power goal is open. Figures
+from R77 (runs record 19):
+
+| Target | Limit | R77 | Source |
+|---|---|---|---|
+| Power (workload, ss) | goal 140 mW | 144.18 mW (release 1.3: 172.0; best attempt R75: 141.68) | signoff |
+| Setup, functional, ss / tt / ff | >= 0 | +0.377 / +0.691 / +0.788 ns | signoff |
+| Hold, functional, ss / tt / ff | >= 0 | +0.340 / +0.164 / +0.096 ns | signoff |
+| Shift setup at ss / hold at ff | >= 0 | +3.429 / +0.099 ns | signoff |
+| Slew at every corner | 0.5 ns | 5 pins over at ss, worst 0.547 ns | signoff |
+| Core clock insertion / skew at ss | 4.0 / 0.8 ns | 4.001 / 0.758 ns (ff 1.457 / 0.294 ns) | clock report |
+| Lane clocks insertion / skew at ss | 3.0 / 0.5 ns | 2.503 / 0.383 ns (worst lanes) | clock report |
+| ro_clk insertion / skew at ss | 3.0 / 0.5 ns | 2.274 / 0.209 ns | clock report |
+| Gray pointer buses | 6.0 / 1.0 ns | pass at ss and ff | Gray report |
+| Static IR drop at ss | 3% | 1.63% (26.0 mV) | signoff |
+| DRC, LVS, routing, antenna | clean | clean | signoff |
+| Bench, gate-level runs, coverage, mutants | pass | pass; mutants 29 of 30, control 20 of 20 | signoff |
+| Own checks (scan, capture, exceptions, final-equiv, late release, latency, reset, utilization) | pass | pass | own checks |
+| Cells | | 54,229 synthesized, 87,840 placed | signoff |
+
 ## Open items
 
 - Release 1.4's power goal (140 mW) is missed; the best layout, run R75,
@@ -140,6 +164,9 @@ measured by unit.
 
 ## Releases
 
+Release 1.4 is not released. `make signoff` on this commit builds its layout
+from the RTL and runs the whole sign-off on it (run R77 is such a run).
+
 Release 1.3 (commit 741a5a3, run R64) is the hand-off. It is release 1.2's
 routed layout with the element masks added by the functional ECO (runs
 record 16). `make release-1.3` rebuilds it from its own commit in
@@ -190,9 +217,12 @@ hand-off and the sign-off read, and `signoff/jep_slice.toml` judges it.
 redone only when the content of its inputs changes.
 
 The RTL is frozen at commit b9aba2a. A later RTL change needs a reason from a
-report, a review or a failing test. The one change since is the element masks,
+report, a review or a failing test. Two changes came since: the element masks,
 made for that new function alone and reviewed before it was written (design
-review record, Review of the element masks).
+review record, Review of the element masks), and the clock gates of release
+1.4, whose reason is release 1.3's power report and whose plan was written and
+reviewed before the RTL changed (specification, Power plan; design review
+record, Review of the power plan).
 
 ## Contents
 
