@@ -222,6 +222,10 @@ buffers rose by 1.4 mW.
 Release run R77
 ---------------
 
+.. image:: ../doc/images/layout_r77.png
+
+The picture of R77's routed layout is written by ``flow/picture.tcl``.
+
 A clean checkout of commit 95fef27 beside the lock, with an empty build
 folder, ran ``make signoff SIGNOFF_OPTIONS=--record`` in 58 minutes. The
 project's own checks all passed (scan shift through 16 chains, capture, the

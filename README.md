@@ -91,6 +91,8 @@ measured by unit.
 
 ## Release 1.4 work
 
+![Routed layout of release 1.4's run R77, written by flow/picture.tcl](doc/images/layout_r77.png)
+
 Run R77 is a clean checkout of commit 95fef27 beside the lock with
 `make signoff SIGNOFF_OPTIONS=--record`. Its `signoff` run ends in SIGNOFF
 FAIL: 27 groups pass, electrical fails and the power goal is open. Figures
