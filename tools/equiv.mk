@@ -76,3 +76,78 @@ final-equiv: $(SRAM_LIB)
 	@$(call equiv_job,tools/equiv_final_job.yaml,final.yaml,final.json)
 	@$(call equiv_step,rtl.yaml,../logs/equiv_final_rtl.log,stitched netlist against the RTL)
 	@$(call equiv_step,final.yaml,../logs/equiv_final_net.log,$(notdir $(FINAL_EQUIV_NETLIST)) against the stitched netlist)
+
+# Equivalence of the clock-gated RTL with release 1.3's RTL
+#
+# The reference is release 1.3's RTL from git, and the candidate the netlist of the current RTL, because the
+# checker takes netlists alone as candidates. Each library clock gate is read as the enable of its registers,
+# with scan_en and test_mode at 0. Resets are taken to meet recovery and removal (race: hold). Without that
+# (RELEASE_RACE=free), a gate that the reset holds open gives its registers an edge in the very cycle that
+# the reset ends, and the checker finds the registers loaded there.
+#
+# The twelve macro clock pins can't be equal at the pins, since the gated ones have no edge while their port
+# is deselected. Three steps, each of which must end in exit 0:
+#   clusters_free  every output and macro pin, with the macro clock pins and the cluster registers of
+#                  u_window wired to their gates' clocks
+#   macro_clocks   the same with the macro gates in place, against release 1.3 with a gate before each macro
+#                  clock pin that the port's chip select opens
+#   release        every output and macro pin with the cluster gate in place, macro clock pins wired to
+#                  their gates' clocks
+# The checker finds no relation for the cluster gate within the budget, so release ends in exit 2 and the
+# target fails (run record Equivalence of release 1.4 with release 1.3).
+RELEASE_REFERENCE ?= 741a5a3
+RELEASE_EQUIV = $(OUT)/equiv_release
+RELEASE_EQUIV_DIR = $(realpath $(BUILD))/$(DESIGN)/equiv_release
+RELEASE_EQUIV_WALL_S ?= 900
+RELEASE_NETLIST ?= $(OUT)/synth.v
+RELEASE_STEPS ?= clusters_free macro_clocks release
+RELEASE_RACE ?= hold
+
+GATE_CELL := sky130_fd_sc_hd__sdlclkp_1
+MACRO_CELL := sky130_sram_2kbyte_1rw1r_32x512_8
+CLOCK_GATES = python3 scripts/clock_gates.py --top $(DESIGN) --gate $(GATE_CELL)
+MACRO_GATES := --instance 'u_readout.u_*.u_wr_gate.u_gate' --instance 'u_readout.u_*.u_rd_gate.u_gate'
+CLUSTER_GATE := --instance 'u_window.u_cluster_gate.u_gate'
+comma := ,
+
+# fill in a release job: golden, candidate, step
+define release_job
+	sed -e "s#@GOLDEN@#['in/$(1)'$(comma) 'in/ref.v.boxes']#" -e "s#@CANDIDATE@#['in/$(2)'$(comma) 'in/ref.v.boxes']#" \
+		-e 's#@STEP@#$(3)#g' -e 's#@RACE@#$(RELEASE_RACE)#' -e 's#@CELL_LIB@#$(abspath $(SLOW_LIB))#' -e 's#@SRAM_LIB@#$(abspath $(SRAM_LIB))#' \
+		-e 's#@WALL@#$(RELEASE_EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' tools/equiv_release_job.yaml > $(RELEASE_EQUIV)/$(3).yaml
+endef
+
+.PHONY: equiv-release
+
+equiv-release: $(RELEASE_NETLIST) $(SRAM_LIB)
+	@rm -rf $(RELEASE_EQUIV)
+	@mkdir -p $(RELEASE_EQUIV)/in $(RELEASE_EQUIV)/reference $(OUT)/logs
+	git archive $(RELEASE_REFERENCE) rtl | tar -x -C $(RELEASE_EQUIV)/reference
+
+# reference, and the same with a gate before each macro clock pin
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(RELEASE_EQUIV)/in/findings.txt \
+		-o $(RELEASE_EQUIV)/in/ref.v $(RELEASE_EQUIV)/reference/rtl/*.sv > $(OUT)/logs/equiv_release_ref.log 2>&1 \
+		|| { tail -20 $(OUT)/logs/equiv_release_ref.log; exit 1; }
+	$(CLOCK_GATES) insert $(RELEASE_EQUIV)/in/ref.v $(RELEASE_EQUIV)/in/ref_gated.v --macro $(MACRO_CELL) \
+		--port clk0:csb0:u_wr_gate.u_gate --port clk1:csb1:u_rd_gate.u_gate --test-enable scan_en --expect 12 | tail -1
+
+# candidates: the netlist with the macro gates, the cluster gate or both taken out
+	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_pins.v $(MACRO_GATES) --expect 12 | tail -1
+	$(CLOCK_GATES) bypass $(RELEASE_EQUIV)/in/net_pins.v $(RELEASE_EQUIV)/in/net_free.v $(CLUSTER_GATE) --expect 1 | tail -1
+	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_clusters.v $(CLUSTER_GATE) --expect 1 | tail -1
+
+# jobs
+	@$(call release_job,ref.v,net_free.v,clusters_free)
+	@$(call release_job,ref_gated.v,net_clusters.v,macro_clocks)
+	@$(call release_job,ref.v,net_pins.v,release)
+
+# run every step, then fail if any did not end in a proof
+	@cd $(RELEASE_EQUIV_DIR) && failed=0; \
+	for step in $(RELEASE_STEPS); do \
+		start=$$(date +%s); \
+		$(EQUIV_TOOL) --config $$step.yaml > ../logs/equiv_release_$$step.log 2>&1; status=$$?; \
+		grep -E 'Verdict' ../logs/equiv_release_$$step.log | tail -1 | cut -c1-200; \
+		echo "equiv-release: $$step, exit $$status in $$(( $$(date +%s) - start )) s (only 0 is a proof)"; \
+		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	done; \
+	echo "equiv-release: $$failed of $(words $(RELEASE_STEPS)) steps without a proof"; [ $$failed -eq 0 ]
