@@ -347,7 +347,7 @@ trees, to hold and to scan.
      - A gated SRAM port sees no edge while its chip select is off. The
        macro's own registers then hold the last request, and its read data
        holds the last row, where today the port is clocked with chip select
-       off and the data also hold.
+       off and the kit's model sets the read data to X at every such edge.
      - Low
      - The readout uses read data only in the cycle after a read, as
        before.

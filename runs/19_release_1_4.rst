@@ -289,15 +289,21 @@ because R77 is not a release.
 Equivalence
 -----------
 
-The equivalence checker's comparison of the new RTL with release 1.3's, with
-the gates taken as enables, was set up but had not ended when this record
-was written, so it is not claimed. In its place stand the sign-off's equiv
-group (final against synthesized netlist) and rtl group (with 981 of 42,653
-compare points on random cycles), the project's ``final-equiv`` proof of the
-final netlist against the new RTL, and the locked testbench, which passes on
-the new RTL and on both netlists at four starts each. They show the netlists
-equal to the new RTL and the new RTL right by the testbench, not the new RTL
-equal to the old one.
+``make equiv-release`` compares release 1.3's RTL with the synthesized
+netlist of the new RTL, each clock gate read as the enable of its registers,
+in three steps (the record Equivalence of release 1.4 with release 1.3). Two
+are proved: every output and the 57 other pins of each SRAM, with the cluster
+registers and the SRAM clock pins put back on free clocks, and each gated SRAM
+clock pin against release 1.3's clock gated by that port's chip select. The
+third, with the cluster gate in place, ends with no answer after 651 s, so
+the target fails and the cluster gate is not proved. In its place stand the
+first step, the locked testbench on the new RTL and on both netlists, and the
+argument of the design review record (review of the power plan, row 2). The
+steps assume that resets meet recovery and removal: without that the checker
+finds the result registers loaded at the edge on which the reset ends,
+because their gate is held open in reset. The sign-off's equiv and rtl
+groups and the project's ``final-equiv`` prove the netlists equal to the new
+RTL.
 
 What is open
 ------------
@@ -306,6 +312,7 @@ What is open
 * Five pins over the slew limit in R77, and two to 21 in the other layouts.
 * The core clock's insertion of 4.001 ns at ss in R77, and the clock
   report's tap and gated-leaf budgets.
-* The comparison of the new RTL with release 1.3's RTL.
+* The cluster gate in the comparison with release 1.3's RTL (no answer),
+  and the reset race that the comparison assumes away.
 * The tree stage's repair, which resizes every cell and adds about 10,000
   buffers on a tree that meets setup (runs record 18).

@@ -127,6 +127,11 @@ from R77 (runs record 19):
   same parasitics (0.18 ns against 0.57 ns on an 880 um wire in run R73); on
   R77 the last limit rounds of the routed repair were undone and left two
   pins that the router also sees.
+- The comparison of release 1.4's RTL with release 1.3's (`make
+  equiv-release`) proves two of three steps; the cluster gate of `u_window`
+  is undecided (exit 2), and the steps assume that resets meet recovery and
+  removal, without which the gates held open in reset load their registers at
+  the releasing edge.
 - Release 1.4's core clock reaches 4.001 ns at ss in run R77 against 4.0 ns,
   with the tap and gated-leaf budgets of the clock report also over: the tap
   balance adds delay in rounds and never takes it back.
