@@ -305,6 +305,26 @@ because their gate is held open in reset. The sign-off's equiv and rtl
 groups and the project's ``final-equiv`` prove the netlists equal to the new
 RTL.
 
+Figures not kept
+----------------
+
+Runs R66 to R76 shared two build folders, so each run overwrote the logs of
+the one before, and the runs table reads "not kept" wherever a figure went
+with them. R74 and R76 are the last layouts in those folders. Their
+global-route logs end both routes of the stage with every overflowed gcell
+edge on free tracks, which gives an overflow of 0 as for R39. Their ECO logs
+end with 0 router violations, and the utilization check of the project's own
+checks, run on their final DEF, gives the cells and their area. R76's DEF is
+the same file as R77's. R65's cells and area come from the same check on a
+DEF written from its kept global-route database, and R71's from the
+utilization check in the log of its own checks. A blank cell means that the
+run stopped before that stage. The overflow of R65 (22,592) and of R68
+(5,488) was entered earlier and counts tracks over the router's adjusted
+capacity, not edges without free tracks, so it does not compare with the
+other rows. R65's 22,592 is also the last round before the router started
+its second pass, whereas R39's 3,899 ends the second pass, in which R65
+ended at 4,893.
+
 What is open
 ------------
 

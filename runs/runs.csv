@@ -64,16 +64,16 @@ R61,2152324+,functional ECO stage and partial sign-off,+0.376,0.00,+0.098,,0,975
 R62,1fe1f6e,functional ECO stage in a second clone,+0.283,,+0.097,,,,,16_functional_eco.rst
 R63,1fe1f6e,whole sign-off from a clean checkout stopped at the own checks,,,,,,,,16_functional_eco.rst
 R64,741a5a3,whole sign-off from a clean checkout (release 1.3),+0.376,0.00,+0.098,,0,975021,89124,16_functional_eco.rst
-R65,69e7a40,global routing (detailed routing refused at -4.799 ns),-4.799,,,22592,,,,19_release_1_4.rst
-R66,123ffc2,clock tree stage,,,,,,,,19_release_1_4.rst
-R67,2627991,clock tree stage,,,,,,,,19_release_1_4.rst
-R68,2627991,ECO round; sign-off power slack clocks electrical,+0.065,0.00,+0.082,5488,,,,19_release_1_4.rst
-R69,74ca312-,ECO round,+0.137,0.00,+0.088,,,,,19_release_1_4.rst
-R70,f7761dc-,ECO round,-0.070,,+0.095,,,,,19_release_1_4.rst
-R71,f7761dc,ECO round; sign-off power electrical,+0.284,0.00,+0.090,,,,,19_release_1_4.rst
-R72,f7761dc+,global routing (detailed routing refused at -3.191 ns),-3.191,,,,,,,19_release_1_4.rst
-R73,fa09b93,ECO round; sign-off power electrical slack,+0.411,0.00,+0.092,,,,,19_release_1_4.rst
-R74,d0a10a6,ECO round,+0.078,0.00,+0.034,,,,,19_release_1_4.rst
-R75,a3ffcf2,ECO round; sign-off power electrical slack,+0.087,0.00,+0.084,,,,,19_release_1_4.rst
-R76,75c4d4b,ECO round; sign-off power electrical (same layout as R77),,,,,,,,19_release_1_4.rst
+R65,69e7a40,global routing (detailed routing refused at -4.799 ns),-4.799,,,22592,,955006,82897,19_release_1_4.rst
+R66,123ffc2,clock tree stage,,,,,,not kept,not kept,19_release_1_4.rst
+R67,2627991,clock tree stage,,,,,,not kept,not kept,19_release_1_4.rst
+R68,2627991,ECO round; sign-off power slack clocks electrical,+0.065,0.00,+0.082,5488,not kept,not kept,not kept,19_release_1_4.rst
+R69,74ca312-,ECO round,+0.137,0.00,+0.088,not kept,not kept,not kept,not kept,19_release_1_4.rst
+R70,f7761dc-,ECO round,-0.070,,+0.095,not kept,not kept,not kept,not kept,19_release_1_4.rst
+R71,f7761dc,ECO round; sign-off power electrical,+0.284,0.00,+0.090,not kept,not kept,975912,85259,19_release_1_4.rst
+R72,f7761dc+,global routing (detailed routing refused at -3.191 ns),-3.191,,,not kept,,not kept,not kept,19_release_1_4.rst
+R73,fa09b93,ECO round; sign-off power electrical slack,+0.411,0.00,+0.092,not kept,not kept,not kept,not kept,19_release_1_4.rst
+R74,d0a10a6,ECO round,+0.078,0.00,+0.034,0,0,980517,87653,19_release_1_4.rst
+R75,a3ffcf2,ECO round; sign-off power electrical slack,+0.087,0.00,+0.084,not kept,not kept,not kept,not kept,19_release_1_4.rst
+R76,75c4d4b,ECO round; sign-off power electrical (same layout as R77),,,,0,0,972473,87840,19_release_1_4.rst
 R77,95fef27,whole sign-off from a clean checkout (release 1.4 attempt),+0.377,0.00,+0.096,,0,972473,87840,19_release_1_4.rst
