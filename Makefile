@@ -86,7 +86,7 @@ STAGE_INPUTS_place_global = $(OUT)/scan_swap.odb $(SDC_FILE) flow/place_global.t
 STAGE_INPUTS_scan_stitch = $(OUT)/place_global.odb flow/scan_stitch.tcl flow/settings.tcl
 STAGE_INPUTS_placed = $(OUT)/scan_stitch.odb $(SDC_FILE) flow/place_detail.tcl flow/settings.tcl $(LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl
-STAGE_INPUTS_cts = $(OUT)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
+STAGE_INPUTS_cts = $(CTS_REPAIR_HOOK) $(OUT)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl
 STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route_global.tcl flow/settings.tcl $(LIB_FILES) \
 	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
@@ -175,7 +175,7 @@ $(OUT)/placed.odb: $(OUT)/placed.sum
 
 $(OUT)/cts.sum: $(OUT)/placed.odb
 $(OUT)/cts.odb: $(OUT)/cts.sum
-	$(call layout_stage,cts,$(OUT)/placed.odb,$@)
+	$(call layout_stage,cts,$(OUT)/placed.odb,$@,CTS_REPAIR_HOOK=$(CTS_REPAIR_HOOK))
 	@grep -E '^Clock: (core|trunk)' $(OUT)/logs/cts.log
 
 $(OUT)/route_global.sum: $(OUT)/cts.odb

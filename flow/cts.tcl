@@ -414,45 +414,24 @@ foreach port $local_ports {
         if {![string match *dlclkp* [[$inst getMaster] getName]]} {
             continue
         }
-        $inst swapMaster [$db findMaster $clock_word_gate_cell]
-        set gate_net [output_net $inst]
-        set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-        set loads [lsort -integer -index 1 [lmap load $loads {list $load [lindex [iterm_xy $load] 0]}]]
-        set groups [expr {int(ceil([llength $loads] / double($clock_word_group)))}]
-        set size [expr {int(ceil([llength $loads] / double($groups)))}]
-        # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
-        set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
-        for {set group 0} {$group < $groups} {incr group} {
-            set members [lmap member [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        set loads [lsort -integer -index 1 [lmap load [gate_loads $inst] {list $load [lindex [iterm_xy $load] 0]}]]
+        set count [expr {int(ceil([llength $loads] / double($clock_word_group)))}]
+        set size [expr {int(ceil([llength $loads] / double($count)))}]
+        set groups {}
+        for {set group 0} {$group < $count} {incr group} {
+            lappend groups [lmap member [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
                 lindex $member 0
             }]
-            set xs [lmap member $members {lindex [iterm_xy $member] 0}]
-            set ys [lmap member $members {lindex [iterm_xy $member] 1}]
-            set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
-            set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
-            if {$group == 0} {
-                set gate $inst
-            } else {
-                set gate [odb::dbInst_create $block [$db findMaster $clock_word_gate_cell] ${name}_split_$group]
-                foreach pin {CLK GATE SCE} {
-                    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-                }
-                set split_net [odb::dbNet_create $block ${name}_split_${group}_net]
-                $split_net setSigType CLOCK
-                [$gate findITerm GCLK] connect $split_net
-                foreach member $members {
-                    $member disconnect
-                    $member connect $split_net
-                }
-                incr word_gates
-            }
-            place_cell $gate $centre_x $centre_y
+        }
+        foreach copy [split_clock_gate $inst $clock_word_gate_cell $groups] {
+            lassign $copy gate name group centre_x centre_y members
             set pins [lmap member $members {timing_pin $member}]
             insert_buffer -buffer_cell $clock_word_cell -load_pins $pins \
                 -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
                 -buffer_name ${name}_word_$group -net_name ${name}_word_${group}_net
             incr word_buffers
         }
+        incr word_gates [expr {max(0, $count - 1)}]
     }
 }
 puts "Clock: $word_gates copies of the word clock gates"
@@ -467,11 +446,12 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew 0 -no_timing \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# The taps near the pin are early, so hold each root back at its tap's input by the largest delay cell
-# that does not overshoot, one a round, until every root's latest register is within the margin of the
-# latest root's. Each round reads every root before it inserts, since a new cell leaves its trunk net
-# without parasitics until the next estimate, and takes the latest root afresh, since a delay cell's
-# input loads the trunk less than a tap's and the trunk speeds up.
+# The taps near the pin are early, so hold each root back at its tap's input by delay cells until every
+# root's latest register is within the margin of the latest root without any. The target is that root's,
+# read afresh each round: a delay cell's input loads the trunk less than a tap's, so the trunk speeds up as
+# roots are held back, and a root that a round held back too far gets a smaller last cell, or loses it. Each
+# round reads every root before it changes any, since a new cell leaves its trunk net without parasitics
+# until the next estimate.
 set core_half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set roots [concat $tap_nets $inverted_nets]
 proc root_latest {net} {
@@ -496,41 +476,100 @@ foreach net $roots entry $tap_entries {
         [llength [clock_sinks $net]] [scene_latency $entry_pin rise $core_half slow] \
         [scene_latency $driver_pin rise $core_half slow] $late]
 }
+set delay_cells [dict create]
+foreach entry $tap_entries {
+    dict set delay_cells [$entry getName] {}
+}
+proc delay_cell_for {need} {
+    foreach {delay name} [concat {*}$::clock_delay_cells] {
+        if {$delay <= $need} {
+            return [list $delay $name]
+        }
+    }
+    return {}
+}
+proc take_back {entry cell excess} {
+    set master [[$cell getMaster] getName]
+    set delay [lindex [lsearch -inline -index 1 $::clock_delay_cells $master] 0]
+    set smaller [lsearch -all -inline -index 1 -not $::clock_delay_cells $master]
+    set smaller [lmap pair $smaller {expr {[lindex $pair 0] < $delay ? $pair : [continue]}}]
+    set choice {}
+    foreach pair $smaller {
+        if {[lindex $pair 0] <= $delay - $excess} {
+            set choice $pair
+            break
+        }
+    }
+    if {$choice ne ""} {
+        $cell swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+        return swapped
+    }
+    set input [input_iterm $cell]
+    set upstream [$input getNet]
+    set downstream [output_net $cell]
+    set entry_input [input_iterm $entry]
+    $entry_input disconnect
+    $entry_input connect $upstream
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $downstream
+    return removed
+}
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-    set padded 0
+    set added 0
+    set shortened 0
     set lates [lmap net $roots {root_latest $net}]
     set earliest [tcl::mathfunc::min {*}$lates]
-    set target [tcl::mathfunc::max {*}$lates]
+    set free {}
     foreach late $lates entry $tap_entries {
+        if {[llength [dict get $delay_cells [$entry getName]]] == 0} {
+            lappend free $late
+        }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $free] ? $free : $lates}]]
+    foreach late $lates entry $tap_entries {
+        set key [$entry getName]
+        set cells [dict get $delay_cells $key]
         set need [expr {$target - $late}]
+        if {$need < -$clock_balance_overshoot && [llength $cells]} {
+            if {[take_back $entry [lindex $cells end] [expr {-$need}]] eq "removed"} {
+                set trunk_insts [lsearch -all -inline -exact -not $trunk_insts [lindex $cells end]]
+                dict set delay_cells $key [lrange $cells 0 end-1]
+            }
+            incr shortened
+            continue
+        }
         if {$need <= $clock_balance_margin} {
             continue
         }
-        set cell [lindex $clock_delay_cells end 1]
-        foreach {delay name} [concat {*}$clock_delay_cells] {
-            if {$delay <= $need} {
-                set cell $name
-                break
-            }
-        }
-        set name [$entry getName]_delay_$round
+        set cell [lindex [delay_cell_for $need] 1]
+        set name ${key}_delay_$round
         lassign [$entry getLocation] x y
         set input [input_iterm $entry]
         insert_buffer -buffer_cell $cell -load_pins [timing_pin $input] -buffer_name $name \
             -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        # insert_buffer appends a number to the name, so find the cell as the new driver of the tap input.
         foreach iterm [[$input getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
-                lappend trunk_insts [$iterm getInst]
+                set inserted [$iterm getInst]
             }
         }
-        incr padded
+        lappend trunk_insts $inserted
+        dict lappend delay_cells $key $inserted
+        incr added
     }
-    puts [format "Clock: balance round %d, roots end %.3f to %.3f ns, %d delayed" $round $earliest $target $padded]
-    if {$padded == 0} {
+    puts [format "Clock: balance round %d, roots end %.3f to %.3f ns, target %.3f ns, %d delayed, %d taken back" \
+        $round $earliest [tcl::mathfunc::max {*}$lates] $target $added $shortened]
+    if {$added == 0 && $shortened == 0} {
         break
     }
     estimate_parasitics -placement
 }
+set latest [tcl::mathfunc::max {*}[lmap net $roots {root_latest $net}]]
+puts [format "Clock: core insertion %.3f ns by the estimate, aim %.2f ns" $latest $clock_tree_aim]
+if {$latest > $clock_tree_aim} {
+    puts [format "Clock: WARNING the tree ends %.3f ns past its aim" [expr {$latest - $clock_tree_aim}]]
+}
+
 # In shift, delay the scan clock ahead of each domain whose registers are early, one cell a round, until
 # every domain's mean arrival comes within a margin of the latest, so that the ports' registers of all
 # domains meet the shift clock within their bar.
@@ -593,8 +632,13 @@ read_modes
 estimate_parasitics -placement
 report_clock_latency
 
-# repair setup at the slow corner and hold at the fast one
-repair_timing -setup -setup_margin $tree_setup_margin
+# Repair setup at the slow corner and hold at the fast one. The router's own repair, where the tools give
+# one, takes the place of the setup call.
+if {[info exists ::env(CTS_REPAIR_HOOK)] && $::env(CTS_REPAIR_HOOK) ne ""} {
+    source $::env(CTS_REPAIR_HOOK)
+} else {
+    repair_timing -setup -setup_margin $tree_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

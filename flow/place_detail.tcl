@@ -109,32 +109,8 @@ foreach iterm [$root_net getITerms] {
 }
 set gate_copies 0
 foreach inst $core_gates {
-    $inst swapMaster [$db findMaster $clock_core_gate_cell]
-    set gate_net [output_net $inst]
-    set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
-    set index 0
-    foreach group [split_by_x $loads $clock_core_gate_group $clock_core_gate_width] {
-        if {$index == 0} {
-            set gate $inst
-        } else {
-            set gate [odb::dbInst_create $block [$db findMaster $clock_core_gate_cell] ${name}_split_$index]
-            foreach pin {CLK GATE SCE} {
-                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
-            }
-            set split_net [odb::dbNet_create $block ${name}_split_${index}_net]
-            $split_net setSigType CLOCK
-            [$gate findITerm GCLK] connect $split_net
-            foreach member $group {
-                $member disconnect
-                $member connect $split_net
-            }
-            incr gate_copies
-        }
-        lassign [mean_xy $group] centre_x centre_y
-        place_cell $gate $centre_x $centre_y
-        incr index
-    }
+    set groups [split_by_x [gate_loads $inst] $clock_core_gate_group $clock_core_gate_width]
+    incr gate_copies [expr {[llength [split_clock_gate $inst $clock_core_gate_cell $groups]] - 1}]
 }
 puts [format "Clock: %d core clock gates, %d copies added" [llength $core_gates] $gate_copies]
 

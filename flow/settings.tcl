@@ -81,7 +81,10 @@ set clock_tap_invert_cell sky130_fd_sc_hd__clkinv_2
 # the first cell of a falling-edge branch, which drives a long wire
 set clock_fall_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.3
-set clock_balance_rounds 6
+set clock_balance_overshoot 0.05
+set clock_balance_rounds 10
+# Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
+set clock_tree_aim 3.75
 # delay cells that hold a tap back, each for a need of at least so many ns
 set clock_delay_cells {{0.9 sky130_fd_sc_hd__clkdlybuf4s50_1} {0.6 sky130_fd_sc_hd__clkdlybuf4s25_1}
     {0.45 sky130_fd_sc_hd__clkdlybuf4s18_1} {0.0 sky130_fd_sc_hd__clkbuf_2}}
@@ -443,6 +446,45 @@ proc mean_xy {iterms} {
     return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
         [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
 }
+# Give each group of a clock gate's loads a copy of the gate with the same clock, enable and test enable,
+# the first group keeping the gate itself, place every copy at its group's centre, and return the copies
+# with their centres.
+proc split_clock_gate {inst master groups} {
+    set block [ord::get_db_block]
+    set gate_master [[ord::get_db] findMaster $master]
+    $inst swapMaster $gate_master
+    # Drop the escapes of the instance name too: a backslash left in a net name breaks the SPEF.
+    set name [string map [list "\\" "" . _ \[ _ \] _] [$inst getName]]
+    set copies {}
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $gate_master ${name}_split_$index]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set split_net [odb::dbNet_create $block ${name}_split_${index}_net]
+            $split_net setSigType CLOCK
+            [$gate findITerm GCLK] connect $split_net
+            foreach member $group {
+                $member disconnect
+                $member connect $split_net
+            }
+        }
+        lassign [mean_xy $group] centre_x centre_y
+        place_cell $gate $centre_x $centre_y
+        lappend copies [list $gate $name $index $centre_x $centre_y $group]
+        incr index
+    }
+    return $copies
+}
+
+proc gate_loads {inst} {
+    return [lmap load [[output_net $inst] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+}
+
 # Walk a clock network through muxes, gates, buffers and inverters to the register and macro pins.
 proc clock_sinks {net} {
     set sinks {}
