@@ -52,9 +52,9 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
 
 # The layout that the outputs and reports come from: eco, the repaired layout of a full run of the flow, or
 # final, before its repair
-RESULT ?= eco
+RESULT ?= limits
 
-.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco \
+.PHONY: synth floorplan pdn scan place cts route-global route finish views gds clock-report gray-report eco limits \
 	ci-flow check-floorplan picture power-table clean FORCE
 
 synth: $(OUT)/synth.v
@@ -71,6 +71,7 @@ gds: $(OUT)/$(RESULT).gds
 clock-report: $(OUT)/clock_$(RESULT).log
 gray-report: $(OUT)/gray_$(RESULT).log
 eco: $(OUT)/eco.odb
+limits: $(OUT)/limits.odb
 ci-flow: $(OUT)/place_global.odb $(OUT)/check_floorplan.log
 
 # Each stage keeps a checksum of its inputs, rewritten only when it changes, so that a stage is redone for
@@ -102,6 +103,10 @@ STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
 	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
+STAGE_INPUTS_limits = $(OUT)/eco.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/limits.tcl flow/eco_procs.tcl flow/settings.tcl \
+	$(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py \
+	$(CELL_GDS)
+STAGE_SETTINGS_limits = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)
 
 $(OUT)/%.sum: FORCE
@@ -201,6 +206,11 @@ $(OUT)/final.odb: $(OUT)/final.sum
 $(OUT)/eco.sum: $(OUT)/final.odb $(OUT)/fill.json
 $(OUT)/eco.odb: $(OUT)/eco.sum
 	$(call layout_stage,eco,$(OUT)/final.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS) ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK))
+
+$(OUT)/limits.sum: $(OUT)/eco.odb $(OUT)/fill.json
+$(OUT)/limits.odb: $(OUT)/limits.sum
+	$(call layout_stage,limits,$(OUT)/eco.odb,$@,ROUTE_THREADS=$(ROUTE_THREADS))
+	@grep -E '^Limits: (round|after|rounds|[0-9]+ nets)' $(OUT)/logs/limits.log
 
 # Release 1.3 (run R64) is rebuilt from its own commit, in a folder of its own, exactly as its sign-off run
 # built it. Its own make builds release 1.2 inside its build folder from release 1.2's commit, checks that

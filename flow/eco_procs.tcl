@@ -661,3 +661,108 @@ proc check_gray_first_stages {} {
     }
     puts "ECO: [llength $launches] Gray registers drive their first synchronizer stage directly"
 }
+
+# Note every net's pins and every cell's master, place and status, for the procedures below.
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+proc layout_snapshot {} {
+    set pins [dict create]
+    set cells [dict create]
+    foreach net [$::block getNets] {
+        dict set pins [$net getName] [net_pins $net]
+    }
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return [list $pins $cells]
+}
+
+# Legalize with only new and resized cells free to move.
+proc legalize_changed {snapshot} {
+    set cells [lindex $snapshot 1]
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] && \
+                [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Drop the wires of nets whose pins changed or whose cells moved, so that they are routed again.
+proc destroy_changed_wires {snapshot label} {
+    lassign $snapshot pins cells
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lrange [dict get $cells $name] 0 1] ne \
+                [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend moved $inst
+        }
+    }
+    set touched [dict create]
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            dict set touched $name $net
+        }
+    }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "$label: [llength $moved] cells new, resized or moved, $rewired nets to route again"
+    return $rewired
+}
+
+# Mend the layout rules, check the routing, fill again and write the layout with its parasitics.
+proc finish_routed {label} {
+    connect_gray_first_stages
+    mend_npc_cells
+    patch_metal_holes
+    set name [string tolower $label]
+    set antennas [check_antennas -report_file $::env(REPORTS)/antenna_$name.rpt]
+    detailed_route -check_only -output_drc $::drc_report
+    set violations [violation_count]
+    puts "$label: $violations router violations, $antennas antenna violations"
+    if {$violations > 0 || $antennas > 0} {
+        error "the repaired layout has $violations router and $antennas antenna violations"
+    }
+    set_thread_count $::env(THREADS)
+
+    read_modes
+
+    # fill again, next to the tie cells too
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $::filler_cells
+    mend_npc_fillers
+    global_connect
+    density_fill -rules $::env(FILL_RULES)
+    check_placement -verbose
+
+    check_gray_first_stages
+
+    write_layout
+    write_parasitics
+}

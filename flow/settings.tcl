@@ -156,10 +156,13 @@ set antenna_ratio_margin 30
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 # The repair after routing keeps some slew in hand for the wires and diodes it adds.
 set route_slew_margin 10
-# Longest unbuffered wire after global routing. The router's own timer read 0.18 ns of slew at the end of
-# an 880 um wire from a buf_12 in run R73, where sign-off's read 0.57 ns against the 0.5 ns limit.
+# Longest unbuffered wire after global routing. An 880 um wire from a buf_12 ended at 0.57 ns of slew in
+# sign-off's reading of run R73, against the 0.5 ns limit.
 set route_wire_length 500
 set route_cap_margin 10
+# the constraints' slew limit, and the rounds of the limit stage on the routed layout
+set limit_slew 0.5
+set limit_rounds 3
 
 # detailed route
 set route_slack_floor -0.1

@@ -1,9 +1,10 @@
 include = ["signoff/jep_slice.limits.toml", "signoff/power_sources.toml", "signoff/jep_slice_block.toml"]
 design = "design.json"
 
-# A layout of the whole flow from the RTL: eco after the last ECO round, final before it
+# A layout of the whole flow from the RTL: limits after the last limit round, eco before it, final before
+# the ECO rounds
 [vars]
-result = "eco"
+result = "limits"
 
 [files]
 synth = "build/jep_slice/synth.v"

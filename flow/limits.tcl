@@ -1,0 +1,126 @@
+# Limit repair of the routed layout
+
+source [file join [file dirname [info script]] settings.tcl]
+set ::clock_tree_built 1
+load_corners
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+set block [ord::get_db_block]
+if {[info exists ::env(ROUTE_THREADS)]} {
+    set_thread_count $::env(ROUTE_THREADS)
+}
+
+set_extraction_rules_file $::env(RCX_SLOW)
+read_parasitics [file rootname $::env(DB_IN)]
+source [file join [file dirname [info script]] eco_procs.tcl]
+free_test_ports {func shift}
+free_test_mode
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+puts [format "Limits: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+
+# Find the pins over the slew limit less the margin, or over their load or fanout limits, in every scene,
+# and their nets. The constraints' own limit comes back with read_modes, and test_mode is freed again so
+# that its nets are seen.
+proc limit_nets {} {
+    set aim [expr {$::limit_slew * (1.0 - $::route_slew_margin / 100.0)}]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_max_transition $aim [current_design]
+    }
+    set_mode func
+    set pins {}
+    foreach scene {slow fast shift_slow shift_fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $scene -digits 4
+        foreach line [split [sta::redirect_string_end] "\n"] {
+            if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    read_modes
+    free_test_ports {func shift}
+    free_test_mode
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+        if {[string match */u_macro/* $pin]} {
+            continue
+        }
+        lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    }
+    return [lsort -unique $nets]
+}
+
+proc net_report {label names} {
+    foreach name $names {
+        set net [$::block findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_xy $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+        puts [format "Limits: %s %-40s %3d pins, box %7.1f um, routed %7.1f um" $label $name \
+            [llength [$net getITerms]] $box $length]
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+remove_fill Limits
+
+# Route the nets over a limit again from scratch first: the ECO's rounds leave some of them going round
+# their old detours (run R77: 947 um of wire for 255 um between the pins, 0.547 ns at sign-off). Nets that
+# still miss get a design repair of their own, with only the new and resized cells legalized.
+for {set round 1} {$round <= $limit_rounds} {incr round} {
+    set names [limit_nets]
+    puts "Limits: round $round, [llength $names] nets over a limit"
+    if {[llength $names] == 0} {
+        break
+    }
+    net_report before $names
+    if {$round == 1} {
+        route_nets_again [lmap name $names {$block findNet $name}]
+    } else {
+        set snapshot [layout_snapshot]
+        global_route -start_incremental
+        repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+        legalize_changed $snapshot
+        set rewired [destroy_changed_wires $snapshot Limits]
+        global_route -end_incremental
+        if {$rewired == 0} {
+            puts "Limits: the repair changed nothing"
+            break
+        }
+        route_rounds Limits
+    }
+    set antennas [antenna_rounds Limits $::env(REPORTS)/antenna_limits.rpt]
+    if {[violation_count] > 0 || $antennas > 0} {
+        error "limit round $round left [violation_count] router and $antennas antenna violations"
+    }
+    write_parasitics
+    net_report after $names
+}
+set left [limit_nets]
+puts "Limits: [llength $left] nets over a limit after the rounds"
+
+# Keep the rounds unless they broke timing that held before them; else the layout stays as it came.
+set setup_after [worst_slack max]
+set hold_after [worst_slack min]
+puts [format "Limits: after the rounds, worst setup %.3f ns, worst hold %.3f ns" $setup_after $hold_after]
+if {($setup_after < 0.0 && $setup_after < $setup_before) || ($hold_after < 0.0 && $hold_after < $hold_before)} {
+    puts "Limits: rounds undone, they broke timing"
+    set from [file rootname $::env(DB_IN)]
+    set to [file rootname $::env(DB_OUT)]
+    foreach suffix {.odb .def .v _power.v .lef _slow.spef _fast.spef} {
+        file copy -force $from$suffix $to$suffix
+    }
+    exit 0
+}
+
+finish_routed Limits
+puts [format "Limits: after, worst setup %.3f ns, worst hold %.3f ns" [worst_slack max] [worst_slack min]]
