@@ -17,5 +17,5 @@ set_layer_rc -via via3 -resistance 3.4100e-03
 set_layer_rc -via via4 -resistance 3.8000e-04
 
 # Placement estimates: the layer mix of each direction, scaled by routed to Steiner length.
-set_wire_rc -signal -h_resistance 1.1465e-03 -h_capacitance 2.0727e-04 -v_resistance 1.4660e-03 -v_capacitance 2.4647e-04
-set_wire_rc -clock -h_resistance 1.0345e-03 -h_capacitance 2.1050e-04 -v_resistance 1.3357e-03 -v_capacitance 2.4788e-04
+set_wire_rc -signal -h_resistance 1.1458e-03 -h_capacitance 2.0714e-04 -v_resistance 1.3892e-03 -v_capacitance 2.3357e-04
+set_wire_rc -clock -h_resistance 9.9389e-04 -h_capacitance 2.0224e-04 -v_resistance 1.1341e-03 -v_capacitance 2.1046e-04

@@ -447,8 +447,8 @@ def main():
                      help="Liberty for pin capacitance, needed where the SPEF includes it")
     fit.add_argument("--steiner-h", help="placement estimate SPEF with 1 pF/um horizontal and no vertical wire")
     fit.add_argument("--steiner-v", help="placement estimate SPEF with 1 pF/um vertical and no horizontal wire")
-    fit.add_argument("--length-factor-bins", default="short,medium,long",
-                     help="length classes whose nets set the length factor")
+    fit.add_argument("--length-factor-bins", default="short,medium",
+                     help="length classes (short, medium, long) whose nets set the length factor")
     fit.add_argument("--minimum-share", type=float, default=0.002,
                      help="share of the wire below which a layer is left out of the fit")
     fit.add_argument("--run", default="R77", help="run that the layout comes from")
@@ -576,6 +576,8 @@ def run_fit(arguments):
     # fit signal and clock nets
     signal = [net for net in nets if net["use"] == "SIGNAL" and net["length"] > 0]
     clock = [net for net in nets if net["use"] == "CLOCK" and net["length"] > 0 and not net["ndr"]]
+    if not clock:
+        raise FitError("no routed clock nets outside the trunk rule")
     print("Nets: %d signal and %d clock with routing (clock nets with the trunk rule left out); %d nets in the SPEF"
           % (len(signal), len(clock), len(extracted)))
     if len(signal) < 100:
@@ -623,7 +625,7 @@ def run_fit(arguments):
         return r, c, weights, total
 
     estimates = {}
-    for kind, group in (("signal", signal), ("clock", clock or signal)):
+    for kind, group in (("signal", signal), ("clock", clock)):
         values = {}
         for direction, key in (("HORIZONTAL", "h"), ("VERTICAL", "v")):
             r, c, weights, total = mix(group, direction)
@@ -634,47 +636,45 @@ def run_fit(arguments):
                 ", ".join("%s %.1f%%" % (layer, 100 * share) for layer, share in weights.items()), r * 1000, c * 1000))
         estimates[kind] = values
 
-    # routed against Steiner length, from the estimate's per-direction wire
-    factors = {"h": 1.0, "v": 1.0}
+    # routed against Steiner length, from the estimate's wire of each direction
+    factors = {kind: {"h": 1.0, "v": 1.0} for kind in estimates}
     if arguments.steiner_h and arguments.steiner_v:
         chosen = arguments.length_factor_bins.split(",")
         print()
         for key, path in (("h", arguments.steiner_h), ("v", arguments.steiner_v)):
             steiner, _ = read_spef(path)
-            direction = "HORIZONTAL" if key == "h" else "VERTICAL"
-            routed_sum = steiner_sum = 0.0
-            by_bin = {}
             # Constant nets, those of tie cells among them, are not estimated.
             absent = [net["name"] for net in signal if net["name"] not in steiner]
             if len(absent) > 0.05 * len(signal):
                 raise FitError("%d of %d signal nets are not in the estimate %s, first %s"
                                % (len(absent), len(signal), path, absent[0]))
             print("Estimate %s: %d signal nets not estimated, left out" % (os.path.basename(path), len(absent)))
-            for net in signal:
-                if net["name"] not in steiner:
-                    continue
-                length = steiner[net["name"]]["cap"]
-                routed_length = sum(net["runs"][key].values())
-                label = length_bin(net["length"])
-                low, high = by_bin.get(label, (0.0, 0.0))
-                by_bin[label] = (low + routed_length, high + length)
-                if label in chosen:
-                    routed_sum += routed_length
-                    steiner_sum += length
-            if steiner_sum <= 0:
-                raise FitError("the estimate %s has no %s wire" % (path, direction.lower()))
-            factors[key] = routed_sum / steiner_sum
-            print("Routed to Steiner length, %s: %s; factor taken %.3f" % (
-                direction.lower(), ", ".join("%s %.3f" % (label, by_bin[label][0] / by_bin[label][1])
-                                             for _, _, label in LENGTH_BINS if label in by_bin and by_bin[label][1] > 0),
-                factors[key]))
+            for kind, group in (("signal", signal), ("clock", clock)):
+                sums = {}
+                for net in group:
+                    if net["name"] in steiner:
+                        label = length_bin(net["length"])
+                        routed_length, steiner_length = sums.get(label, (0.0, 0.0))
+                        sums[label] = (routed_length + sum(net["runs"][key].values()),
+                                       steiner_length + steiner[net["name"]]["cap"])
+                routed_sum = sum(sums[label][0] for label in chosen if label in sums)
+                steiner_sum = sum(sums[label][1] for label in chosen if label in sums)
+                if steiner_sum <= 0:
+                    raise FitError("the estimate %s has no %s wire on %s nets of the classes %s"
+                                   % (path, "horizontal" if key == "h" else "vertical", kind, ", ".join(chosen)))
+                factors[kind][key] = routed_sum / steiner_sum
+                print("Routed to Steiner length, %s %s: %s; factor over %s %.3f" % (
+                    kind, "horizontal" if key == "h" else "vertical",
+                    ", ".join("%s %.3f" % (label, sums[label][0] / sums[label][1])
+                              for _, _, label in LENGTH_BINS if label in sums and sums[label][1] > 0),
+                    "+".join(chosen), factors[kind][key]))
     else:
         print("No Steiner estimates given: the per-um values are not scaled for length.")
 
     for kind, values in estimates.items():
         for key in ("h", "v"):
-            values[key + "_resistance"] *= factors[key]
-            values[key + "_capacitance"] *= factors[key]
+            values[key + "_resistance"] *= factors[kind][key]
+            values[key + "_capacitance"] *= factors[kind][key]
         print("set_wire_rc -%s: h %.4f ohm/um %.4f fF/um, v %.4f ohm/um %.4f fF/um" % (
             kind, values["h_resistance"] * 1000, values["h_capacitance"] * 1000,
             values["v_resistance"] * 1000, values["v_capacitance"] * 1000))
