@@ -562,7 +562,11 @@ def run_fit(arguments):
     nets = []
     for name, net in routed.items():
         wire_cap = extracted[name]["cap"] - pin_caps.get(name, 0.0)
-        via_ohms = sum(share * via_resistance[cut] for cut, share in net["via_shares"].items())
+        used = {cut: share for cut, share in net["via_shares"].items() if share > 0}
+        unknown = [cut for cut in used if cut not in via_resistance]
+        if unknown:
+            raise FitError("net %s has vias on %s, which kit_via_resistance lacks" % (name, unknown[0]))
+        via_ohms = sum(share * via_resistance[cut] for cut, share in used.items())
         nets.append(dict(net, cap=wire_cap, res=extracted[name]["res"], wire_res=extracted[name]["res"] - via_ohms,
                          length=sum(net["lengths"].values())))
     if pin_cap == "NONE":
