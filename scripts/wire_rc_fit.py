@@ -239,16 +239,42 @@ def read_spef(path):
 
 # Liberty pin capacitance, subtracted where a SPEF's totals include it
 
-def liberty_pin_caps(paths):
-    caps = {}
-    for path in paths:
-        liberty = clock_stages.Liberty(path)
-        for name, cell in liberty.cells.items():
-            for pin_name, pin in cell.pins.items():
-                value = pin.attributes.get("capacitance")
-                if value is not None:
-                    caps[(name, pin_name)] = float(value)
-    return caps
+def bus_member(pins, pin_name):
+    """The pin group of a bus that names its members as a range, such as dout1[31:0]."""
+    member = re.match(r"^(.+)\[(\d+)\]$", pin_name)
+    if not member:
+        return None
+    for name, pin in pins.items():
+        # The Liberty reader splits a range at its colon, so the group's name is rebuilt from its arguments.
+        found = re.match(r"^(.+)\[(\d+):(\d+)\]$", "".join(pin.args))
+        if found and found.group(1) == member.group(1):
+            low, high = sorted((int(found.group(2)), int(found.group(3))))
+            if low <= int(member.group(2)) <= high:
+                return pin
+    return None
+
+
+class PinCaps:
+    def __init__(self, paths):
+        self.libraries = [clock_stages.Liberty(path) for path in paths]
+        self.found = {}
+
+    def __call__(self, master, pin_name):
+        key = (master, pin_name)
+        if key not in self.found:
+            self.found[key] = None
+            for liberty in self.libraries:
+                try:
+                    pins = liberty.cell(master).pins
+                except clock_stages.ModelError:
+                    continue
+                pin = pins.get(pin_name) or bus_member(pins, pin_name)
+                if pin is not None:
+                    self.found[key] = float(pin.attributes.get("capacitance", 0.0)) * liberty.cap_scale
+                    break
+            if self.found[key] is None:
+                raise FitError("no Liberty capacitance for %s/%s" % (master, pin_name))
+        return self.found[key]
 
 
 def def_connections(path):
@@ -256,6 +282,7 @@ def def_connections(path):
     masters = {}
     connections = {}
     section = None
+    header = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("COMPONENTS "):
@@ -268,10 +295,16 @@ def def_connections(path):
                 words = line.split()
                 masters[plain_name(words[1])] = words[2]
             elif section == "nets" and line.lstrip().startswith("- "):
-                words = line.split()
-                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line)
-                connections[plain_name(words[1])] = [(plain_name(inst), pin) for inst, pin in pins
-                                                     if inst != "PIN"]
+                header = [line]
+            elif header is not None:
+                header.append(line)
+            # The pins end where the first option or the statement does.
+            if header is not None and ("+" in header[-1] or ";" in header[-1]):
+                text = "".join(header).split("+")[0].split(";")[0]
+                name = plain_name(text.split()[1])
+                pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+                connections[name] = [(plain_name(inst), pin) for inst, pin in pins if inst != "PIN"]
+                header = None
     return masters, connections
 
 
@@ -555,10 +588,13 @@ def run_fit(arguments):
         if not arguments.liberty:
             raise FitError("%s does not say PIN_CAP NONE, so its totals may hold pin capacitance: give --liberty"
                            % arguments.spef)
-        caps = liberty_pin_caps(arguments.liberty)
+        caps = PinCaps(arguments.liberty)
         masters, connections = def_connections(arguments.def_file)
         for name in routed:
-            pin_caps[name] = sum(caps.get((masters.get(inst), pin), 0.0) for inst, pin in connections.get(name, []))
+            unplaced = [inst for inst, _ in connections.get(name, []) if inst not in masters]
+            if unplaced:
+                raise FitError("net %s meets %s, which is not among the components" % (name, unplaced[0]))
+            pin_caps[name] = sum(caps(masters[inst], pin) for inst, pin in connections.get(name, []))
     nets = []
     for name, net in routed.items():
         wire_cap = extracted[name]["cap"] - pin_caps.get(name, 0.0)

@@ -56,6 +56,26 @@ END M1M2_PR
 END LIBRARY
 """
 
+PIN_CAP = 0.002
+SMALL_LIBERTY = """library (small) {
+    capacitive_load_unit (1.0, "pf");
+    time_unit : "1ns";
+    slew_lower_threshold_pct_rise : 20.0;
+    slew_upper_threshold_pct_rise : 80.0;
+    slew_lower_threshold_pct_fall : 20.0;
+    slew_upper_threshold_pct_fall : 80.0;
+    cell ("inv") {
+        pin ("A") {
+            direction : input;
+            capacitance : %s;
+        }
+        pin ("Y") {
+            direction : output;
+        }
+    }
+}
+""" % PIN_CAP
+
 SETTINGS = "set kit_via_resistance {mcon 9.3 via %s via2 3.41}\n" % VIA_OHMS
 PLATFORM_RC = """set_layer_rc -layer met1 -capacitance 1.72375E-04 -resistance 8.929e-04
 set_layer_rc -layer met2 -capacitance 1.36233E-04 -resistance 8.929e-04
@@ -77,13 +97,17 @@ def make_nets(count, clock_count, seed=7):
 
 def write_def(path, nets):
     lines = ["VERSION 5.8 ;", "DESIGN small ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "COMPONENTS %d ;" % (2 * len(nets))]
+    for net in nets:
+        lines += ["    - a%s inv + PLACED ( 0 0 ) N ;" % net["name"], "    - b%s inv + PLACED ( 0 0 ) N ;" % net["name"]]
+    lines += ["END COMPONENTS",
              "VIAS 1 ;",
              "    - via_double + VIARULE M1M2_PR + CUTSIZE 150 150  + LAYERS met1 via met2  + ROWCOL 1 2  ;",
              "END VIAS", "NETS %d ;" % (len(nets) + 1)]
     for net in nets:
         x = 1000 * net["met1"]
         y = 1000 * net["met2"]
-        lines.append("    - %s ( a%s Y ) ( b%s A ) + USE %s" % (net["name"], net["name"], net["name"], net["use"]))
+        lines.append("    - %s ( a%s Y )\n      ( b%s A ) + USE %s" % (net["name"], net["name"], net["name"], net["use"]))
         if net["split"]:
             half = x // 2
             lines.append("      + ROUTED met1 ( 0 0 ) ( %d * ) ( %d * )" % (half, x))
@@ -94,7 +118,7 @@ def write_def(path, nets):
         for _ in range(net["vias"] - 1):
             lines.append("      NEW met1 ( %d %d ) M1M2_PR" % (x, y))
         lines.append("      NEW met2 ( %d %d ) RECT ( -70 0 70 200 ) ;" % (x, y))
-    lines += ["    - unrouted ( c Y ) ( d A ) + USE SIGNAL ;", "END NETS", "END DESIGN"]
+    lines += ["    - unrouted ( PIN c ) ( PIN d ) + USE SIGNAL ;", "END NETS", "END DESIGN"]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -138,7 +162,8 @@ class SmallLayout(unittest.TestCase):
         self.folder = tempfile.TemporaryDirectory()
         self.nets = make_nets(150, 6)
         self.files = {}
-        for name, text in (("tech.lef", TECH_LEF), ("settings.tcl", SETTINGS), ("setRC.tcl", PLATFORM_RC)):
+        for name, text in (("tech.lef", TECH_LEF), ("settings.tcl", SETTINGS), ("setRC.tcl", PLATFORM_RC),
+                           ("small.lib", SMALL_LIBERTY)):
             self.files[name] = os.path.join(self.folder.name, name)
             with open(self.files[name], "w") as handle:
                 handle.write(text)
@@ -237,6 +262,16 @@ class SmallLayout(unittest.TestCase):
         result = self.run_fit(spef)
         self.assertEqual(result.returncode, 1)
         self.assertIn("give --liberty", result.stderr)
+
+    def test_pin_capacitance_from_liberty(self):
+        print("checking that Liberty pin capacitance is taken off", file=sys.stderr)
+        spef = os.path.join(self.folder.name, "pins.spef")
+        write_spef(spef, self.nets, pin_cap="FULL",
+                   cap=lambda net: MET1[1] * net["met1"] + MET2[1] * net["met2"] + PIN_CAP)
+        result = self.run_fit(spef, ["--liberty", self.files["small.lib"], "--tcl", self.files["wire_rc.tcl"]])
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn("Liberty pin capacitance", result.stdout)
+        self.assertRegex(result.stdout, r"Fit of capacitance: R\^2 1\.0000")
 
     def test_unknown_via_fails(self):
         print("checking that an unknown via fails", file=sys.stderr)
