@@ -579,6 +579,151 @@ partial sums run along the length to the centre, where the result register,
 the readout logic and the derandomizer control sit above the centre gap. The
 ``res_`` and ``ro_`` pins are on the south edge below the centre gap.
 
+Wire estimates
+--------------
+
+Before routing, timing and repair price each net from its Steiner tree and
+fixed values per um. The platform's figures (met1 for signal wires, met3 for
+clock wires) fall short of the slow-corner extraction: on run R77's layout a
+short net's estimate is at a median of 0.85 of its extracted capacitance.
+The values below are fitted to run R77's routed layout and the sign-off's
+slow-corner extraction of it, and ``flow/wire_rc.tcl`` holds them as
+``set_layer_rc`` and ``set_wire_rc`` commands.
+
+Every routed signal net (89,314) gives its wire length on each layer, read
+from the DEF, and its extracted total capacitance and summed resistance. The
+SPEF holds wire alone (``PIN_CAP NONE``), so no pin capacitance is taken off.
+The kit's resistance of each via cut (9.3, 4.5, 3.41, 3.41 and 0.38 ohm from
+mcon to via4) is taken off the resistance first. Values per layer are then
+fitted by least squares, none below zero. li1 and met5 carry under 0.2% of the
+wire and keep the platform's figures. The rules column gives the slow rules'
+values at minimum width over the substrate and under the next layer, with no
+neighbour and with neighbours at track spacing on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Share of wire
+     - R fitted (ohm/um)
+     - R platform
+     - R rules
+     - C fitted (fF/um)
+     - C platform
+     - C rules
+   * - met1
+     - 35.4%
+     - 1.692
+     - 0.893
+     - 1.665
+     - 0.182
+     - 0.172
+     - 0.163 to 0.255
+   * - met2
+     - 26.1%
+     - 1.716
+     - 0.893
+     - 1.665
+     - 0.196
+     - 0.136
+     - 0.124 to 0.205
+   * - met3
+     - 24.5%
+     - 0.244
+     - 0.157
+     - 0.232
+     - 0.224
+     - 0.215
+     - 0.176 to 0.273
+   * - met4
+     - 14.0%
+     - 0.244
+     - 0.157
+     - 0.232
+     - 0.212
+     - 0.148
+     - 0.144 to 0.213
+
+The capacitance fit has an R\ :sup:`2` of 0.974 and an rms error of 3.5 fF
+per net, the resistance fit 0.9997 and 2.1 ohm. Per net, the fitted
+capacitance is at a median of 0.92 of the extracted (0.81 to 1.09 for the
+10th to 90th percentile), because each net also carries a fixed share at its
+vias and pin accesses that a value per um cannot hold.
+
+The placement estimate takes one value per direction. Each is the mean of the
+fitted values over the layers that R77's nets of that kind use in that
+direction, weighted by length, times the ratio of routed to Steiner length in
+that direction. The ratio is taken over nets under 500 um. On longer nets the
+vertical routes run 3.5 times their Steiner length, and a ratio over all nets
+would overstate the short nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - Layers, by length
+     - Length factor
+     - R (ohm/um)
+     - C (fF/um)
+   * - Signal, horizontal
+     - met1 58%, met3 41%
+     - 1.040
+     - 1.146
+     - 0.207
+   * - Signal, vertical
+     - met2 63%, met4 34%
+     - 1.158
+     - 1.389
+     - 0.234
+   * - Clock, horizontal
+     - met1 51%, met3 48%
+     - 1.000
+     - 0.994
+     - 0.202
+   * - Clock, vertical
+     - met2 56%, met4 42%
+     - 1.038
+     - 1.134
+     - 0.211
+
+On run R77's layout, the placement estimate compares with the extraction as
+follows, as the median ratio of estimate to extraction and its 10th to 90th
+percentile. Slews are those at 3,878 load pins of 2,143 sampled nets. Short
+nets are under 100 um of routed wire, long nets over 500 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Capacitance, platform
+     - Capacitance, fitted
+     - Slew, platform
+     - Slew, fitted
+   * - Short (69,457)
+     - 0.85 (0.67 to 1.11)
+     - 1.10 (0.85 to 1.42)
+     - 0.95 (0.80 to 1.01)
+     - 1.01 (0.91 to 1.07)
+   * - Medium (16,381)
+     - 0.75 (0.61 to 0.96)
+     - 0.94 (0.75 to 1.22)
+     - 0.81 (0.67 to 0.92)
+     - 0.94 (0.79 to 1.09)
+   * - Long (887)
+     - 0.66 (0.46 to 0.89)
+     - 0.80 (0.56 to 1.09)
+     - 0.61 (0.50 to 0.88)
+     - 0.71 (0.59 to 1.04)
+
+A lane slot register's output (``g_lane[0].u_lane.g_slot[0].stored_towers[0]``,
+96 um routed) is extracted at 21.9 fF and 0.220 ns. The platform's figures give
+15.6 fF and 0.172 ns, the fitted ones 20.5 fF and 0.209 ns.
+
+The values hold for the slow corner. To fit them again, give ``make wire-rc``
+a full run's build folder (``WIRE_RC_BUILD``), which must hold the routed
+layout and the sign-off's parasitics. ``make wire-rc-compare`` then gives the
+comparison above.
+
 Power
 =====
 
