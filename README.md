@@ -215,6 +215,7 @@ project's sign-off: only its SIGNOFF PASS signs the design off.
 | `make signoff` | The whole flow, the hand-off, the clock and Gray-bus reports, the project's own checks and the whole `signoff` run (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make signoff-own` | Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization |
 | `make equiv-release` | The netlist of the current RTL against release 1.3's RTL, clock gates read as enables, in three steps (record Equivalence of release 1.4 with release 1.3); it fails while the cluster gate stays undecided |
+| `make wire-rc WIRE_RC_BUILD=DIR` | Fits the wire values per layer to a full run's routed layout and sign-off extraction in DIR and writes `flow/wire_rc.tcl`; `make wire-rc-compare` sets the placement estimate with the platform's and the fitted values against the extraction (specification, Wire estimates) |
 | `make power-table` | The sign-off's power by unit and by class (`scripts/power_table.py`) in `build/jep_slice/reports/power_table.rst`, its totals held against the run's report.json; run R64's is `doc/power_r64.rst` |
 
 The layout of a full run of the flow (`RESULT=eco`) is the one that the
