@@ -333,3 +333,4 @@ include signoff.mk
 include power.mk
 include release.mk
 include latency.mk
+include wire_rc.mk
