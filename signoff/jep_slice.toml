@@ -15,3 +15,10 @@ gds = "build/jep_slice/$result.gds"
 [[goal]]
 figure = "power_mw"
 max = 140.0
+
+# Disabled lane test, a bench top of its own because the main bench already has its twelve runs. Only the
+# coverage and mutant groups run it, and a run with --release leaves it out of both.
+[[extra_bench]]
+top = "jep_lane_enable_tb"
+files = ["tb/jep_tb_pkg.sv", "tb/jep_lane_enable_tb.sv"]
+plusargs = ["+test=lane_enable"]
