@@ -959,6 +959,17 @@ false path to those synchronizers in the functional constraints. It forces a
 register inside the design, so it runs with the own sign-off scripts and not
 in the sign-off command's bench.
 
+Another bench top, ``jep_lane_enable_tb``, clears bit 10 of ``LANE_ENABLE``
+by a configuration frame in the abort gap after a block reset. Lanes 8 and 9
+carry a peak that makes a local maximum in phi row 8, and lane 10 sends in
+turn a saturated tower, a larger peak above that maximum, a flat row and
+noise. All eleven lanes align at the first crossing 0. The 200 results that
+follow must match the testbench model with lane 10's towers at zero, and at
+least half of them must differ from the results with lane 10 used. The
+sign-off command runs it in its coverage and mutant groups only, and a
+release run leaves it out of both. Its bench and gate-level groups run only
+the testbench.
+
 Timing through the SRAMs rests on the macros' typical-only Liberty view
 (1.8 V, 25 C) used at every corner with a 10% derate. Every slack on a path
 that starts or ends at an SRAM pin is therefore an estimate. This holds in

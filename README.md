@@ -237,7 +237,7 @@ record, Review of the power plan).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | The self-checking testbench `jep_slice_tb` and the late-release bench top |
+| `tb/` | The self-checking testbench `jep_slice_tb`, the late-release bench top and the disabled lane bench top `jep_lane_enable_tb` |
 | `model/` | Python reference model and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | One layout script per stage |
