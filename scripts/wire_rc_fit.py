@@ -458,11 +458,14 @@ def write_tcl(path, command, run, layer_values, platform, signal, clock, via_res
     for cut, ohms in via_resistance.items():
         lines.append("set_layer_rc -via %s -resistance %.4e" % (cut, ohms / 1000.0))
     lines += ["",
-              "# Placement estimates: the layer mix of each direction, scaled by routed to Steiner length."]
-    for kind, values in (("signal", signal), ("clock", clock)):
-        lines.append("set_wire_rc -%s -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e"
-                     % (kind, values["h_resistance"], values["h_capacitance"],
-                        values["v_resistance"], values["v_capacitance"]))
+              "# Placement estimates: the layer mix of each direction, scaled by routed to Steiner length.",
+              "set_wire_rc -signal -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e"
+              % (signal["h_resistance"], signal["h_capacitance"], signal["v_resistance"], signal["v_capacitance"]),
+              "# The clock estimate stays the platform's: the clock nets fitted here are the leaf nets (h %.4e and"
+              % clock["h_resistance"],
+              "# %.4e, v %.4e and %.4e), and the trunk, which sets the insertion, runs on met3 and met4 at"
+              % (clock["h_capacitance"], clock["v_resistance"], clock["v_capacitance"]),
+              "# twice the width."]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     progress("wrote %s" % path)
