@@ -83,16 +83,16 @@ STAGE_INPUTS_floorplan = $(OUT)/synth.v $(SDC_FILE) flow/floorplan.tcl flow/sett
 STAGE_INPUTS_pdn = $(OUT)/floorplan.odb flow/pdn.tcl flow/settings.tcl
 STAGE_INPUTS_scan_swap = $(OUT)/pdn.odb flow/scan_swap.tcl flow/settings.tcl
 STAGE_INPUTS_place_global = $(OUT)/scan_swap.odb $(SDC_FILE) flow/place_global.tcl flow/settings.tcl $(LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl
+	$(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
 STAGE_INPUTS_scan_stitch = $(OUT)/place_global.odb flow/scan_stitch.tcl flow/settings.tcl
 STAGE_INPUTS_placed = $(OUT)/scan_stitch.odb $(SDC_FILE) flow/place_detail.tcl flow/settings.tcl $(LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl
+	$(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
 STAGE_INPUTS_cts = $(CTS_REPAIR_HOOK) $(OUT)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl
+	$(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
 STAGE_INPUTS_route_global = $(OUT)/cts.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route_global.tcl flow/settings.tcl $(LIB_FILES) \
-	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
 STAGE_INPUTS_routed = $(OUT)/route_global.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/route_detail.tcl flow/settings.tcl $(LIB_FILES) \
-	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl
+	$(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl
 # Global-route estimates run pessimistic on lane 0's read paths, whose guides go round the crowded north-west
 # corner while the detailed routes do not: run R11 stood at -0.672 ns before detailed routing and +0.147 ns
 # after it, run R15 at -2.045 ns and +0.020 ns. Detailed routing may start from that far below zero.
@@ -100,11 +100,11 @@ ROUTE_SLACK_FLOOR ?= -2.5
 STAGE_SETTINGS_routed = $(PNR_VERSION) $(ROUTE_THREADS) $(ROUTE_SLACK_FLOOR)
 STAGE_SETTINGS_eco = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_INPUTS_final = $(OUT)/routed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/finish.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
+	$(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST)
 STAGE_INPUTS_eco = $(ECO_REPAIR_HOOK) $(OUT)/final.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/eco.tcl flow/eco_procs.tcl flow/settings.tcl $(LIB_FILES) $(FAST_LIB_FILES) \
-	$(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
+	$(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py $(CELL_GDS)
 STAGE_INPUTS_limits = $(OUT)/eco.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/limits.tcl flow/eco_procs.tcl flow/settings.tcl \
-	$(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py \
+	$(LIB_FILES) $(FAST_LIB_FILES) $(PLATFORM_DIR)/setRC.tcl flow/wire_rc.tcl $(OUT)/fill.json $(RCX_SLOW) $(RCX_FAST) scripts/layout_mend.py \
 	$(CELL_GDS)
 STAGE_SETTINGS_limits = $(PNR_VERSION) $(THREADS) $(ROUTE_THREADS)
 STAGE_SETTINGS_layout = $(PNR_VERSION) $(THREADS)

@@ -113,17 +113,21 @@ proc input_cap {cell} {
 set tap_groups {}
 # Registers behind the core clock gates arrive later by the gate's delay, which the tree builder does not
 # balance against free registers on the same tap, so the gates and the free registers get taps of their own.
+# A gate tap drives a tree to copies that spread over the height of the block, so its groups are kept lower.
+proc split_by_height {group height} {
+    set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
+    if {[lindex $by_y end 1] - [lindex $by_y 0 1] <= $height * $::dbu || [llength $by_y] < 2} {
+        return [list $group]
+    }
+    set half [expr {[llength $by_y] / 2}]
+    return [concat [split_by_height [lmap pair [lrange $by_y 0 [expr {$half - 1}]] {lindex $pair 0}] $height] \
+        [split_by_height [lmap pair [lrange $by_y $half end] {lindex $pair 0}] $height]]
+}
 set gate_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
 set free_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
-foreach group [concat [split_by_x $free_sinks $clock_tap_sinks $clock_tap_width] \
-        [split_by_x $gate_sinks $clock_tap_sinks $clock_tap_width]] {
-    set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
-    if {[lindex $by_y end 1] - [lindex $by_y 0 1] > $clock_tap_height * $dbu && [llength $by_y] > 1} {
-        set half [expr {[llength $by_y] / 2}]
-        lappend tap_groups [lmap pair [lrange $by_y 0 [expr {$half - 1}]] {lindex $pair 0}]
-        lappend tap_groups [lmap pair [lrange $by_y $half end] {lindex $pair 0}]
-    } else {
-        lappend tap_groups $group
+foreach {kind height} [list free $clock_tap_height gate $clock_gate_tap_height] {
+    foreach group [split_by_x [set ${kind}_sinks] $clock_tap_sinks $clock_tap_width] {
+        set tap_groups [concat $tap_groups [split_by_height $group $height]]
     }
 }
 
@@ -457,6 +461,10 @@ set roots [concat $tap_nets $inverted_nets]
 proc root_latest {net} {
     return [tcl::mathfunc::max {*}[lmap iterm [clock_sinks $net] {sink_latency $iterm $::core_half slow}]]
 }
+proc root_span {net} {
+    set latencies [lmap iterm [clock_sinks $net] {sink_latency $iterm $::core_half slow}]
+    return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+}
 proc input_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
@@ -517,7 +525,8 @@ proc take_back {entry cell excess} {
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     set added 0
     set shortened 0
-    set lates [lmap net $roots {root_latest $net}]
+    set spans [lmap net $roots {root_span $net}]
+    set lates [lmap span $spans {lindex $span 1}]
     set earliest [tcl::mathfunc::min {*}$lates]
     set free {}
     foreach late $lates entry $tap_entries {
@@ -526,7 +535,8 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         }
     }
     set target [tcl::mathfunc::max {*}[expr {[llength $free] ? $free : $lates}]]
-    foreach late $lates entry $tap_entries {
+    foreach span $spans entry $tap_entries {
+        lassign $span early late
         set key [$entry getName]
         set cells [dict get $delay_cells $key]
         set need [expr {$target - $late}]
@@ -538,7 +548,10 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
             incr shortened
             continue
         }
-        if {$need <= $clock_balance_margin} {
+        # A root whose registers spread widely is also held back until its earliest is within the spread
+        # aim of the target, if there is room for a cell.
+        if {$need <= $clock_balance_margin && ($early >= $target - $clock_balance_spread || \
+                $need < $clock_balance_room)} {
             continue
         }
         set cell [lindex [delay_cell_for $need] 1]

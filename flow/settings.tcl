@@ -1,5 +1,7 @@
 # Layout settings
 
+set flow_dir [file dirname [file normalize [info script]]]
+
 # core
 # The outline was fixed at RTL freeze from 45% utilization of the cells after scan at 5:1, which gives a
 # die of 5,190.64 um x 1,047.20 um. It no longer follows the cell area.
@@ -82,6 +84,10 @@ set clock_tap_invert_cell sky130_fd_sc_hd__clkinv_2
 set clock_fall_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.3
 set clock_balance_overshoot 0.05
+# Skew at ss grew by 0.23 ns from the tree's estimate to the routed layout in run R78 (0.687 to 0.917 ns),
+# so the earliest register of a root is kept within this much of the target, where a cell fits.
+set clock_balance_spread 0.55
+set clock_balance_room 0.15
 set clock_balance_rounds 10
 # Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
 set clock_tree_aim 3.75
@@ -101,6 +107,9 @@ set clock_core_gate_width 150.0
 # Taps of gate copies: in run R75 a clkbuf_8 tap left 0.52 ns of slew at ss at the first buffers of its
 # leaf tree, where the copies of six gates lay along 300 um of the block and up to 500 um from the trunk.
 set clock_gate_tap_buffer_cell sky130_fd_sc_hd__clkbuf_16
+# Gate taps of run R78 drove up to 0.23 pF of wire to copies spread over 500 um of height, 0.495 ns in the
+# tap cell against its 0.45 ns budget.
+set clock_gate_tap_height 250.0
 set clock_gate_tap_invert_cell sky130_fd_sc_hd__clkinv_8
 set clock_trunk_rule clock_trunk
 # Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
@@ -206,7 +215,7 @@ proc load_design {} {
     }
     read_db $::env(DB_IN)
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_values
     set_thread_count $::env(THREADS)
 }
 
@@ -218,7 +227,7 @@ proc load_report_corner {} {
     read_db $::env(DB_IN)
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_values
     set_thread_count $::env(THREADS)
     if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
         read_spef $::env(REPORT_SPEF)
@@ -245,8 +254,7 @@ proc load_corners {} {
     define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
     set_mode func
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_kit_via_resistance
+    set_wire_values
     set_thread_count $::env(THREADS)
 }
 
@@ -272,6 +280,14 @@ proc set_kit_via_resistance {} {
         set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
+}
+
+# The platform's wire values, then those fitted to a routed run's extraction (specification, Wire
+# estimates), which replace its layers' and the signal estimate's.
+proc set_wire_values {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    source [file join $::flow_dir wire_rc.tcl]
+    set_kit_via_resistance
 }
 
 # Put a buffer behind every data port that meets anything but a single buffer, which repair may have left.
