@@ -113,21 +113,17 @@ proc input_cap {cell} {
 set tap_groups {}
 # Registers behind the core clock gates arrive later by the gate's delay, which the tree builder does not
 # balance against free registers on the same tap, so the gates and the free registers get taps of their own.
-# A gate tap drives a tree to copies that spread over the height of the block, so its groups are kept lower.
-proc split_by_height {group height} {
-    set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
-    if {[lindex $by_y end 1] - [lindex $by_y 0 1] <= $height * $::dbu || [llength $by_y] < 2} {
-        return [list $group]
-    }
-    set half [expr {[llength $by_y] / 2}]
-    return [concat [split_by_height [lmap pair [lrange $by_y 0 [expr {$half - 1}]] {lindex $pair 0}] $height] \
-        [split_by_height [lmap pair [lrange $by_y $half end] {lindex $pair 0}] $height]]
-}
 set gate_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
 set free_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
-foreach {kind height} [list free $clock_tap_height gate $clock_gate_tap_height] {
-    foreach group [split_by_x [set ${kind}_sinks] $clock_tap_sinks $clock_tap_width] {
-        set tap_groups [concat $tap_groups [split_by_height $group $height]]
+foreach group [concat [split_by_x $free_sinks $clock_tap_sinks $clock_tap_width] \
+        [split_by_x $gate_sinks $clock_tap_sinks $clock_tap_width]] {
+    set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
+    if {[lindex $by_y end 1] - [lindex $by_y 0 1] > $clock_tap_height * $dbu && [llength $by_y] > 1} {
+        set half [expr {[llength $by_y] / 2}]
+        lappend tap_groups [lmap pair [lrange $by_y 0 [expr {$half - 1}]] {lindex $pair 0}]
+        lappend tap_groups [lmap pair [lrange $by_y $half end] {lindex $pair 0}]
+    } else {
+        lappend tap_groups $group
     }
 }
 

@@ -107,9 +107,6 @@ set clock_core_gate_width 150.0
 # Taps of gate copies: in run R75 a clkbuf_8 tap left 0.52 ns of slew at ss at the first buffers of its
 # leaf tree, where the copies of six gates lay along 300 um of the block and up to 500 um from the trunk.
 set clock_gate_tap_buffer_cell sky130_fd_sc_hd__clkbuf_16
-# Gate taps of run R78 drove up to 0.23 pF of wire to copies spread over 500 um of height, 0.495 ns in the
-# tap cell against its 0.45 ns budget.
-set clock_gate_tap_height 250.0
 set clock_gate_tap_invert_cell sky130_fd_sc_hd__clkinv_8
 set clock_trunk_rule clock_trunk
 # Three times the width and spacing lowers the trunk's resistance and capacitance on paper, but the
@@ -142,7 +139,9 @@ set core_trunk_budget 2.15
 set core_tap_budget 0.45
 set core_branch_budget 1.05
 set core_leaf_budget 1.0
-set core_gated_leaf_budget 1.6
+# A gate tap's trunk entry (from the clock pin), its cell and the leaves behind its gates, with no hold-back,
+# within the insertion limit less 0.1 ns (specification, Clock tree)
+set core_gated_branch_budget 3.9
 set core_insertion_limit 4.0
 set core_skew_limit 0.8
 set local_insertion_limit 3.0
