@@ -153,6 +153,8 @@ if {[llength $taps] == 0} {
     set tap_earliest 1e9
     set leaf_latest 0.0
     set gated_leaf_latest 0.0
+    set gated_stage_latest 0.0
+    set gated_room 1e9
     set stage_latest 0.0
     set branch_latest 0.0
     set branches {}
@@ -178,15 +180,19 @@ if {[llength $taps] == 0} {
         set leaf [expr {$latest - $tap_latency}]
         set trunk_latest [expr {max($trunk_latest, $entry)}]
         set hold_latest [expr {max($hold_latest, $held)}]
-        if {$kind eq "tap"} {
+        set gated [behind_gate [lindex $sinks [extreme $latencies >]] $last]
+        if {$kind eq "tap" && !$gated} {
             set stage_latest [expr {max($stage_latest, $stage)}]
-        } else {
+        } elseif {$kind ne "tap"} {
             set branch_latest [expr {max($branch_latest, $stage)}]
         }
         set tap_latest [expr {max($tap_latest, $tap_latency)}]
         set tap_earliest [expr {min($tap_earliest, $tap_latency)}]
-        if {[behind_gate [lindex $sinks [extreme $latencies >]] $last]} {
+        # A gate tap's cell and the leaves behind its gates share what its trunk entry leaves of the aim.
+        if {$gated} {
             set gated_leaf_latest [expr {max($gated_leaf_latest, $leaf)}]
+            set gated_stage_latest [expr {max($gated_stage_latest, $stage)}]
+            set gated_room [expr {min($gated_room, $core_gated_branch_budget - $entry - $stage - $leaf)}]
         } else {
             set leaf_latest [expr {max($leaf_latest, $leaf)}]
         }
@@ -195,19 +201,23 @@ if {[llength $taps] == 0} {
             [sink_name [lindex $sinks [extreme $latencies >]]]]
     }
     set trunk [expr {$trunk_latest - $mux_out}]
-    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns (budget %.2f), trunk %.3f ns (budget %.2f), held back up to %.3f ns, tap cell up to %.3f ns (budget %.2f), falling-edge branch up to %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f), leaves behind gates %.3f ns (budget %.2f)" \
+    puts [format "Budget core_clk %-4s pin to mux %.3f ns, mux out %.3f ns (budget %.2f), trunk %.3f ns (budget %.2f), held back up to %.3f ns, tap cell up to %.3f ns (budget %.2f), falling-edge branch up to %.3f ns (budget %.2f), taps apart %.3f ns, leaves %.3f ns (budget %.2f), gate tap cell up to %.3f ns and leaves behind gates up to %.3f ns, %.3f ns left at the tightest gate tap (its entry, cell and gated leaves within %.2f ns)" \
         $corner $mux_in $mux_out $core_mux_budget $trunk $core_trunk_budget $hold_latest $stage_latest $core_tap_budget \
         $branch_latest $core_branch_budget [expr {$tap_latest - $tap_earliest}] $leaf_latest $core_leaf_budget \
-        $gated_leaf_latest $core_gated_leaf_budget]
+        $gated_stage_latest $gated_leaf_latest $gated_room $core_gated_branch_budget]
 
     # The segment budgets hold at the slow corner.
     if {$corner eq "slow"} {
         foreach {segment value budget} [list "mux" $mux_out $core_mux_budget "trunk" $trunk $core_trunk_budget \
                 "tap cell" $stage_latest $core_tap_budget "falling-edge branch" $branch_latest $core_branch_budget \
-                leaves $leaf_latest $core_leaf_budget "leaves behind gates" $gated_leaf_latest $core_gated_leaf_budget] {
+                leaves $leaf_latest $core_leaf_budget] {
             if {$value > $budget} {
                 fail [format "core_clk (%s): %s %.3f ns over the budget of %.2f ns" $corner $segment $value $budget]
             }
+        }
+        if {$gated_room < 0.0} {
+            fail [format "core_clk (%s): a gate tap's entry, cell and gated leaves take %.3f ns over %.2f ns" \
+                $corner [expr {-$gated_room}] $core_gated_branch_budget]
         }
     }
 }
