@@ -46,7 +46,14 @@ proc limit_nets {} {
         if {[string match */u_macro/* $pin]} {
             continue
         }
-        lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+            set object [get_ports -quiet $pin]
+        }
+        if {$object eq ""} {
+            error "limit check names $pin, which is no pin or port"
+        }
+        lappend nets [get_full_name [get_nets -of_objects $object]]
     }
     return [lsort -unique $nets]
 }
