@@ -81,6 +81,7 @@ PLATFORM_RC = """set_layer_rc -layer met1 -capacitance 1.72375E-04 -resistance 8
 set_layer_rc -layer met2 -capacitance 1.36233E-04 -resistance 8.929e-04
 set_layer_rc -via via -resistance 4.5E-3
 set_wire_rc -signal -layer met1
+set_wire_rc -clock -layer met2
 """
 
 
@@ -214,6 +215,15 @@ class SmallLayout(unittest.TestCase):
         self.assertAlmostEqual(solution[1], 0.0)
         self.assertAlmostEqual(solution[0], 1.5)
 
+    def test_platform_without_clock_layer_fails(self):
+        print("checking that a platform file without a clock layer is refused", file=sys.stderr)
+        with open(self.files["setRC.tcl"], "w") as handle:
+            handle.write(PLATFORM_RC.replace("set_wire_rc -clock -layer met2\n", ""))
+        result = self.run_fit(extra=["--steiner-h", self.files["steiner_h.spef"],
+                                     "--steiner-v", self.files["steiner_v.spef"], "--tcl", self.files["wire_rc.tcl"]])
+        self.assertNotEqual(result.returncode, 0)
+        self.assertIn("no set_wire_rc -clock -layer line", result.stderr)
+
     def test_fit_recovers_values(self):
         print("checking the fit on exact data", file=sys.stderr)
         result = self.run_fit(extra=["--steiner-h", self.files["steiner_h.spef"],
@@ -232,6 +242,9 @@ class SmallLayout(unittest.TestCase):
                 values[words[2]] = (float(words[4]), float(words[6]))
             if words[:2] == ["set_wire_rc", "-signal"]:
                 signal = dict(zip(words[2::2], map(float, words[3::2])))
+            if words[:2] == ["set_wire_rc", "-clock"]:
+                clock = dict(zip(words[2::2], map(float, words[3::2])))
+        self.assertEqual(clock, {"-resistance": 8.929e-04, "-capacitance": 1.3623e-04})
         self.assertAlmostEqual(values["met1"][0], MET1[0] / 1000, delta=1e-7)
         self.assertAlmostEqual(values["met2"][0], MET2[0] / 1000, delta=1e-7)
         self.assertAlmostEqual(values["met1"][1], MET1[1], delta=1e-9)
