@@ -259,6 +259,26 @@ holding a tap back also lightens the trunk.
    * - A falling-edge branch's two cells, in place of the tap cell
      - 1.05
 
+The registers behind the core clock gates hang on taps of their own. Such a
+tap drives a tree to the copies of its gates, and each copy drives a tree to
+its registers, so its leaves take 1.0 to 1.8 ns against 0.3 to 0.9 ns below a
+free tap. The gated registers lie in the centre of the block, on trunk stages
+1 to 3, and the balance holds their taps back less than the free taps around
+them. Their share is therefore bounded as a sum, with no hold-back: the
+trunk's latency at the gate tap's input (from the clock pin, the mux
+included), the gate tap's cell and the leaves behind its gates must stay
+within 3.9 ns, which keeps 0.1 ns of the 4.0 ns limit for routing and the
+ECO. In run R78 the tightest gate tap left 0.355 ns of that sum. The fixed tap
+cell budget above holds for the free taps.
+
+The balance reads every root's latest and earliest register after each round.
+Its target is the latest root that holds no delay cell, so a root that an
+earlier round held back past the target gets a smaller last cell, or loses it,
+once the trunk has sped up. A root is held back until its latest register is
+within 0.3 ns of the target and, where a cell fits, until its earliest is
+within 0.55 ns of it. The tree stage aims at 3.75 ns by the estimate, since
+routing and the ECO added 0.16 ns to it in run R77.
+
 The stage figures below come from the slow-corner Liberty tables and the
 extraction rules, for met3 over the substrate and under met4, with the taps and
 branches along each stage as loads at its middle. They take the whole load at
@@ -685,6 +705,11 @@ would overstate the short nets.
      - 1.038
      - 1.134
      - 0.211
+
+The flow takes the signal values. The clock estimate keeps the platform's
+met3 figures, because the clock nets fitted here are the leaf nets, whereas
+the trunk, which sets the insertion delay, runs on met3 and met4 at twice the
+width. The clock rows are given for reference.
 
 On run R77's layout, the placement estimate compares with the extraction as
 follows, as the median ratio of estimate to extraction and its 10th to 90th
