@@ -82,11 +82,13 @@ set clock_tap_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set clock_tap_invert_cell sky130_fd_sc_hd__clkinv_2
 # the first cell of a falling-edge branch, which drives a long wire
 set clock_fall_buffer_cell sky130_fd_sc_hd__clkbuf_16
-set clock_balance_margin 0.3
+set clock_balance_margin 0.25
 set clock_balance_overshoot 0.05
 # Skew at ss grew by 0.23 ns from the tree's estimate to the routed layout in run R78 (0.687 to 0.917 ns),
-# so the earliest register of a root is kept within this much of the target, where a cell fits.
-set clock_balance_spread 0.55
+# so the earliest register of a root is kept within this much of the target, where a cell fits. With 0.55
+# and a margin of 0.3 ns, run R80 ended at 0.822 ns routed, its earliest register on a gate tap whose
+# leaves spread over 0.56 ns.
+set clock_balance_spread 0.4
 set clock_balance_room 0.15
 set clock_balance_rounds 10
 # Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
