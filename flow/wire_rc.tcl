@@ -19,7 +19,7 @@ set_layer_rc -via via4 -resistance 3.8000e-04
 
 # Placement estimates: the layer mix of each direction, scaled by routed to Steiner length.
 set_wire_rc -signal -h_resistance 1.1458e-03 -h_capacitance 2.0714e-04 -v_resistance 1.3892e-03 -v_capacitance 2.3357e-04
-# The clock estimate keeps the platform's met3 figures, set here again because the layer's own values
-# change above: the clock nets fitted here are the leaf nets (h 9.9389e-04 and 2.0224e-04, v 1.1341e-03 and
-# 2.1046e-04), and the trunk, which sets the insertion, runs on met3 and met4 at twice the width.
+# The clock estimate keeps the platform's met3 figures: the clock nets fitted here are the leaf
+# nets (h 9.9389e-04 and 2.0224e-04, v 1.1341e-03 and 2.1046e-04), and the trunk, which sets the
+# insertion, runs on met3 and met4 at twice the width.
 set_wire_rc -clock -resistance 1.5670e-04 -capacitance 2.1496e-04

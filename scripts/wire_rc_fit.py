@@ -470,12 +470,11 @@ def write_tcl(path, command, run, layer_values, platform, signal, clock, via_res
               "# Placement estimates: the layer mix of each direction, scaled by routed to Steiner length.",
               "set_wire_rc -signal -h_resistance %.4e -h_capacitance %.4e -v_resistance %.4e -v_capacitance %.4e"
               % (signal["h_resistance"], signal["h_capacitance"], signal["v_resistance"], signal["v_capacitance"]),
-              "# The clock estimate keeps the platform's %s figures, set here again because the layer's own values"
+              "# The clock estimate keeps the platform's %s figures: the clock nets fitted here are the leaf"
               % platform_clock[0],
-              "# change above: the clock nets fitted here are the leaf nets (h %.4e and %.4e, v %.4e and"
-              % (clock["h_resistance"], clock["h_capacitance"], clock["v_resistance"]),
-              "# %.4e), and the trunk, which sets the insertion, runs on met3 and met4 at twice the width."
-              % clock["v_capacitance"],
+              "# nets (h %.4e and %.4e, v %.4e and %.4e), and the trunk, which sets the"
+              % (clock["h_resistance"], clock["h_capacitance"], clock["v_resistance"], clock["v_capacitance"]),
+              "# insertion, runs on met3 and met4 at twice the width.",
               "set_wire_rc -clock -resistance %.4e -capacitance %.4e" % platform_clock[1]]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
