@@ -261,6 +261,27 @@ gated-paths: $(OUT)/$(RESULT).odb flow/gated_paths.tcl | $(OUT)/reports
 			REPORT_LIB_FILES="$${libs}" $(PNR) flow/gated_paths.tcl 2>&1 | grep -E '^Gated path|^Error' || exit 1; \
 	done | tee $(OUT)/reports/gated_paths.log
 
+# Timing of the worst paths of a tree layout at the placement estimate and on its global routes, before any
+# repair on them, and where the difference arises
+GAP_DB ?= $(OUT)/cts.odb
+GAP_REPORTS ?= $(OUT)/reports/tree_gap
+.PHONY: tree-gap
+tree-gap: flow/tree_gap.tcl scripts/tree_gap.py | $(OUT)/reports
+	@mkdir -p $(GAP_REPORTS)
+	$(LAYOUT_ENV) DB_IN=$(GAP_DB) GAP_REPORTS=$(GAP_REPORTS) $(PNR) flow/tree_gap.tcl > $(GAP_REPORTS)/tree_gap.log 2>&1 \
+		|| { tail -30 $(GAP_REPORTS)/tree_gap.log; exit 1; }
+	@grep '^Gap:' $(GAP_REPORTS)/tree_gap.log
+	python3 scripts/tree_gap.py --reports $(GAP_REPORTS) --rst $(GAP_REPORTS)/tree_gap.rst
+
+# the same ends at the placement estimate with the signal wire scaled, after tree-gap
+GAP_WIRE_SCALES ?= 1.0 1.1 1.2 1.3 1.4
+.PHONY: tree-gap-trials
+tree-gap-trials: flow/tree_gap_trials.tcl $(GAP_REPORTS)/route_all.txt
+	$(LAYOUT_ENV) DB_IN=$(GAP_DB) GAP_REPORTS=$(GAP_REPORTS) GAP_WIRE_SCALES="$(GAP_WIRE_SCALES)" $(PNR) \
+		flow/tree_gap_trials.tcl > $(GAP_REPORTS)/trials.log 2>&1 || { tail -30 $(GAP_REPORTS)/trials.log; exit 1; }
+	@grep '^Trials:' $(GAP_REPORTS)/trials.log
+	python3 scripts/tree_gap.py --reports $(GAP_REPORTS) --rst $(GAP_REPORTS)/tree_gap.rst
+
 # Timing views come from one corner each, so that no corner's delays leak into another's view, and from
 # constraints without driving cells, which would count into every arc.
 $(OUT)/views.sdc: $(SDC_FILE)
