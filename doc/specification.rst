@@ -276,7 +276,7 @@ Its target is the latest root that holds no delay cell, so a root that an
 earlier round held back past the target gets a smaller last cell, or loses it,
 once the trunk has sped up. A root is held back until its latest register is
 within 0.25 ns of the target and, where a cell fits, until its earliest is
-within 0.4 ns of it. The tree stage aims at 3.75 ns by the estimate, since
+within 0.3 ns of it. The tree stage aims at 3.75 ns by the estimate, since
 routing and the ECO added 0.16 ns to it in run R77.
 
 The stage figures below come from the slow-corner Liberty tables and the

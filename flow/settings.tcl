@@ -86,9 +86,9 @@ set clock_balance_margin 0.25
 set clock_balance_overshoot 0.05
 # Skew at ss grew by 0.23 ns from the tree's estimate to the routed layout in run R78 (0.687 to 0.917 ns),
 # so the earliest register of a root is kept within this much of the target, where a cell fits. With 0.55
-# and a margin of 0.3 ns, run R80 ended at 0.822 ns routed, its earliest register on a gate tap whose
-# leaves spread over 0.56 ns.
-set clock_balance_spread 0.4
+# and a margin of 0.3 ns, run R80 ended at 0.822 ns routed, with 0.4 and 0.25 ns run R81 at 0.800 ns, each
+# time its earliest pin an SRAM clock on a gate tap whose leaves spread over 0.56 ns.
+set clock_balance_spread 0.3
 set clock_balance_room 0.15
 set clock_balance_rounds 10
 # Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
@@ -116,8 +116,9 @@ set clock_trunk_rule clock_trunk
 set clock_trunk_spread 2
 set clock_trunk_layers met3-met4
 # scan clock spine, and the delay cells that balance it in shift, each for a gap of at least so many ns
+# At 500 um a stage with three delay cells on it drove 1,611 um of wire, 0.515 ns of slew at ss (run R80).
 set scan_spine_cell sky130_fd_sc_hd__clkbuf_16
-set scan_spine_segment 500.0
+set scan_spine_segment 400.0
 set scan_spine_depth 150.0
 set scan_balance_rounds 8
 set scan_balance_margin 0.25
