@@ -113,10 +113,32 @@ proc input_cap {cell} {
 set tap_groups {}
 # Registers behind the core clock gates arrive later by the gate's delay, which the tree builder does not
 # balance against free registers on the same tap, so the gates and the free registers get taps of their own.
-set gate_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
-set free_sinks [lmap iterm $sinks {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+# An SRAM port's gate drives only the macro's clock pin, 0.5 ns sooner than a core gate's registers, so it
+# gets a tap of its own too: on a tap with core gates it was the earliest pin in runs R81 and R84.
+proc drives_macro {inst} {
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+set gate_sinks {}
+set macro_gate_sinks {}
+set free_sinks {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend free_sinks $iterm
+    } elseif {[drives_macro $inst]} {
+        lappend macro_gate_sinks $iterm
+    } else {
+        lappend gate_sinks $iterm
+    }
+}
 foreach group [concat [split_by_x $free_sinks $clock_tap_sinks $clock_tap_width] \
-        [split_by_x $gate_sinks $clock_tap_sinks $clock_tap_width]] {
+        [split_by_x $gate_sinks $clock_tap_sinks $clock_tap_width] \
+        [split_by_x $macro_gate_sinks $clock_tap_sinks $clock_tap_width]] {
     set by_y [lsort -integer -index 1 [lmap iterm $group {list $iterm [lindex [iterm_xy $iterm] 1]}]]
     if {[lindex $by_y end 1] - [lindex $by_y 0 1] > $clock_tap_height * $dbu && [llength $by_y] > 1} {
         set half [expr {[llength $by_y] / 2}]
@@ -447,7 +469,7 @@ clock_tree_synthesis -clk_nets $leaf_nets -apply_ndr none -max_skew 0 -no_timing
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
 # The taps near the pin are early, so hold each root back at its tap's input by delay cells until every
-# root's latest register is within the margin of the latest root without any. The target is that root's,
+# root's latest register is within the margin of an aim a little before the latest root without any. The target is that root's,
 # read afresh each round: a delay cell's input loads the trunk less than a tap's, so the trunk speeds up as
 # roots are held back, and a root that a round held back too far gets a smaller last cell, or loses it. Each
 # round reads every root before it changes any, since a new cell leaves its trunk net without parasitics
@@ -531,13 +553,15 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         }
     }
     set target [tcl::mathfunc::max {*}[expr {[llength $free] ? $free : $lates}]]
+    set aim [expr {$target - $clock_balance_lead}]
     foreach span $spans entry $tap_entries {
         lassign $span early late
         set key [$entry getName]
         set cells [dict get $delay_cells $key]
-        set need [expr {$target - $late}]
-        if {$need < -$clock_balance_overshoot && [llength $cells]} {
-            if {[take_back $entry [lindex $cells end] [expr {-$need}]] eq "removed"} {
+        set need [expr {$aim - $late}]
+        set over [expr {$late - $target}]
+        if {$over > $clock_balance_overshoot && [llength $cells]} {
+            if {[take_back $entry [lindex $cells end] [expr {$late - $aim}]] eq "removed"} {
                 set trunk_insts [lsearch -all -inline -exact -not $trunk_insts [lindex $cells end]]
                 dict set delay_cells $key [lrange $cells 0 end-1]
             }
@@ -546,7 +570,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         }
         # A root whose registers spread widely is also held back until its earliest is within the spread
         # aim of the target, if there is room for a cell.
-        if {$need <= $clock_balance_margin && ($early >= $target - $clock_balance_spread || \
+        if {$need <= $clock_balance_margin && ($early >= $aim - $clock_balance_spread || \
                 $need < $clock_balance_room)} {
             continue
         }
@@ -566,8 +590,8 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         dict lappend delay_cells $key $inserted
         incr added
     }
-    puts [format "Clock: balance round %d, roots end %.3f to %.3f ns, target %.3f ns, %d delayed, %d taken back" \
-        $round $earliest [tcl::mathfunc::max {*}$lates] $target $added $shortened]
+    puts [format "Clock: balance round %d, roots end %.3f to %.3f ns, target %.3f ns, aim %.3f ns, %d delayed, %d taken back" \
+        $round $earliest [tcl::mathfunc::max {*}$lates] $target $aim $added $shortened]
     if {$added == 0 && $shortened == 0} {
         break
     }

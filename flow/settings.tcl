@@ -89,7 +89,10 @@ set clock_balance_overshoot 0.05
 # and a margin of 0.3 ns, run R80 ended at 0.822 ns routed, with 0.4 and 0.25 ns run R81 at 0.800 ns, each
 # time its earliest pin an SRAM clock on a gate tap whose leaves spread over 0.56 ns.
 set clock_balance_spread 0.3
-set clock_balance_room 0.15
+set clock_balance_room 0.1
+# Held-back roots aim this far before the target: routing slowed the trunk more than the last branches, and
+# in run R84 a held-back lane tap ended latest, 0.16 ns later than the estimate had it.
+set clock_balance_lead 0.1
 set clock_balance_rounds 10
 # Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
 set clock_tree_aim 3.75
