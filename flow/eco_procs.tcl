@@ -733,7 +733,7 @@ proc destroy_changed_wires {snapshot label} {
         }
     }
     puts "$label: [llength $moved] cells new, resized or moved, $rewired nets to route again"
-    return $rewired
+    return [expr {[llength $moved] + [dict size $touched]}]
 }
 
 # Mend the layout rules, check the routing, fill again and write the layout with its parasitics.

@@ -97,9 +97,9 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
         global_route -start_incremental
         repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
         legalize_changed $snapshot
-        set rewired [destroy_changed_wires $snapshot Limits]
+        set changed [destroy_changed_wires $snapshot Limits]
         global_route -end_incremental
-        if {$rewired == 0} {
+        if {$changed == 0} {
             puts "Limits: the repair changed nothing"
             break
         }
