@@ -62,13 +62,21 @@ def bypass(text, args):
     last = 0
     for match in INSTANCE.finditer(text):
         block = match.group(0)
-        if not (match.group(2).strip() == args.gate and match.group(3).strip().lstrip("\\") in moved):
+        is_gate = match.group(2).strip() == args.gate and match.group(3).strip().lstrip("\\") in moved
+        if is_gate and args.assign:
+            # drive the gate's output from its clock, for netlists whose registers are not cells
+            indent = match.group(1)
+            net = next(net for net, (name, _) in gates.items() if name == match.group(3).strip().lstrip("\\"))
+            block = f"{indent}assign {net} = {gates[net][1]} ;"
+            moved[gates[net][0]] = -1
+        elif not is_gate and not args.assign:
             block = pin.sub(move, block)
         pieces.append(text[last:match.start()])
         pieces.append(block)
         last = match.end()
     pieces.append(text[last:])
-    changes = [f"{name}: {count} pins moved to its clock" for name, count in sorted(moved.items())]
+    changes = [f"{name}: replaced by an assign of its clock" if count < 0 else f"{name}: {count} pins moved to its clock"
+               for name, count in sorted(moved.items())]
     return "".join(pieces), changes, len(gates)
 
 
@@ -118,6 +126,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--gate", required=True, help="cell of the clock gates")
     parser.add_argument("--instance", action="append", default=[], help="bypass: gate instances, as patterns")
+    parser.add_argument("--assign", action="store_true",
+                        help="bypass: replace each gate by an assign of its clock to its output, and move no pins")
     parser.add_argument("--macro", help="insert: cell of the macros")
     parser.add_argument("--port", action="append", default=[], help="insert: CLOCK:SELECT pins of a macro port, and the name of its gate beside the macro")
     parser.add_argument("--gate-clock", default="CLK")
