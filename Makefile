@@ -323,3 +323,4 @@ include signoff.mk
 include power.mk
 include release.mk
 include latency.mk
+include formal.mk
