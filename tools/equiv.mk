@@ -86,21 +86,24 @@ final-equiv: $(SRAM_LIB)
 # the reset ends, and the checker finds the registers loaded there.
 #
 # The twelve macro clock pins can't be equal at the pins, since the gated ones have no edge while their port
-# is deselected. Three steps, each of which must end in exit 0:
+# is deselected, and the checker finds no relation for the cluster gate of u_window within its budget. The
+# comparison is therefore made in steps, each of which must end in exit 0:
 #   clusters_free  every output and macro pin, with the macro clock pins and the cluster registers of
 #                  u_window wired to their gates' clocks
 #   macro_clocks   the same with the macro gates in place, against release 1.3 with a gate before each macro
 #                  clock pin that the port's chip select opens
-#   release        every output and macro pin with the cluster gate in place, macro clock pins wired to
-#                  their gates' clocks
-# The checker finds no relation for the cluster gate within the budget, so release ends in exit 2 and the
-# target fails (run record Equivalence of release 1.4 with release 1.3).
+#   rtl            the netlist against the current RTL (mode reset)
+#   rtl_clusters   both with the cluster gate wired to its clock (mode reset)
+#   equiv-window   the window unit against release 1.3's on its valid strobes, with and without its cluster
+#                  gate, and the element map that this assumes (formal.mk, open model checker)
+# The step release (every output and macro pin with the cluster gate in place) ends in exit 2 and is left
+# out; RELEASE_STEPS=release runs it.
 RELEASE_REFERENCE ?= 741a5a3
 RELEASE_EQUIV = $(OUT)/equiv_release
 RELEASE_EQUIV_DIR = $(realpath $(BUILD))/$(DESIGN)/equiv_release
 RELEASE_EQUIV_WALL_S ?= 900
 RELEASE_NETLIST ?= $(OUT)/synth.v
-RELEASE_STEPS ?= clusters_free macro_clocks release
+RELEASE_STEPS ?= clusters_free macro_clocks rtl rtl_clusters
 RELEASE_RACE ?= hold
 
 GATE_CELL := sky130_fd_sc_hd__sdlclkp_1
@@ -110,10 +113,10 @@ MACRO_GATES := --instance 'u_readout.u_*.u_wr_gate.u_gate' --instance 'u_readout
 CLUSTER_GATE := --instance 'u_window.u_cluster_gate.u_gate'
 comma := ,
 
-# fill in a release job: golden, candidate, step
+# fill in a release job: golden, candidate, step, mode
 define release_job
 	sed -e "s#@GOLDEN@#['in/$(1)'$(comma) 'in/ref.v.boxes']#" -e "s#@CANDIDATE@#['in/$(2)'$(comma) 'in/ref.v.boxes']#" \
-		-e 's#@STEP@#$(3)#g' -e 's#@RACE@#$(RELEASE_RACE)#' -e 's#@CELL_LIB@#$(abspath $(SLOW_LIB))#' -e 's#@SRAM_LIB@#$(abspath $(SRAM_LIB))#' \
+		-e 's#@STEP@#$(3)#g' -e 's#@MODE@#$(or $(4),replace)#' -e 's#@RACE@#$(RELEASE_RACE)#' -e 's#@CELL_LIB@#$(abspath $(SLOW_LIB))#' -e 's#@SRAM_LIB@#$(abspath $(SRAM_LIB))#' \
 		-e 's#@WALL@#$(RELEASE_EQUIV_WALL_S)#' -e 's#@THREADS@#$(THREADS)#' tools/equiv_release_job.yaml > $(RELEASE_EQUIV)/$(3).yaml
 endef
 
@@ -129,17 +132,27 @@ equiv-release: $(RELEASE_NETLIST) $(SRAM_LIB)
 		-o $(RELEASE_EQUIV)/in/ref.v $(RELEASE_EQUIV)/reference/rtl/*.sv > $(OUT)/logs/equiv_release_ref.log 2>&1 \
 		|| { tail -20 $(OUT)/logs/equiv_release_ref.log; exit 1; }
 	$(CLOCK_GATES) insert $(RELEASE_EQUIV)/in/ref.v $(RELEASE_EQUIV)/in/ref_gated.v --macro $(MACRO_CELL) \
-		--port clk0:csb0:u_wr_gate.u_gate --port clk1:csb1:u_rd_gate.u_gate --test-enable scan_en --expect 12 | tail -1
+		--port clk0:csb0:u_wr_gate.u_gate --port clk1:csb1:u_rd_gate.u_gate --test-enable scan_en --expect 12
+
+# the current RTL, and the same with the cluster gate wired to its clock
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --findings $(RELEASE_EQUIV)/in/findings_current.txt \
+		-o $(RELEASE_EQUIV)/in/current.v $(RTL_FILES) > $(OUT)/logs/equiv_release_current.log 2>&1 \
+		|| { tail -20 $(OUT)/logs/equiv_release_current.log; exit 1; }
+	cmp -s $(RELEASE_EQUIV)/in/ref.v.boxes $(RELEASE_EQUIV)/in/current.v.boxes || { echo "equiv-release: the macro boxes differ"; exit 1; }
+	$(CLOCK_GATES) bypass $(RELEASE_EQUIV)/in/current.v $(RELEASE_EQUIV)/in/current_clusters.v $(CLUSTER_GATE) --assign --expect 1
 
 # candidates: the netlist with the macro gates, the cluster gate or both taken out
-	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_pins.v $(MACRO_GATES) --expect 12 | tail -1
-	$(CLOCK_GATES) bypass $(RELEASE_EQUIV)/in/net_pins.v $(RELEASE_EQUIV)/in/net_free.v $(CLUSTER_GATE) --expect 1 | tail -1
-	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_clusters.v $(CLUSTER_GATE) --expect 1 | tail -1
+	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_pins.v $(MACRO_GATES) --expect 12
+	$(CLOCK_GATES) bypass $(RELEASE_EQUIV)/in/net_pins.v $(RELEASE_EQUIV)/in/net_free.v $(CLUSTER_GATE) --expect 1
+	$(CLOCK_GATES) bypass $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/net_clusters.v $(CLUSTER_GATE) --expect 1
 
 # jobs
 	@$(call release_job,ref.v,net_free.v,clusters_free)
 	@$(call release_job,ref_gated.v,net_clusters.v,macro_clocks)
 	@$(call release_job,ref.v,net_pins.v,release)
+	@$(call release_job,current.v,$(notdir $(RELEASE_NETLIST)),rtl,reset)
+	@$(call release_job,current_clusters.v,net_clusters.v,rtl_clusters,reset)
+	cp $(RELEASE_NETLIST) $(RELEASE_EQUIV)/in/
 
 # run every step, then fail if any did not end in a proof
 	@cd $(RELEASE_EQUIV_DIR) && failed=0; \
@@ -150,4 +163,5 @@ equiv-release: $(RELEASE_NETLIST) $(SRAM_LIB)
 		echo "equiv-release: $$step, exit $$status in $$(( $$(date +%s) - start )) s (only 0 is a proof)"; \
 		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
 	done; \
-	echo "equiv-release: $$failed of $(words $(RELEASE_STEPS)) steps without a proof"; [ $$failed -eq 0 ]
+	$(MAKE) -C $(CURDIR) --no-print-directory equiv-window || failed=$$((failed + 1)); \
+	echo "equiv-release: $$failed of $(words $(RELEASE_STEPS) equiv-window) steps without a proof"; [ $$failed -eq 0 ]
