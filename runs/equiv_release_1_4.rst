@@ -2,8 +2,9 @@ Equivalence of release 1.4 with release 1.3
 ===========================================
 
 .. Written from the reports and logs of ``make equiv-release`` in
-   build/jep_slice/equiv_release and build/jep_slice/logs, run on the RTL of
-   commit 1113fee.
+   build/jep_slice/equiv_release, build/jep_slice/window_formal and
+   build/jep_slice/logs, run on the RTL of commit 1113fee, and from the
+   report of sign-off run R77.
 
 Release 1.4 adds clock gates to the RTL of release 1.3 (commit 741a5a3): 13
 gates on core registers that do not load every cycle, and 12 on the SRAM
@@ -21,6 +22,16 @@ clock edge counted in it), all 14 clocks are listed, ``scan_en`` and
 pins, and each step has a budget of 900 s on 4 threads. Only exit 0 counts as
 a proof.
 
+The window unit (``u_window``) is proved apart from the rest, because the
+checker found no relation for its cluster gate within the budget and has no
+way to take an assumption on inputs or to compare outputs on their valid
+strobes alone. That proof runs on an open model checker (sby, k-induction of
+depth 3 with Yices) over a formal wrapper, one core and 900 s per proof, and
+reads the gate cell ``sky130_fd_sc_hd__sdlclkp_1`` behind ``clock_gate`` as a
+clock enable: each register behind the gate keeps its clock and loads at an
+edge exactly when ``GATE | SCE`` was set before it, which is what the latch of
+the cell gives when the enable meets its setup and hold.
+
 Results
 -------
 
@@ -29,31 +40,66 @@ Results
 
    * - Step
      - Reference
-     - Netlist
+     - Candidate
+     - Engine
      - Result
      - Time
    * - ``clusters_free``
      - release 1.3
-     - the 12 macro clock pins and the 720 cluster registers of ``u_window``
-       wired to their gates' clocks
+     - the netlist, with the 12 macro clock pins and the 720 cluster
+       registers of ``u_window`` wired to their gates' clocks
+     - checker, mode replace
      - proved, 154 outputs and 354 macro pins
-     - 12 s
+     - 10 s
    * - ``macro_clocks``
      - release 1.3 with a gate before each macro clock pin, opened by that
        port's chip select
-     - the cluster registers wired to their gate's clock
+     - the netlist, with the cluster registers wired to their gate's clock
+     - checker, mode replace
      - proved, 154 outputs and 354 macro pins
-     - 12 s
-   * - ``release``
+     - 9 s
+   * - ``rtl``
+     - the current RTL
+     - the netlist
+     - checker, mode reset
+     - proved
+     - 56 s
+   * - ``rtl_clusters``
+     - the current RTL with the cluster gate wired to its clock
+     - the netlist, with the cluster registers wired to their gate's clock
+     - checker, mode reset
+     - proved
+     - 60 s
+   * - ``map_hold``
+     - none (a property)
+     - the current ``element_adder``
+     - sby, k-induction (depth 4)
+     - proved, the map holds between strobes
+     - 2 s
+   * - ``gated``
+     - release 1.3's ``window_stage``
+     - the current ``window_stage``
+     - sby, k-induction (depth 3)
+     - proved, on the valid strobes
+     - 122 s
+   * - ``free``
+     - release 1.3's ``window_stage``
+     - the current ``window_stage``, cluster gate wired to its clock
+     - sby, k-induction (depth 3)
+     - proved, on the valid strobes
+     - 25 s
+   * - ``release`` (not run by default)
      - release 1.3
-     - the 12 macro clock pins wired to their gates' clocks
+     - the netlist, with the 12 macro clock pins wired to their gates' clocks
+     - checker, mode replace
      - no answer (exit 2), no relation between the registers found after
        648 s of search
      - 651 s
 
-``make equiv-release`` therefore fails with one of three steps without a
-proof, after 11 minutes 18 seconds in all. The checker counted 14,144 storage
-cells in release 1.3 and 14,146 in the netlist. By output group:
+``make equiv-release`` passes, with every step proved, in 269 s in all (4
+threads for the checker's steps, then the three model-checker proofs side by
+side on one core each). The checker counted 14,144 storage cells in release
+1.3 and 14,146 in the netlist. By output group:
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +108,11 @@ cells in release 1.3 and 14,146 in the netlist. By output group:
      - Result
    * - ``res_valid``, ``res_bcn``, ``res_et``, ``res_ex``, ``res_ey``,
        ``res_flags``, ``ro_data``, ``ro_frame``, ``scan_out``
-     - proved with the cluster registers on the free clock. The clusters
-       reach no other output than ``res_mult`` and ``res_roi``, so the cluster
-       gate can't change these, but the checker did not decide them with the
-       gate in place (a run with ``res_mult`` and ``res_roi`` taken off both
-       designs ended with no answer after 680 s).
+     - proved with the cluster registers on the free clock, and carried over
+       to the cluster gate in place by the links below
    * - ``res_mult``, ``res_roi``
-     - proved with the cluster registers on the free clock, undecided with the
-       cluster gate
+     - proved through the links below (cluster gate section), not by one
+       run of the checker
    * - data, address, mask, chip select and write select pins of the six
        SRAMs (57 of 59 each)
      - proved equal in every cycle
@@ -166,57 +209,196 @@ the other gates that the reset opens (command, configuration, read-back
 request, element map, accept and read-back queues, header word, pipeline
 row).
 
+The sign-off covers this assumption in its ``slack`` group. Its timing scripts
+switch the recovery and removal checks on
+(``sta::set_recovery_removal_checks_enabled 1``) and time every asynchronous
+reset pin against the clock that reaches its register, through the gate
+where there is one. The removal paths are reported in the path group
+``asynchronous`` of the hold report, each with its ``library removal time``
+line. In sign-off run R77 (mode func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item of group ``slack``
+     - Worst slack
+     - Worst path
+   * - ``recovery/func/ss_100C_1v60``
+     - 2.0606 ns
+     - ``u_core_reset_sync.stage[1]`` to ``u_elements.map_elements[845]``
+       (``RESET_B``)
+   * - ``removal/func/ss_100C_1v60``
+     - 0.34037 ns
+     - ``g_lane[6].u_lane.u_core_reset_sync.stage[1]`` to
+       ``g_lane[6].u_lane.u_reset_seen.stage[1]`` (``RESET_B``)
+   * - ``recovery/func/tt_025C_1v80``
+     - 4.5399 ns
+     - ``rst_n`` to ``u_core_reset_sync.stage[1]``
+   * - ``removal/func/tt_025C_1v80``
+     - 0.16387 ns
+     - as at ss
+   * - ``recovery/func/ff_n40C_1v95``
+     - 5.0242 ns
+     - ``rst_n`` to ``u_core_reset_sync.stage[1]``
+   * - ``removal/func/ff_n40C_1v95``
+     - 0.095839 ns
+     - as at ss
+
+All six items pass (at least 0 ns). The worst recovery path at ss ends on
+the element map, whose gate the reset holds open. The report names the worst
+path of each item only, so that the gated registers are timed for removal
+is read from the timing script's settings and not from a path of theirs.
+
 Cluster gate
 ------------
 
 The 60 cluster words of ``u_window`` (12 bits each, without a reset) now load
 only on ``map_valid``, where release 1.3 loads them every cycle. The outputs
-stay equal for two reasons that the checker has to find for itself:
+stay equal for two reasons:
 
-- The element map changes only in a cycle in which ``map_valid`` is set, so in
-  release 1.3 a cluster equals the sums of the current map whenever
-  ``map_valid`` is low, and loading it again changes nothing.
-- The window reads a cluster only in the two cycles after ``map_valid``
-  (``valid_pipe[0]`` or ``valid_pipe[1]``), each later stage only in the two
-  cycles of its own ``valid_pipe`` bits, and the outputs load on
-  ``valid_pipe[5]``. After a reset the gated clusters keep their power-up
-  values until the first map, where release 1.3 takes the sums of a zero map,
-  and nothing reads them in that time.
+- The element map changes only in a cycle in which ``map_valid`` is set, or
+  in reset, so in release 1.3 a cluster equals the sums of the current map
+  whenever ``map_valid`` is low, and loading it again changes nothing.
+- The window's outputs load on ``valid_pipe[5]``, from clusters read in the
+  two cycles after ``map_valid``. After a reset the gated clusters keep their
+  power-up values until the first map, and nothing that reaches an output
+  reads them in that time.
 
-The checker found no relation for this within its budget. The same happened
-in runs made by hand on the way: the netlist against the same netlist with
-the cluster registers on the free clock (a difference that its own replay
-then refused, exit 2 after 501 s), the window alone behind one map stage
-(2,046 registers, no relation after 951 s), and the whole netlist with
-relation hints written by hand (taken, and not decided). An open model
-checker on the unit of the window, with the clock gate modelled as a latch,
-did not finish either (20 minutes of k-induction, 30 minutes of
-property-directed reachability).
+The checker found no relation for this in the whole design within its
+budget (step ``release``, exit 2 after 651 s, kept out of the default steps
+and run with ``RELEASE_STEPS=release``). The comparison is therefore split
+into links that are each proved:
 
-What stands in for the proof of ``res_mult`` and ``res_roi`` with the cluster
-gate is the bench on the RTL of release 1.4
-(``signoff run signoff/jep_slice_eco.toml --only bench``: 28 of 28 items
-passed in 71 s), together with ``clusters_free``, which proves the two
-outputs with every other gate in place.
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Proof
+   * - The netlist equals the current RTL
+     - step ``rtl``
+   * - The current RTL equals the same RTL with the cluster gate wired to its
+       clock, at every output and macro pin
+     - ``make equiv-window`` (the window unit and the element map), with the
+       top's reading of the window below
+   * - That RTL equals the netlist with the cluster gate wired to its clock
+     - step ``rtl_clusters``
+   * - That netlist equals release 1.3 (with a gate by chip select before
+       each macro clock pin)
+     - step ``macro_clocks``
+
+``rtl`` and ``rtl_clusters`` run in the checker's mode reset, in which both
+designs are compared after the reset, so that a link can be read in either
+direction. ``rtl_clusters`` takes the cluster gate out of the reference by an
+assign of its clock to its output, because the reference's registers are
+word cells whose pins can't be moved.
+
+The window proofs compare release 1.3's ``window_stage`` with the current one
+as separate tops in a formal wrapper, on the same inputs, in two variants:
+the cluster gate read as an enable (``gated``), and wired to its clock
+(``free``). In both, ``win_valid`` must equal release 1.3's in every cycle,
+and ``mult``, ``roi`` and ``saturated`` must be equal in every cycle in which
+``win_valid`` is asserted. The registers of both copies power up free and
+apart, the run starts in reset and the reset may come again at any cycle.
+Because both variants equal release 1.3's window on the strobes, they equal
+each other there.
+
+The wrapper assumes what the element map gives: outside reset, and not in
+the first cycle after it, the map holds in every cycle in which ``map_valid``
+is low. The proof ``map_hold`` asserts exactly that on the current
+``element_adder``, with its two gates read as enables, so the assumption is
+proved and not taken.
+
+The strengthening that makes the comparison inductive is held in the
+wrapper's own register ``loaded_map``, set by a map in a cycle outside reset
+and cleared by the reset, with a copy delayed down the pipeline
+(``loaded_pipe``). All of it is asserted, not assumed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Registers of both copies that must be equal
+   * - ``loaded_map``
+     - the 60 clusters (the gated copy holds the value that release 1.3's
+       free register takes again while the gate is closed),
+       ``slot_value``, ``slot_select``, ``saturated_pipe[0]``
+   * - ``loaded_pipe[0]``
+     - ``pass``, ``saturated_pipe[1]``
+   * - ``loaded_pipe[1]``
+     - ``half_count``, ``any_pass``, ``saturated_pipe[2]``
+   * - ``loaded_pipe[2]``
+     - ``count``, ``count_any``, ``saturated_pipe[3]``
+   * - ``loaded_pipe[3]``
+     - ``late_count``, ``late_any``, ``late_saturated``
+   * - ``loaded_pipe[4]``
+     - ``early_count``, ``early_any``
+   * - always
+     - ``valid_pipe``. A bit ``valid_pipe[k]`` of release 1.3 implies
+       ``loaded_map`` and ``loaded_pipe[k-1:0]``
+
+The cluster tie is inductive over two cycles, since release 1.3 loads from
+the map of the cycle before, so the induction has depth 3. Trials on the way
+that did not end in a proof:
+
+- one wrapper holding both variants and release 1.3's window, with a clause
+  that made the tie inductive over one cycle (the gated cluster equal to
+  release 1.3's next sums while ``map_valid`` is low), at depth 2: no answer
+  after 900 s
+- the same clause with one variant a wrapper, at depth 2: no answer after 5
+  minutes for either, when they were stopped
+- ABC's property-directed reachability (``abc pdr``) on the wrapper with both
+  variants and the invariants above: no answer after 900 s
+
+The same wrapper with both variants, at depth 3, proved in 490 s while other
+runs shared the machine. It was split in two to leave room in the budget.
+
+The top reads the window's data outputs only in the result register, whose
+gate opens on ``win_valid || !core_rst_n`` and which is held in reset while
+``core_rst_n`` is low, so a difference off the strobes can't reach an output.
+That reading is taken from the RTL of ``jep_slice`` and is not proved on its
+own. The same register is in both sides of every link.
 
 Failure on a bad input
 ----------------------
 
 A copy of the current RTL with the enable of ``u_result_gate`` inverted
 (``!(win_valid || !core_rst_n)``), run with ``make equiv-release`` and
-``RTL_FILES`` on that copy, failed in every step: each ended in exit 1 after
-5 s at ``res_et[10]`` in frame 14, with ``u_result_gate.u_gate`` among the
-suspects, and the make command failed after 27 s.
+``RTL_FILES`` on that copy when the target had three steps, failed in every
+step: each ended in exit 1 after 5 s at ``res_et[10]`` in frame 14, with
+``u_result_gate.u_gate`` among the suspects, and the make command failed
+after 27 s.
+
+A copy of the current RTL whose cluster gate opens on ``valid_pipe[0]`` in
+place of ``map_valid`` (one cycle late), run with ``make equiv-release``,
+``RTL_FILES`` on that copy and a build folder of its own, failed in the step
+that reads the gate. The four checker steps were proved, as they must be,
+because the first two take the cluster gate out and the other two compare
+the netlist with the same altered RTL. In ``equiv-window``, ``map_hold`` and
+``free`` passed and ``gated`` failed in 2 s (exit 2): the base case found the
+cluster tie broken in step 2 of a trace from reset. The make command failed
+after 177 s with one of five steps without a proof.
+
+A copy of ``element_adder`` whose map gate also opens on
+``aligned_phase_b``, run through ``map_hold`` by hand, failed in its base
+case (exit 2). At depth 2 the same proof had ended as unknown (exit 4), since
+the first cycles after the reset are exempt, so its depth was raised to 4.
 
 Left unchecked
 --------------
 
-- ``res_mult`` and ``res_roi`` with the cluster gate in place, as above.
+- The top's reading of the window's data outputs only on ``win_valid``,
+  through the result register, which is taken from the RTL of ``jep_slice``.
+- The link from the window proofs to the whole design rests on the
+  checker's mode reset being a claim in both directions, as its help
+  describes it, and on its ``unset_registers: chosen_after_reset``, which the
+  checker marks as a let-off.
+- The window proofs are on the RTL of both releases. The netlist is tied to
+  the current RTL by ``rtl`` and ``rtl_clusters``.
+- The model of the gate cell as an enable assumes that ``GATE`` meets the
+  latch's setup and hold, which the sign-off's setup and hold checks at the
+  cell's ``GATE`` pin cover.
 - The read data of a deselected SRAM port, which the checker leaves to the
   kit's model.
 - Glitches on clocks and resets and the clock-domain crossings, which the
   checker does not judge here.
 - Scan mode, and power-up states before the reset.
-- The candidate is the synthesized netlist. Its equality with the RTL of
-  release 1.4 is the CI's proof on the stitched netlist, which this job does
-  not run.
