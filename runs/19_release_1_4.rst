@@ -290,20 +290,21 @@ Equivalence
 -----------
 
 ``make equiv-release`` compares release 1.3's RTL with the synthesized
-netlist of the new RTL, each clock gate read as the enable of its registers,
-in three steps (the record Equivalence of release 1.4 with release 1.3). Two
-are proved: every output and the 57 other pins of each SRAM, with the cluster
-registers and the SRAM clock pins put back on free clocks, and each gated SRAM
-clock pin against release 1.3's clock gated by that port's chip select. The
-third, with the cluster gate in place, ends with no answer after 651 s, so
-the target fails and the cluster gate is not proved. In its place stand the
-first step, the locked testbench on the new RTL and on both netlists, and the
-argument of the design review record (review of the power plan, row 2). The
-steps assume that resets meet recovery and removal: without that the checker
-finds the result registers loaded at the edge on which the reset ends,
-because their gate is held open in reset. The sign-off's equiv and rtl
-groups and the project's ``final-equiv`` prove the netlists equal to the new
-RTL.
+netlist of the new RTL, each clock gate read as the enable of its registers
+(the record Equivalence of release 1.4 with release 1.3). Every step is
+proved, in 269 s: every output and the 57 other pins of each SRAM with the
+cluster registers and the SRAM clock pins on free clocks, each gated SRAM
+clock pin against release 1.3's clock gated by that port's chip select, the
+netlist against the new RTL with and without the cluster gate, and the window
+unit against release 1.3's on its valid strobes, with the element map's hold
+between strobes that this assumes. The whole design with the cluster gate in
+place still ends with no answer in one run of the checker (651 s), and is no
+longer a default step. The steps assume that resets meet recovery and
+removal: without that the checker finds the result registers loaded at the
+edge on which the reset ends, because their gate is held open in reset. The
+sign-off's slack group checks recovery and removal (R77: 2.0606 ns and
+0.34037 ns at ss). The sign-off's equiv and rtl groups and the project's
+``final-equiv`` prove the netlists equal to the new RTL.
 
 What is open
 ------------
