@@ -355,3 +355,4 @@ include power.mk
 include release.mk
 include latency.mk
 include wire_rc.mk
+include formal.mk
