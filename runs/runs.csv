@@ -77,3 +77,11 @@ R74,d0a10a6,ECO round,+0.078,0.00,+0.034,0,0,980517,87653,19_release_1_4.rst
 R75,a3ffcf2,ECO round; sign-off power electrical slack,+0.087,0.00,+0.084,not kept,not kept,not kept,not kept,19_release_1_4.rst
 R76,75c4d4b,ECO round; sign-off power electrical (same layout as R77),,,,0,0,972473,87840,19_release_1_4.rst
 R77,95fef27,whole sign-off from a clean checkout (release 1.4 attempt),+0.377,0.00,+0.096,,0,972473,87840,19_release_1_4.rst
+R78,28955a4-,limit stage by hand; sign-off electrical slack clocks,+0.305,0.00,+0.083,0,0,971506,87610,21_release_1_4_closure.rst
+R79,aa3d242,clock tree stage (stopped),,,,,,not kept,not kept,21_release_1_4_closure.rst
+R80,a4a7da6,limit stage; sign-off electrical slack power,+0.047,0.00,+0.069,0,0,1004502,90532,21_release_1_4_closure.rst
+R81,cfff004,limit stage; sign-off electrical slack power,+0.367,0.00,+0.071,0,0,993112,90252,21_release_1_4_closure.rst
+R82,b2f1443+,ECO round without the tree stage's setup repair,-0.051,,+0.100,0,0,not kept,not kept,20_tree_gap.rst
+R83,b2f1443+,ECO round with the tree stage's wire scaled by 1.2,+0.070,,+0.096,0,0,not kept,not kept,20_tree_gap.rst
+R84,021d395,limit stage (stopped on two opens; run again by hand),+0.074,,+0.082,0,0,994250,90869,21_release_1_4_closure.rst
+R85,f8454d0,limit stage; sign-off electrical slack power clocks,+0.406,0.00,+0.094,0,0,1008177,90914,21_release_1_4_closure.rst
