@@ -337,3 +337,7 @@ What is open
   and the reset race that the comparison assumes away.
 * The tree stage's repair, which resizes every cell and adds about 10,000
   buffers on a tree that meets setup (runs record 18).
+
+Runs record 21 takes up the slew, insertion and tree-stage items, and
+release 1.4 is released from its run R86. The comparison with release 1.3's
+RTL is in the record on that equivalence.

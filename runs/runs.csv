@@ -85,3 +85,4 @@ R82,b2f1443+,ECO round without the tree stage's setup repair,-0.051,,+0.100,0,0,
 R83,b2f1443+,ECO round with the tree stage's wire scaled by 1.2,+0.070,,+0.096,0,0,not kept,not kept,20_tree_gap.rst
 R84,021d395,limit stage (stopped on two opens; run again by hand),+0.074,,+0.082,0,0,994250,90869,21_release_1_4_closure.rst
 R85,f8454d0,limit stage; sign-off electrical slack power clocks,+0.406,0.00,+0.094,0,0,1008177,90914,21_release_1_4_closure.rst
+R86,d43b9c3,whole sign-off from a clean checkout (release 1.4),+0.406,0.00,+0.094,0,0,1008177,90914,21_release_1_4_closure.rst
