@@ -8,21 +8,22 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-The figures come from run R64, the layout that the hand-off of release 1.3
-is built from, and from its reports.
+Release 1.4 (run R86) is the hand-off. It keeps release 1.3's outline, pins,
+supply straps and port budgets. Figures elsewhere in this guide that name run
+R64 are release 1.3's, and the next section gives release 1.4's where they
+differ.
 
 Release 1.4
 ===========
 
-Release 1.4 is not yet released, and release 1.3 stays the hand-off that the
-rest of this guide describes. Release 1.4 is a new layout of the whole flow
-with clock gates in the RTL. Its outline, pins and pin order, supply straps
-and port budgets are those of release 1.3, and its function is the same. You
-will see these changes:
+Release 1.4 is a new layout of the whole flow with clock gates in the RTL,
+released from run R86 (commit d43b9c3). Its outline, pins and pin order,
+supply straps and port budgets are those of release 1.3, and its function
+is the same. You will see these changes:
 
-* Power. Run R77, release 1.4's last whole run, draws 144.18 mW at ss with
-  the workload's activity, against 172.0 mW for release 1.3, with the 8 mW of
-  each SRAM counted in both.
+* Power. Run R86 draws 146.89 mW at ss with the workload's activity,
+  against 172.0 mW for release 1.3, with the 8 mW of each SRAM counted in
+  both. The goal of 140 mW is not met.
 * Gated clocks. Each SRAM port is clocked only in the cycles in which it
   reads or writes. The element map, the element sums of word A, the
   clusters, the stage outputs, the result register, the configuration and
@@ -32,10 +33,11 @@ will see these changes:
   are open in shift and the chains keep their lengths. In capture the gates
   follow their functional enables, which come from scanned registers.
 * Timing views. The gates add no port and no arc at a port. The clock
-  arrivals at the block's registers change: in run R77 the core clock reaches
-  its registers between 3.243 ns and 4.001 ns at ss and between 1.162 ns and
-  1.457 ns at ff. Balance your ``core_clk`` tree to the mean arrival that the
-  release's views give.
+  arrivals at the block's registers change: in run R86 the core clock reaches
+  its registers between 3.168 ns and 3.812 ns at ss and between 1.116 ns and
+  1.381 ns at ff, by the project's clock report without on-chip variation.
+  Balance your ``core_clk`` tree to the mean arrival that the release's views
+  give.
 
 Outline and pins
 ================
