@@ -22,9 +22,10 @@ draws 146.89 mW against 172.0 mW for release 1.3. The clock gates took the
 SRAMs' own view from 24.5 mW to 5.8 mW and the registers from 30.8 mW to
 26.3 mW, but the repair buffers for the floorplan's long wires and for the
 paths that global routing takes round the crowded lane corner (28.8 mW in
-R86) give much of it back (runs records 19 to 21, `runs/power_r86.rst`). Every one of the project's own reports and
-checks passes, and `make signoff` exits 0. The table comes from run R86
-(commit d43b9c3).
+R86) give much of it back (runs records 19 to 21, and R86's power table in
+`runs/power_r86.rst`). Every one of the project's own reports and checks
+passes, and `make signoff` exits 0. The table comes from run R86 (commit
+d43b9c3).
 
 ## Targets and results
 
