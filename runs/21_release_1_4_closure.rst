@@ -193,7 +193,11 @@ measurement on top, which the flow did not keep (runs record 20).
 Release 1.4
 -----------
 
-R86 is release 1.4. Its sign-off ends in SIGNOFF OPEN, with the power
+A first release run, from commit 8f3fabe, was stopped at its ECO stage:
+R85's sign-off had shown that nothing failed under the pending list's slew
+row any more, and the sign-off fails a row with nothing under it. The row was
+taken off (commit d43b9c3) and the release run started again from a clean
+checkout. R86 is release 1.4. Its sign-off ends in SIGNOFF OPEN, with the power
 goal's pending row as the only open item, and the slew row is off the
 pending list. The sign-off's excerpt::
 
