@@ -2,7 +2,7 @@
 
 # a full run of the flow (signoff/jep_slice_eco.toml judged release 1.3, the patch of release 1.2)
 SIGNOFF_CONFIG := signoff/jep_slice.toml
-CI_OUT = $(realpath $(BUILD))/ci
+CI_OUT = $(abspath $(BUILD))/ci
 
 include tools/equiv.mk
 
