@@ -561,7 +561,7 @@ def pointer_from_gray(code, depth):
 
 
 def frame_present(avail, depth):
-    return 2 <= avail <= depth - 1
+    return 2 <= avail <= depth - 2
 
 
 # Skew window

@@ -363,8 +363,9 @@ module lane_receiver #(
     pointer_t available;
     logic     frame_present;
 
+    // A frame seen D - 1 words back may already be rewritten by the word D after it, so the band ends at D - 2.
     assign available     = pointer_sub(write_seen, read_pointer);
-    assign frame_present = (available >= 4'd2) && (available <= 4'(DEPTH - 1));
+    assign frame_present = (available >= 4'd2) && (available <= 4'(DEPTH - 2));
 
     // buffer flags for the crossing-0 search
     logic [DEPTH-1:0] header_flags;
@@ -389,8 +390,20 @@ module lane_receiver #(
         end
     end
 
-    // search, oldest candidate wins; written out per pointer value so that it maps to a flat table
+    // words written since the synchronized pointer last stood still from one read of word A to the next
+    // A stopped rx_clk or a lost lock leaves old frames in the buffer. Only words written after the pointer
+    // moved again can hold a candidate, so the search never takes a frame from before the stop.
+    localparam int FRESH_LIMIT = DEPTH - 2;
+
     pointer_t search_wptr;
+    pointer_t moved;
+    logic [2:0] fresh;
+    logic [4:0] fresh_sum;
+
+    assign moved     = pointer_sub(write_seen, search_wptr);
+    assign fresh_sum = {2'b00, fresh} + {1'b0, moved};
+
+    // search, oldest candidate wins; written out per pointer value so that it maps to a flat table
     logic     search_pending;
     logic     search_hit;
     pointer_t search_next;
@@ -400,8 +413,8 @@ module lane_receiver #(
         search_next = '0;
         for (int position = 0; position < SPAN; position++) begin
             if (search_wptr == 4'(position)) begin
-                for (int distance = 2; distance <= DEPTH - 1; distance++) begin
-                    if (start_ok[(position - distance + SPAN) % SPAN]) begin
+                for (int distance = 2; distance <= FRESH_LIMIT; distance++) begin
+                    if (start_ok[(position - distance + SPAN) % SPAN] && (fresh >= 3'(distance))) begin
                         search_hit  = 1'b1;
                         search_next = 4'((position - distance + 2 + SPAN) % SPAN);
                     end
@@ -418,16 +431,25 @@ module lane_receiver #(
             found          <= 1'b0;
             search_wptr    <= '0;
             search_pending <= 1'b0;
+            fresh          <= '0;
         end else if (rx_reset) begin
             read_pointer   <= '0;
             present        <= 1'b0;
             found          <= 1'b0;
             search_wptr    <= '0;
             search_pending <= 1'b0;
+            fresh          <= '0;
         end else if (read_a) begin
             present        <= frame_present;
             search_wptr    <= write_seen;
             search_pending <= crossing0;
+            if (moved == '0) begin
+                fresh <= '0;
+            end else if (fresh_sum >= 5'(FRESH_LIMIT)) begin
+                fresh <= 3'(FRESH_LIMIT);
+            end else begin
+                fresh <= fresh_sum[2:0];
+            end
         end else begin
             search_pending <= 1'b0;
             if (search_pending) begin
@@ -459,7 +481,8 @@ module lane_receiver #(
             head_config  <= rx_word[69];
         end
 
-        assign config_done = locked && phase_b && head_config && crc_ok;
+        // A pair with a framing error is never a configuration frame, so a slipped lane 0 runs no command.
+        assign config_done = locked && phase_b && head_config && pair_good;
 
         sync_cell #(
             .STAGES      (2),
