@@ -120,10 +120,12 @@ high at core edge k, c becomes 0 at edge k + 1. After ``rst_n`` is released, c
 starts at 6888 (crossing 3444, phase A), so that the block can be configured
 at once.
 
-The read counter is r = (c - ``READ_DELAY``) mod 7128. The frame of crossing n
-is read at the edge that ends the cycle in which r = 2n (word A) and at the
-following edge (word B). Call the first of these edges S\ :sub:`n`. It comes
-``READ_DELAY`` + 1 core cycles after the edge at which c becomes 2n.
+The read counter is r = (c - ``READ_DELAY``) mod 7128. After a write of
+``READ_DELAY``, r follows the new value from the second cycle after the cycle
+that applies it. The frame of crossing n is read at the edge that ends the
+cycle in which r = 2n (word A) and at the following edge (word B). Call the
+first of these edges S\ :sub:`n`. It comes ``READ_DELAY`` + 1 core cycles
+after the edge at which c becomes 2n.
 
 Lane words
 ==========
@@ -368,8 +370,8 @@ including that of the first crossing 0 is empty.
 The first result is that of crossing 3436 and loads at the 13th rising edge
 after the release. From then on the crossings follow the read counter, and
 between results every ``res_`` output holds its value. Note that a ``bc0``
-moves c, and a write of ``READ_DELAY`` moves r at once, so either can skip
-crossings or read one twice in this window.
+moves c, and a write of ``READ_DELAY`` moves r, so either can skip crossings
+or read one twice in this window.
 
 The readout link stays idle, with ``ro_data`` and ``ro_frame`` at 0, unless
 you send an accept or a read-back command in this window. An event accepted
