@@ -528,8 +528,9 @@ Accepts
 ``l1a`` is registered at every core edge, and every cycle in which the
 registered ``l1a`` is 1 is one accept, so a two-cycle pulse is two accepts.
 Let m be the crossing whose result the result register holds in the cycle in
-which ``l1a`` is registered. The event then holds the results of crossings
-m - L to m - L + N - 1, in that order, with L = ``ACCEPT_LATENCY`` and
+which the registered ``l1a`` is 1, that is the cycle after the edge that
+samples ``l1a``. The event then holds the results of crossings m - L to
+m - L + N - 1, in that order, with L = ``ACCEPT_LATENCY`` and
 N = ``EVENT_CROSSINGS``. The row is latched when the accept is registered, so
 time spent waiting never moves it.
 
@@ -722,7 +723,10 @@ queue or memory. Where the order is free, every listed outcome is correct.
    * - ``rx_rst_n[0]`` while a payload is pending
      - The payload is applied whole or lost whole, never in part.
    * - An accept soon after ``rst_n`` is released
-     - Taken. Records of crossings whose results were not yet written since
-       the release have undefined contents, while the header is exact.
+     - An accept registered at one of the first nine edges after the core
+       leaves reset may be dropped and counted, because the link side is
+       still leaving reset. A later accept is taken. Records of crossings
+       whose results were not yet written since the release have undefined
+       contents, while the header is exact.
    * - ``l1a`` and ``bc0`` in one cycle
      - Independent. The accept uses the result register as it stands.

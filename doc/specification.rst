@@ -420,11 +420,12 @@ phases and skews, and sign-off runs the testbench on the netlist as well.
 Accept latency
 --------------
 
-An accept names the crossings whose results were loaded L and fewer crossings
-before the current one (L = ``ACCEPT_LATENCY``), N crossings in all
-(N = ``EVENT_CROSSINGS``, at most 4). The last of them was loaded L - N + 1
-crossings ago, so with L >= 4 every record of the event is already in the
-pipeline memory when the accept arrives. That sets the lower bound of 4.
+An accept names N crossings (N = ``EVENT_CROSSINGS``, at most 4), the first
+of them L crossings (L = ``ACCEPT_LATENCY``) before the crossing m that the
+interface description defines under Accepts. The last of them was loaded
+L - N + 1 crossings before m, so with L >= 4 every record of the event is
+already in the pipeline memory when the accept arrives. That sets the lower
+bound of 4.
 
 A row of the pipeline memory is overwritten 512 crossings after it was
 written. An accept that finds three others queued and one being copied waits
