@@ -445,12 +445,13 @@ Registers
      - ``ACCEPT_LATENCY``
      - [8:0]
      - 100
-     - Crossings. Writes outside 4 to 480 are ignored.
+     - Crossings. Writes whose 32-bit data lies outside 4 to 480 are
+       ignored.
    * - 0x03
      - ``EVENT_CROSSINGS``
      - [2:0]
      - 1
-     - Writes outside 1 to 4 are ignored.
+     - Writes whose 32-bit data lies outside 1 to 4 are ignored.
    * - 0x04
      - ``ETA_MASK``
      - [7:0]

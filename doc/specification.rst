@@ -434,7 +434,8 @@ one word a core cycle. With its own copy that is 45 core cycles, about 23
 crossings, before its last row has been read. A few more cycles go to the
 SRAM read and a read-back record that may be in progress. An upper bound of
 480 leaves 32 crossings (64 cycles) against that, so rows are never
-overwritten before they are copied. Writes outside 4 to 480 are ignored.
+overwritten before they are copied. The interface description gives, under
+Registers, which writes the register ignores.
 
 Derandomizer and link
 ---------------------
