@@ -683,10 +683,12 @@ queue or memory. Where the order is free, every listed outcome is correct.
      - The order is free. Either value is returned.
    * - A configuration write while crossings are in the datapath
      - The gate allows it only when every crossing in flight lies in the
-       abort gap. Results of abort-gap crossings may use the old or the new
-       settings, except that a write of ``ELEMENT_MASK_p`` first masks the
-       crossing that Element masks gives. Crossings 0 to 3443 never see a
-       change.
+       abort gap. Each setting that a result of an abort-gap crossing uses
+       may be old or new, so one result can mix them. The cos and sin of one
+       ``COEFF_p`` count as two settings, and ``res_ex`` can use the old
+       ``ETA_MASK`` while ``res_et`` and ``res_ey`` use the new one. The
+       exception is ``ELEMENT_MASK_p``, whose write first masks the crossing
+       that Element masks gives. Crossings 0 to 3443 never see a change.
    * - A write of ``ACCEPT_LATENCY`` with accepts queued
      - Queued accepts keep the rows latched at their arrival.
    * - A write of ``EVENT_CROSSINGS`` with accepts queued
