@@ -419,6 +419,11 @@ The counter starts just ahead of the gate, so at the reset value of
 ``READ_DELAY`` a freshly reset block takes a configuration within about 30
 cycles.
 
+With no payload pending and the gate open, a payload is taken within six core
+cycles after lane 0 writes its word B. While the gate is open, frames sent at
+least nine crossings apart are all taken, and a closer frame can be discarded
+(see Contention).
+
 Registers
 ---------
 
