@@ -186,8 +186,10 @@ While locked, the receiver takes words as pairs (A, B) and writes every pair
 to its buffer. Word A is written as received. Word B is written with its CRC
 field replaced by status bits: B[64] is 1 if the CRC is correct, B[65] is 1 if
 A[71] = 1 and B[71] = 0, and B[70:66] is 0. A pair with either status bit 0 is
-bad. After four consecutive bad pairs the receiver returns to hunting, and the
-fourth bad pair is the last one written. A good pair clears the count.
+bad, and a good pair clears the count of bad pairs. After four consecutive bad
+pairs the receiver returns to hunting, and the fourth bad pair is the last one
+written. Hunting starts at the second word of the fourth bad pair, which can be
+the first word of a good pair.
 
 Alignment and masking
 =====================
