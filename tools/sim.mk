@@ -9,3 +9,6 @@ SCAN_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_shift_tb
 RESET_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top reset_x_tb
 CAPTURE_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --top scan_capture_tb
 RESET_LATENCY_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top reset_latency_tb
+
+# Lane fault cases, one run a buffer depth, given as the call's argument
+LANE_FAULTS_SIM = $(SIM_TOOL) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top lane_faults_tb -G DEPTH=$(1)
