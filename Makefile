@@ -356,3 +356,4 @@ include release.mk
 include latency.mk
 include wire_rc.mk
 include formal.mk
+include lane_faults.mk
