@@ -199,7 +199,7 @@ the core keeps a read pointer (even, modulo 2D, where D = ``BUFFER_DEPTH``)
 that advances by 2 every crossing.
 
 A read frame is present if the lane's synchronized write pointer, as seen at
-the read of word A, is between 2 and D - 1 words ahead of the read pointer
+the read of word A, is between 2 and D - 2 words ahead of the read pointer
 (modulo 2D). A frame of crossing n passes its checks if it is present,
 A[71] = 1, the written status bits of B are both 1, A[68:64] = n mod 32 and
 A[70] is 1 exactly when n = 0.
@@ -211,9 +211,13 @@ A[70] is 1 exactly when n = 0.
 * A masked lane contributes zero towers.
 
 At the read of crossing 0 every lane searches its buffer. A candidate is an
-even pointer value q that is between 2 and D - 1 words behind the
+even pointer value q that is between 2 and D - 2 words behind the
 synchronized write pointer, whose slot holds a word with bit 71 = 1, bit 70 =
-1 and bits 68:64 = 0, and whose next slot has both status bits 1. Where two
+1 and bits 68:64 = 0, and whose next slot has both status bits 1. A frame
+written before a stop of the lane is never a candidate. A stop is a crossing
+in which the synchronized write pointer does not move from one read of word A
+to the next (a stopped ``rx_clk``, or a receiver that is hunting), and q must
+lie within the words that the pointer has advanced since the last stop. Where two
 candidates are found, which of them is taken is not specified; with the lanes
 inside the skew window there is only one. If a
 candidate is found, the lane is aligned from crossing 1 on and reads crossing 1
@@ -222,7 +226,8 @@ A lane reset (and the block reset) clears the marker and status bits of every
 buffer word, so the search never takes a word written before the reset, or
 left from power-up, for a frame. Crossing 0 itself is never un-masked by the search, so a lane that was not
 aligned before it stays masked in crossing 0. An aligned lane whose own
-crossing-0 read passed its checks stays aligned.
+crossing-0 read passed its checks stays aligned, unless the lane stopped after
+that frame was written.
 
 The following also affect alignment.
 
@@ -231,8 +236,9 @@ The following also affect alignment.
 * Any write to ``READ_DELAY``, even of the same value, makes every lane not
   aligned. The lanes realign at the next crossing 0.
 * A lane whose clock stops runs out of present frames and is masked. Frames
-  written before the stop are still used. The lane stays masked until a
-  crossing-0 search succeeds after the clock restarts.
+  written before the stop are still used while they are present, but the
+  search never takes one, so the lane stays masked until a crossing-0 search
+  finds a frame written after the clock restarts.
 * A frame with A[69] = 1 (configuration frame) is checked like any other frame
   but contributes zero towers.
 * A lane with its ``LANE_ENABLE`` bit at 0 contributes zero towers and sets no
@@ -385,8 +391,9 @@ Configuration
 Packets
 -------
 
-A configuration frame is a frame on lane 0, taken while lane 0's receiver is
-locked, with A[69] = 1 and a correct CRC. It is decoded in the receiver
+A configuration frame is a good pair on lane 0 with A[69] = 1, taken while
+lane 0's receiver is locked. A pair with a framing error is therefore never a
+configuration frame, whatever its CRC. It is decoded in the receiver
 whether or not lane 0 is aligned. Its payload is {A[63:0], B[63:0]} and holds
 two commands, A[63:0] first.
 

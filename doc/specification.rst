@@ -393,14 +393,33 @@ If the pointer flight reached its 6.0 ns constraint, depth 7 would still
 absorb about 30 ns. Skew counts at the buffer registers, so differences in
 ``rx_clk`` insertion delay between lanes add to the skew at the pins.
 
-Inside the window, the synchronized occupancy seen at the read of word A lies
-between 2 and D - 1 words, which is the presence rule of the aligner. A lane
-that drifts past the early edge of the window is caught either by that rule or
-by the frame checks, because its slot then holds a B word (D odd) or the word
-A of a later crossing (D even). A stopped lane clock leaves the synchronized
-pointer still, so the occupancy falls below 2 within D / 2 crossings and the
-lane is masked. Frames written before the stop are still read, because they
-are the right crossings.
+The first synchronizer stage samples the pointer at S\ :sub:`n` - 2T, so the
+occupancy seen at S\ :sub:`n` counts the words from word A of frame n on that
+were written by S\ :sub:`n` - 2T - d. At the early edge the last of them is
+the word D - 3 after A, so inside the window the occupancy lies between 2 and
+D - 2 words. That band is the presence rule of the aligner and the range of
+the crossing-0 search. A lane that drifts past the early edge of the window is
+caught either by that rule or by the frame checks, because its slot then holds
+a B word (D odd) or the word A of a later crossing (D even).
+
+The slots repeat every D words while the pointer counts modulo 2D, so pointer
+q names the same slot as q + D. Take a lane later than the window, whose
+crossing-0 word A (pointer p) is written shortly before the search. Its own
+occupancy is negative, -1 if p was written between d and T + d before
+S\ :sub:`n` and -2 if within d. For even D the pointer q = p - D is even, holds
+p's word in its slot, and has an occupancy D higher, D - 1 or D - 2. A band
+that reached D - 1 would align such a lane and read each of its words before
+the synchronizer showed it written. With the band ending at D - 2, such a frame is taken only when p is written within d of
+S\ :sub:`n`, where the read itself races the write, as at the window's
+edges.
+
+A stopped lane clock leaves the synchronized pointer still, so the occupancy
+falls below 2 within D / 2 crossings and the lane is masked. Frames written
+before the stop are still read while they are present, because they are the
+right crossings. The search, however, counts the words written since the
+pointer last stood still for a crossing, and takes no candidate older than
+that, so a frame from before the stop, which can be an orbit old, never aligns
+the lane again.
 
 Counted from the core's crossing counter, the ``rx_clk`` edge that launches
 lane i's word A of crossing n, as seen at the lane's registers, must fall
