@@ -51,6 +51,7 @@ RESET_CHECK = { $(RESET_RUN) --label rtl $(RTL_FILES); status=$$?; \
 
 # the final netlist against the RTL, through the stitched netlist
 FINAL_EQUIV_CHECK = $(MAKE) --no-print-directory final-equiv
+LANE_FAULTS_CHECK = $(MAKE) --no-print-directory lane-faults
 
 UTILIZATION_CHECK = python3 scripts/check_utilization.py --def $(UTILIZATION_DEF) --settings flow/settings.tcl \
 	--lef $(TECH_LEF) --lef $(SC_LEF) --lef $(MACRO_LEF) --low $(UTILIZATION_LOW) --high $(UTILIZATION_HIGH)
@@ -94,6 +95,7 @@ signoff-own: $(MACRO_LEF) $(SRAM_LIB)
 	$(call own_check,exceptions,EXCEPTIONS_CHECK); \
 	$(call own_check,final-equiv,FINAL_EQUIV_CHECK); \
 	$(call own_check,late-release,LATE_RELEASE_CHECK); \
+	$(call own_check,lane-faults,LANE_FAULTS_CHECK); \
 	$(call own_check,latency,LATENCY_CHECK); \
 	$(call own_check,reset,RESET_CHECK); \
 	$(call own_check,utilization,UTILIZATION_CHECK); \
