@@ -37,7 +37,7 @@ means that all that fails stands on the pending list in ``signoff/``.
    * - ``make signoff``
      - The whole flow, the hand-off, the clock and Gray-bus reports, the project's own checks and the whole ``signoff`` run (``SIGNOFF_OPTIONS=--record`` renews ``runs/signoff.csv``)
    * - ``make signoff-own``
-     - Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the gate-level latency simulation, the four-state reset check and utilization
+     - Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the lane fault cases, the gate-level latency simulation, the four-state reset check and utilization
    * - ``make equiv-release``
      - The netlist of the current RTL against release 1.3's RTL, clock gates read as enables, in steps that must all be proved, the window unit among them (record Equivalence of release 1.4 with release 1.3)
    * - ``make equiv-window``
