@@ -4,10 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(REPORT_CORNER)
 set parasitics [load_report_corner]
 
-# The budgets are for the tree itself, so time it without the on-chip variation derates.
-set_timing_derate -early -cell_delay -net_delay 1.0
-set_timing_derate -late -cell_delay -net_delay 1.0
-
 set block [ord::get_db_block]
 set failures {}
 proc fail {message} {
@@ -41,9 +37,89 @@ proc clock_port {clock} {
     return [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
 }
 
-puts "Clock report: corner $corner, $parasitics, derates 1.0"
+# latency of a sink's own edge under the early derates
+proc early_latency {iterm half_period} {
+    set transition [expr {[[$iterm getMTerm] getName] eq "CLK_N" ? "fall" : "rise"}]
+    set arrival [get_property [timing_pin $iterm] arrival_min_$transition]
+    if {$arrival >= $half_period} {
+        set arrival [expr {$arrival - $half_period}]
+    }
+    return $arrival
+}
+
+# Walk from a sink up to the clock port and list the output pins that drive its path, nearest first.
+proc clock_path {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    while {1} {
+        set inst ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set inst [$pin getInst]
+                lappend drivers [sink_name $pin]
+            }
+        }
+        if {$inst eq ""} {
+            return $drivers
+        }
+        set master [[$inst getMaster] getName]
+        set net ""
+        foreach pin [$inst getITerms] {
+            set name [[$pin getMTerm] getName]
+            if {[string match *dlclkp* $master]} {
+                set wanted [expr {$name eq "CLK"}]
+            } elseif {[string match *__mux2_* $master]} {
+                set wanted [expr {$name eq "A0"}]
+            } else {
+                set wanted [$pin isInputSignal]
+            }
+            if {$wanted} {
+                set net [$pin getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return $drivers
+        }
+    }
+}
+
+# The late and early arrivals of one source edge differ by the derates on the path up to the pin. Take the
+# smaller of the two edges' spreads, so that the pessimism removed is never more than either edge carries.
+proc common_pessimism {pin_name} {
+    set pin [get_pins $pin_name]
+    set spreads {}
+    foreach transition {rise fall} {
+        lappend spreads [expr {[get_property $pin arrival_max_$transition] - [get_property $pin arrival_min_$transition]}]
+    }
+    return [tcl::mathfunc::min {*}$spreads]
+}
+
+# last pin shared by two paths, counted from the port
+proc common_pin {first second} {
+    set shared ""
+    foreach a [lreverse $first] b [lreverse $second] {
+        if {$a ne $b} {
+            break
+        }
+        set shared $a
+    }
+    return $shared
+}
+
+# indices of the count largest (or smallest) values
+proc ranked {values order count} {
+    set pairs {}
+    for {set index 0} {$index < [llength $values]} {incr index} {
+        lappend pairs [list $index [lindex $values $index]]
+    }
+    return [lmap pair [lrange [lsort -real $order -index 1 $pairs] 0 [expr {$count - 1}]] {lindex $pair 0}]
+}
+
+puts "Clock report: corner $corner, $parasitics, derates of the constraints"
 
 # every clock of the functional mode
+# Skew pairs the latest late arrival with the earliest early one, less the pessimism of the path that the
+# two sinks share, over the 64 latest and 64 earliest sinks.
 foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
     set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
     set port [clock_port $clock]
@@ -53,11 +129,32 @@ foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
         continue
     }
     set latencies [lmap iterm $sinks {sink_latency $iterm $half}]
+    set early_latencies [lmap iterm $sinks {early_latency $iterm $half}]
     set latest [tcl::mathfunc::max {*}$latencies]
-    set earliest [tcl::mathfunc::min {*}$latencies]
+    set earliest [tcl::mathfunc::min {*}$early_latencies]
     set late_sink [sink_name [lindex $sinks [extreme $latencies >]]]
-    set early_sink [sink_name [lindex $sinks [extreme $latencies <]]]
-    set skew [expr {$latest - $earliest}]
+    set skew -1e9
+    set paths [dict create]
+    set late_ranked [ranked $latencies -decreasing 64]
+    set early_ranked [ranked $early_latencies -increasing 64]
+    foreach index [lsort -unique -integer [concat $late_ranked $early_ranked]] {
+        dict set paths $index [clock_path [lindex $sinks $index]]
+    }
+    foreach late $late_ranked {
+        foreach early $early_ranked {
+            if {$late == $early} {
+                continue
+            }
+            set shared [common_pin [dict get $paths $late] [dict get $paths $early]]
+            set removed [expr {$shared eq "" ? 0.0 : [common_pessimism $shared]}]
+            set pair [expr {[lindex $latencies $late] - [lindex $early_latencies $early] - $removed}]
+            if {$pair > $skew} {
+                set skew $pair
+                set skew_pair [list [sink_name [lindex $sinks $late]] [sink_name [lindex $sinks $early]] \
+                    [expr {$shared eq "" ? "none" : $shared}] $removed]
+            }
+        }
+    }
     if {$clock eq "core_clk"} {
         set insertion_limit $core_insertion_limit
         set skew_limit $core_skew_limit
@@ -67,7 +164,8 @@ foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
     }
     puts [format "Clock %-10s %-4s %5d sinks  insertion %6.3f ns (limit %.1f)  earliest %6.3f ns  skew %6.3f ns (limit %.1f)" \
         $clock $corner [llength $sinks] $latest $insertion_limit $earliest $skew $skew_limit]
-    puts "Clock $clock $corner latest $late_sink, earliest $early_sink"
+    puts [format "Clock %s %s latest %s, skew pair %s late, %s early, shared to %s (%.3f ns removed)" \
+        $clock $corner $late_sink {*}$skew_pair]
     if {$latest > $insertion_limit} {
         fail [format "%s (%s): insertion delay %.3f ns over %.1f ns" $clock $corner $latest $insertion_limit]
     }
@@ -77,6 +175,11 @@ foreach clock [lsort -dictionary [lmap clk [all_clocks] {get_full_name $clk}]] {
 }
 
 # core trunk, segment by segment
+# The segment budgets of the tree's derivation are nominal delays, so time the segments without the derates.
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
+puts "Clock report: segments without derates"
+
 proc input_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
