@@ -246,6 +246,11 @@ package jep_tb_pkg;
     logic [127:0] config_payload;
     bit aligned;
     int rptr;
+    int fresh [$];
+    longint fresh_seen [$];
+    int stale_rejected;
+    int lock_losses;
+    int misframed_configs;
 
     function new(int lane_index, int variant_index);
       lane = lane_index;
@@ -268,6 +273,8 @@ package jep_tb_pkg;
       other.slot_count = slot_count;
       other.aligned = aligned;
       other.rptr = rptr;
+      other.fresh = fresh;
+      other.fresh_seen = fresh_seen;
       return other;
     endfunction
 
@@ -284,6 +291,10 @@ package jep_tb_pkg;
       pipe_valid[0] = 0;
       pipe_valid[1] = 0;
       config_hit = 0;
+      fresh.delete();
+      fresh_seen.delete();
+      fresh.push_back(0);
+      fresh_seen.push_back(0);
     endfunction
 
     function void release_rx(int delay);
@@ -342,11 +353,13 @@ package jep_tb_pkg;
           config_hit = 1;
           config_payload = {word_a[63:0], word[63:0]};
         end
+        if (word_a[69] && crc_ok && !frame_ok) misframed_configs++;
         if (crc_ok && frame_ok) bad_count = 0;
         else begin
           bad_count++;
           if (bad_count == 4) begin
             locked = 0;
+            lock_losses++;
             // one variant keeps the last pair as hunt history
             if (variant == 1) begin
               window[0] = word_a;
@@ -395,7 +408,7 @@ package jep_tb_pkg;
     static function bit present(longint w, int p);
       int avail;
       avail = int'((w + 14 - longint'(p)) % 14);
-      return avail >= 2 && avail <= 6;
+      return avail >= 2 && avail <= 5;
     endfunction
 
     // frame check at rptr with word A as of t_a and word B as of t_b
@@ -413,18 +426,47 @@ package jep_tb_pkg;
       return 2;
     endfunction
 
+    // Update the fresh count with the pointer sampled at this read of word A, once for each earlier sampling choice
+    // and each of this read's two samples. Each state keeps the count and the sample that it was taken from.
+    function void track_fresh(longint w_early, longint w_late);
+      int next_fresh [$];
+      longint next_seen [$];
+      longint samples [2];
+      longint moved;
+      int count;
+      bit known;
+      samples = '{w_early, w_late};
+      foreach (fresh[k])
+        for (int j = 0; j < 2; j++) begin
+          moved = samples[j] - fresh_seen[k];
+          if (moved == 0) count = 0;
+          else if (longint'(fresh[k]) + moved >= 5) count = 5;
+          else count = fresh[k] + int'(moved);
+          known = 0;
+          foreach (next_fresh[m])
+            if (next_fresh[m] == count && next_seen[m] == samples[j]) known = 1;
+          if (!known) begin
+            next_fresh.push_back(count);
+            next_seen.push_back(samples[j]);
+          end
+        end
+      fresh = next_fresh;
+      fresh_seen = next_seen;
+    endfunction
+
     // read of crossing n at edge time s_time; status 0 used, 1 not aligned, 2 failed
     function void read(int n, realtime s_time, realtime period, output int status,
                        output logic [127:0] towers, output bit ambiguous);
       longint w_early, w_late;
       logic [127:0] towers_early, towers_late;
       int status_early, status_late;
-      int found, found_late;
+      int found, other;
       ambiguous = 0;
       towers = '0;
       // the first synchronizer stage samples at S - 2T, with about 1 ns of setup before it
       w_early = count_by(s_time - 2.0 * period - 1.0);
       w_late = count_by(s_time - 2.0 * period + 0.1);
+      track_fresh(w_early, w_late);
       if (!aligned) status = 1;
       else begin
         if (present(w_early, rptr) != present(w_late, rptr)) ambiguous = 1;
@@ -439,25 +481,31 @@ package jep_tb_pkg;
         if (status == 2) aligned = 0;
         rptr = (rptr + 2) % 14;
       end
+
+      // The search alone decides the alignment from crossing 1 on. Every fresh count and sample that the
+      // synchronizer may have given, with the buffer just before and after the edge, must agree.
       if (n == 0) begin
-        found = search(w_early, s_time - 0.3, period);
-        found_late = search(w_late, s_time + 0.3, period);
-        if (found != found_late || found != search(w_early, s_time + 0.3, period)
-            || found != search(w_late, s_time - 0.3, period) || found == -2) ambiguous = 1;
-        if (found >= 0) begin
-          aligned = 1;
-          rptr = (found + 2) % 14;
-        end
+        found = search(fresh_seen[0], s_time - 0.3, period, fresh[0]);
+        foreach (fresh[k])
+          for (int j = 0; j < 2; j++) begin
+            other = search(fresh_seen[k], s_time + (j == 0 ? -0.3 : 0.3), period, fresh[k]);
+            if (other != found) ambiguous = 1;
+          end
+        if (found == -2) ambiguous = 1;
+        if (found != search(fresh_seen[0], s_time - 0.3, period, 5)) stale_rejected++;
+        aligned = found >= 0;
+        if (found >= 0) rptr = (found + 2) % 14;
       end
     endfunction
 
-    function int search(longint w, realtime t, realtime period);
+    // Candidates lie 2 to 5 words behind the synchronized pointer and no further back than its fresh count.
+    function int search(longint w, realtime t, realtime period, int fresh_count);
       int q, result, hits;
       logic [71:0] a_word, b_word, b_late;
       bit a_valid, b_valid, bl_valid;
       result = -1;
       hits = 0;
-      for (int avail = 2; avail <= 6; avail++) begin
+      for (int avail = 2; avail <= 5 && avail <= fresh_count; avail++) begin
         q = int'((w + 14 - longint'(avail)) % 14);
         if (q % 2 != 0) continue;
         slot_at(q % 7, t, a_word, a_valid);
