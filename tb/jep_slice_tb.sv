@@ -108,6 +108,8 @@ module jep_slice_tb;
     realtime sparse_from [LANES];
     int      sparse_first [LANES];
     bit      rx_stop [LANES];
+    int      stop_index [LANES];
+    int      launched [LANES][2];
     bit      ro_stop;
     int      energy_mode;
     bit      gap_energy;
@@ -484,7 +486,7 @@ module jep_slice_tb;
         frame_tag[lane][slot] = n;
     endfunction
 
-    function automatic logic [71:0] lane_word(int lane, realtime now);
+    function automatic logic [71:0] lane_word(int lane, realtime now, output int index);
         real value;
         longint word;
         int n, slot;
@@ -492,6 +494,7 @@ module jep_slice_tb;
                 - real'(rd_plan + 1) + real'(lane_slip[lane]);
         word = longint'($floor(value + 0.5));
         word = ((word % PHASES) + PHASES) % PHASES;
+        index = int'(word);
         n = int'(word / 2);
         slot = n % 16;
         if (word % 2 == 0 || frame_tag[lane][slot] != n) make_frame(lane, n);
@@ -501,11 +504,25 @@ module jep_slice_tb;
     function automatic void lane_rise(int lane, output logic [71:0] word);
         realtime now;
         bit in_reset;
+        int index;
+        longint written;
         now = $realtime;
         in_reset = !rx_rst_n[lane] || !rst_n;
-        word = lane_word(lane, now);
+        word = lane_word(lane, now, index);
+        written = lane_model[lane][0].write_count;
         for (int v = 0; v < 2; v++)
             if (!in_reset) lane_model[lane][v].rise(now, word);
+
+        // The word launched two edges ago is written at this one. Stop the clock once the planned word is written.
+        if (stop_index[lane] >= 0 && launched[lane][1] == stop_index[lane] && lane_model[lane][0].write_count != written) begin
+            rx_stop[lane] = 1;
+            stop_index[lane] = -1;
+            note($sformatf("lane %0d clock stopped after it wrote word %s of crossing %0d", lane,
+                           launched[lane][1] % 2 == 0 ? "A" : "B", launched[lane][1] / 2));
+        end
+        launched[lane][1] = launched[lane][0];
+        launched[lane][0] = index;
+
         if (lane == 0 && !in_reset) begin
             if (lane_model[0][0].config_hit != lane_model[0][1].config_hit)
                 ambiguous("configuration frame taken by one lane 0 variant only");
@@ -1640,14 +1657,22 @@ module jep_slice_tb;
 
     task automatic test_stopped_clock();
         logic [63:0] cmds [$];
-        energy_mode = 4;
+        energy_mode = 1;
+        lane_offset[2] = 7.25 * period;
         lane_offset[9] = 7.0 * period + 0.05;
         lane_jitter[9] = 0.03;
         cmds.push_back(cmd_write(8'h08, 32'd60));
         start(16, cmds);
+
+        // Lane 2 stops with its crossing-0 frame 4 words behind its pointer and stays stopped into the next orbit.
+        stop_index[2] = 3;
         wait_crossing(2);
         note("bc0 stopped, the counter wraps by itself");
         bc0_enable = 0;
+
+        // keep random towers in every frame up to crossing 3, so that lane 2's stale frames carry data
+        wait_crossing(8);
+        energy_mode = 4;
         wait_crossing(400);
         note("lane 3 clock stopped");
         rx_stop[3] = 1;
@@ -1660,11 +1685,55 @@ module jep_slice_tb;
         repeat (40) @(negedge core_clk);
         rx_stop[6] = 1'b0;
         wait_crossing(1000);
-        expect_aligned(11'h7FF & ~11'h048, "stopped lanes");
+        expect_aligned(11'h7FF & ~11'h04C, "stopped lanes");
         wait_crossing(3400);
+
+        // Phase 19 follows the model's crossing-0 search and comes before its read of crossing 1.
+        wait_phase(19);
+        expect_aligned(11'h7FB, "lane 2 stopped over the crossing 0");
+        wait_crossing(20);
+        note("lane 2 clock restarted");
+        rx_stop[2] = 0;
         wait_crossing(40);
-        expect_aligned(11'h7FF, "after the next crossing 0");
-        wait_crossing(100);
+        expect_aligned(11'h7FB, "lane 2 restarted, before its next search");
+        early_bc0();
+        wait_phase(19);
+        expect_aligned(11'h7FF, "lane 2 at the search after its restart");
+        stale_rounds();
+    endtask
+
+    // Lane 2 stops after word A or B of crossing 0, B of crossing 1 or 2, or B of crossing 3563, and restarts at phase
+    // 9 to 17 of the next orbit, from 6 words before the pointer sample of its crossing-0 read to just after the read.
+    // Words from before the stop lie behind the fresh ones at that search, which may take a frame only if it was
+    // written after the restart. A third orbit realigns the lane. Each orbit is cut short by an early bc0.
+    task automatic stale_rounds();
+        int stops [5];
+        int rejected;
+        realtime restart_time;
+        stops = '{0, 1, 3, 5, 7127};
+        rejected = lane_model[2][0].stale_rejected;
+        note("lane 2 stopped around crossing 0 and restarted just before the next search");
+        for (int k = 0; k < 5; k++)
+            for (int phase = 9; phase <= 17; phase++) begin
+                stop_index[2] = stops[k];
+                early_bc0();
+                wait_phase(19);
+                early_bc0();
+                wait_phase(phase);
+                rx_stop[2] = 0;
+                restart_time = $realtime;
+                note($sformatf("lane 2 clock restarted at phase %0d", phase));
+                wait_phase(19);
+                if (lane_model[2][0].found_written >= 0.0 && lane_model[2][0].found_written < restart_time)
+                    fail($sformatf("lane 2 stopped after word %0d, restarted at phase %0d: the search took a frame written before the restart",
+                                   stops[k], phase));
+                if (phase >= 15) expect_aligned(11'h7FB, $sformatf("lane 2 restarted after its pointer sample, stop after word %0d", stops[k]));
+                early_bc0();
+                wait_phase(19);
+                expect_aligned(11'h7FF, $sformatf("lane 2 after its restart at phase %0d, stop after word %0d", phase, stops[k]));
+            end
+        note($sformatf("%0d searches of lane 2 turned down a frame for its fresh count", lane_model[2][0].stale_rejected - rejected));
+        if (lane_model[2][0].stale_rejected == rejected) fail("no search of lane 2 met a frame from before its stop");
     endtask
 
     task automatic test_derand();
@@ -2460,6 +2529,8 @@ module jep_slice_tb;
             sparse_from[i] = 0.0;
             sparse_first[i] = -1;
             rx_stop[i] = 0;
+            stop_index[i] = -1;
+            launched[i] = '{-1, -1};
             lane_reset_end[i] = 0;
         end
         set_lane_offsets(6.0 * period + 2.0, 9.0 * period - 2.0);

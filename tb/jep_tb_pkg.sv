@@ -249,6 +249,7 @@ package jep_tb_pkg;
     int fresh [$];
     longint fresh_seen [$];
     int stale_rejected;
+    realtime found_written;
     int lock_losses;
     int misframed_configs;
 
@@ -257,6 +258,7 @@ package jep_tb_pkg;
       variant = variant_index;
       aligned = 0;
       rptr = 0;
+      found_written = -1.0;
       reset_rx();
     endfunction
 
@@ -411,6 +413,13 @@ package jep_tb_pkg;
       return avail >= 2 && avail <= 5;
     endfunction
 
+    // time at which the word in slot s as of time t was written
+    function realtime written_at(int s, realtime t);
+      for (int k = 0; k < slot_count[s]; k++)
+        if (slot_time[s][k] <= t) return slot_time[s][k];
+      return -1.0;
+    endfunction
+
     // frame check at rptr with word A as of t_a and word B as of t_b
     function int check_frame(int n, realtime t_a, realtime t_b, output logic [127:0] towers);
       logic [71:0] a_word, b_word;
@@ -494,7 +503,11 @@ package jep_tb_pkg;
         if (found == -2) ambiguous = 1;
         if (found != search(fresh_seen[0], s_time - 0.3, period, 5)) stale_rejected++;
         aligned = found >= 0;
-        if (found >= 0) rptr = (found + 2) % 14;
+        found_written = -1.0;
+        if (found >= 0) begin
+          rptr = (found + 2) % 14;
+          found_written = written_at(found % 7, s_time - 0.3);
+        end
       end
     endfunction
 
