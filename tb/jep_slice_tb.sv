@@ -110,6 +110,8 @@ module jep_slice_tb;
     bit      rx_stop [LANES];
     int      stop_index [LANES];
     int      launched [LANES][2];
+    int      slip_index [LANES];
+    logic [143:0] planned_frame [int];
     bit      ro_stop;
     int      energy_mode;
     bit      gap_energy;
@@ -457,6 +459,12 @@ module jep_slice_tb;
         label = (n + lane_label_offset[lane]) % ORBIT;
         slot = n % 16;
         cfg_flag = 0;
+        if (planned_frame.exists(lane * ORBIT + n)) begin
+            {frame_a[lane][slot], frame_b[lane][slot]} = planned_frame[lane * ORBIT + n];
+            frame_tag[lane][slot] = n;
+            planned_frame.delete(lane * ORBIT + n);
+            return;
+        end
         if (lane == config_lane && config_out.size() > 0) begin
             t = config_out.pop_front();
             t = {t[63:0], t[127:64]};
@@ -523,6 +531,11 @@ module jep_slice_tb;
         launched[lane][1] = launched[lane][0];
         launched[lane][0] = index;
 
+        // send the planned word once more
+        if (index == slip_index[lane]) begin
+            lane_slip[lane]--;
+            slip_index[lane] = -1;
+        end
         if (lane == 0 && !in_reset) begin
             if (lane_model[0][0].config_hit != lane_model[0][1].config_hit)
                 ambiguous("configuration frame taken by one lane 0 variant only");
@@ -1466,6 +1479,7 @@ module jep_slice_tb;
         wait_crossing(300);
         expect_aligned(11'h7FF & ~11'h2B8 & ~11'h050, "after the faults");
         framing_release();
+        slipped_lane0();
     endtask
 
     // Lanes 1 to 10 send good frames up to the pair that holds the second word their receivers can take at the
@@ -1499,6 +1513,71 @@ module jep_slice_tb;
         wait_crossing(20);
         expect_aligned(11'h7FF, "every lane at the next crossing 0");
         wait_crossing(40);
+    endtask
+
+    // Frames n + 1 and n + 2 of lane 0 for a one-word slip after word B of crossing n. The receiver, one word late,
+    // takes B of n + 1 and A of n + 2 for a pair. Bit 69 of its first word is set and its payload is the two
+    // commands, and the last seven bits of the second word give it a correct CRC, in place of their write data.
+    function automatic void plan_slip(int n, logic [63:0] first, logic [63:0] second);
+        logic [71:0] a1, b1, a2, b2;
+        logic [6:0] crc;
+        a1 = {1'b1, 2'b00, 5'(n + 1), 64'd0};
+        b1 = {1'b0, 7'd0, first};
+
+        // raise tower eta 0 of frame n + 1 until bit 5 of its CRC, which is B[69], is 1
+        crc = crc7(a1, b1);
+        while (!crc[5]) begin
+            a1[63:0] = a1[63:0] + 64'd1;
+            crc = crc7(a1, b1);
+        end
+        b1[70:64] = crc;
+
+        a2 = {1'b1, 2'b00, 5'(n + 2), second[63:7], 7'd0};
+        for (int k = 1; k < 128 && crc7(b1, a2) != a2[70:64]; k++) a2[6:0] = 7'(k);
+        b2 = {1'b0, 7'd0, 64'd0};
+        b2[70:64] = crc7(a2, b2);
+        planned_frame[n + 1] = {a1, b1};
+        planned_frame[n + 2] = {a2, b2};
+        slip_index[0] = 2 * n + 1;
+        note($sformatf("lane 0 to send word B of crossing %0d twice, misframed pair %018h %018h", n, b1, a2));
+    endfunction
+
+    // frame n of lane 0 with bit 69 set, a framing error and a correct CRC
+    function automatic void plan_framing_error(int n, bit head, bit tail, logic [63:0] first, logic [63:0] second);
+        logic [71:0] a, b;
+        a = {head, 2'b01, 5'(n), first};
+        b = {tail, 7'd0, second};
+        b[70:64] = crc7(a, b);
+        planned_frame[n] = {a, b};
+    endfunction
+
+    // Lane 0 is locked and sends data frames in the abort gap. Two one-word slips make misframed pairs that a
+    // decoder without the framing check would run as a read-back of ID and a write of ETA_MASK, and two frames with
+    // a framing error carry commands as well. No command may run, so ETA_MASK reads back its written value.
+    task automatic slipped_lane0();
+        int losses, misframed;
+        note("one-word slips of lane 0 in the abort gap");
+        lane_offset[0] = 8.3 * period;
+        start(16, '{cmd_write(8'h04, 32'h0000_007E)});
+        losses = lane_model[0][0].lock_losses;
+        misframed = lane_model[0][0].misframed_configs;
+        plan_slip(3476, cmd_read(8'h21, 16'h5A5A), cmd_read(8'h21, 16'h5A5B));
+        wait_crossing(3490);
+        plan_slip(3494, cmd_write(8'h04, 32'h0000_0081), cmd_read(8'h04, 16'h5A5C));
+        wait_crossing(3508);
+        configure('{cmd_read(8'h04, 16'h0404), 64'd0});
+
+        note("frames with word A bit 71 at 0 and word B bit 71 at 1, each with a correct CRC and bit 69 set");
+        plan_framing_error(3528, 1'b0, 1'b0, cmd_read(8'h21, 16'h7100), cmd_write(8'h04, 32'h0000_0042));
+        plan_framing_error(3534, 1'b1, 1'b1, cmd_write(8'h04, 32'h0000_0024), cmd_read(8'h04, 16'h7B01));
+        wait_crossing(3546);
+        configure('{cmd_read(8'h04, 16'h0405), 64'd0});
+        note($sformatf("lane 0 lost lock %0d times, %0d pairs with a correct CRC, bit 69 and a framing error",
+                       lane_model[0][0].lock_losses - losses, lane_model[0][0].misframed_configs - misframed));
+        if (lane_model[0][0].lock_losses - losses != 2 || lane_model[0][0].misframed_configs - misframed < 4)
+            fail("lane 0 slips or framing errors not taken as planned");
+        wait_crossing(30);
+        expect_aligned(11'h7FF, "lane 0 at the crossing 0 after its slips");
     endtask
 
     task automatic test_config_deposit();
@@ -2530,6 +2609,7 @@ module jep_slice_tb;
             sparse_first[i] = -1;
             rx_stop[i] = 0;
             stop_index[i] = -1;
+            slip_index[i] = -1;
             launched[i] = '{-1, -1};
             lane_reset_end[i] = 0;
         end
