@@ -525,8 +525,6 @@ module jep_slice_tb;
         if (stop_index[lane] >= 0 && launched[lane][1] == stop_index[lane] && lane_model[lane][0].write_count != written) begin
             rx_stop[lane] = 1;
             stop_index[lane] = -1;
-            note($sformatf("lane %0d clock stopped after it wrote word %s of crossing %0d", lane,
-                           launched[lane][1] % 2 == 0 ? "A" : "B", launched[lane][1] / 2));
         end
         launched[lane][1] = launched[lane][0];
         launched[lane][0] = index;
@@ -1744,6 +1742,7 @@ module jep_slice_tb;
         start(16, cmds);
 
         // Lane 2 stops with its crossing-0 frame 4 words behind its pointer and stays stopped into the next orbit.
+        note("lane 2 clock to stop after it writes word B of crossing 1");
         stop_index[2] = 3;
         wait_crossing(2);
         note("bc0 stopped, the counter wraps by itself");
@@ -1781,38 +1780,61 @@ module jep_slice_tb;
         stale_rounds();
     endtask
 
-    // Lane 2 stops after word A or B of crossing 0, B of crossing 1 or 2, or B of crossing 3563, and restarts at phase
-    // 9 to 17 of the next orbit, from 6 words before the pointer sample of its crossing-0 read to just after the read.
-    // Words from before the stop lie behind the fresh ones at that search, which may take a frame only if it was
-    // written after the restart. A third orbit realigns the lane. Each orbit is cut short by an early bc0.
+    // Every lane stops after word A or B of crossing 0, B of crossing 1 or 2, or B of crossing 3563, and restarts at
+    // phase 9 to 17 of the next orbit, from 6 words before the pointer sample of its crossing-0 read to just after the
+    // read. Words from before the stop lie behind the fresh ones at that search, which may take a frame only if it
+    // was written after the restart. A third orbit realigns the lanes. Each orbit is cut short by an early bc0, and
+    // the lanes share one phase, so that each receiver meets the same cases. Every lane carries saturated towers, so
+    // that the use of a lane that must be masked shows in res_flags[2].
     task automatic stale_rounds();
         int stops [5];
         int rejected;
         realtime restart_time;
+        logic [10:0] running;
         stops = '{0, 1, 3, 5, 7127};
-        rejected = lane_model[2][0].stale_rejected;
-        note("lane 2 stopped around crossing 0 and restarted just before the next search");
+        note("every lane moved to 7.25 cycles ahead of its read, 4 words behind its pointer");
+        energy_mode = 6;
+        for (int i = 0; i < LANES; i++) begin
+            lane_hot[i] = 1;
+            lane_jitter[i] = 0.0;
+            lane_target[i] = 7.25 * period;
+            lane_drift[i] = 1.0;
+        end
+        wait_cycles(48);
+        early_bc0();
+        wait_phase(19);
+        expect_aligned(11'h7FF, "lanes at one phase");
+        rejected = 0;
+        for (int i = 0; i < LANES; i++) rejected += lane_model[i][0].stale_rejected;
         for (int k = 0; k < 5; k++)
             for (int phase = 9; phase <= 17; phase++) begin
-                stop_index[2] = stops[k];
+                note($sformatf("every lane stopped after word %s of crossing %0d, restarted at phase %0d",
+                               stops[k] % 2 == 0 ? "A" : "B", stops[k] / 2, phase));
+                for (int i = 0; i < LANES; i++) stop_index[i] = stops[k];
                 early_bc0();
                 wait_phase(19);
                 early_bc0();
                 wait_phase(phase);
-                rx_stop[2] = 0;
+                for (int i = 0; i < LANES; i++) running[i] = !rx_stop[i];
+                if (running != 0) fail($sformatf("lanes %03h not stopped as planned", running));
+                for (int i = 0; i < LANES; i++) rx_stop[i] = 0;
                 restart_time = $realtime;
-                note($sformatf("lane 2 clock restarted at phase %0d", phase));
                 wait_phase(19);
-                if (lane_model[2][0].found_written >= 0.0 && lane_model[2][0].found_written < restart_time)
-                    fail($sformatf("lane 2 stopped after word %0d, restarted at phase %0d: the search took a frame written before the restart",
-                                   stops[k], phase));
-                if (phase >= 15) expect_aligned(11'h7FB, $sformatf("lane 2 restarted after its pointer sample, stop after word %0d", stops[k]));
+                for (int i = 0; i < LANES; i++)
+                    if (lane_model[i][0].found_written >= 0.0 && lane_model[i][0].found_written < restart_time)
+                        fail($sformatf("lane %0d: the search took a frame written before the restart", i));
+                if (phase >= 15) expect_aligned(11'h000, "lanes restarted after their pointer sample");
                 early_bc0();
                 wait_phase(19);
-                expect_aligned(11'h7FF, $sformatf("lane 2 after its restart at phase %0d, stop after word %0d", phase, stops[k]));
+                expect_aligned(11'h7FF, "lanes at the search after their restart");
             end
-        note($sformatf("%0d searches of lane 2 turned down a frame for its fresh count", lane_model[2][0].stale_rejected - rejected));
-        if (lane_model[2][0].stale_rejected == rejected) fail("no search of lane 2 met a frame from before its stop");
+        for (int i = 0; i < LANES; i++) begin
+            rejected -= lane_model[i][0].stale_rejected;
+            lane_hot[i] = 0;
+        end
+        energy_mode = 4;
+        note($sformatf("%0d searches turned down a frame for the fresh count", -rejected));
+        if (rejected == 0) fail("no search met a frame from before the stop");
     endtask
 
     task automatic test_derand();
