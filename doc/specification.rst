@@ -1107,7 +1107,10 @@ that the two models are checked against each other.
    * - ``framing``
      - CRC errors, slipped words and zero data, lock and loss. Good pairs
        sent only before the receivers can leave a block reset, which must
-       not lock them.
+       not lock them. One-word slips of lane 0 in the abort gap whose
+       misframed pairs have a correct CRC and bit 69 set in the first word,
+       and frames with a framing error, a correct CRC and bit 69 set. None of
+       them may run a command.
    * - ``config_deposit``
      - A configuration frame beside a deposit in phi row 1. Element masks at
        every class of position on every lane and eta, with their effect on
@@ -1116,7 +1119,12 @@ that the two models are checked against each other.
        lane reset and a ``READ_DELAY`` write, and a lane with all eight mask
        bits set against the same lane disabled.
    * - ``stopped_clock``
-     - One lane clock stopped in mid-traffic and restarted.
+     - Lane clocks stopped in mid-traffic and restarted. A lane stopped
+       over a crossing 0 with its crossing-0 frame still in the buffer, and
+       every lane stopped after each of five words around crossing 0 and
+       restarted at each phase from six words before the pointer sample of
+       the next search to just after it. No search may take a frame written
+       before the stop.
    * - ``derand``
      - Accepts during a copy, queue full, derandomizer full.
    * - ``resets_alone``
