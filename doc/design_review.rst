@@ -53,8 +53,12 @@ First review
        words looked like A words, and a slipped lane 0 pair could pass as a
        configuration frame.
      - Medium
-     - Word B has bit 71 at 0 and a CRC-7 in bits 70 to 64.
-     - ``framing``
+     - Word B has bit 71 at 0 and a CRC-7 in bits 70 to 64, and a
+       configuration frame must be a good pair, its framing included.
+     - ``framing``: one-word slips of lane 0 in the abort gap whose
+       misframed pairs carry a correct CRC and read as a read-back and as
+       a write of ``ETA_MASK``, and frames with A[71] = 0 or B[71] = 1;
+       ``make lane-faults`` case 3 at depths 7 and 8
    * - 5
      - A CRC-good configuration frame entered the map as phi row 0 with up to
        510 per element and disturbed every window at phi 1.
@@ -87,8 +91,12 @@ First review
      - Medium
      - A frame is used only if the synchronized pointer shows it present, so a
        stopped lane runs out of frames and is masked until its next
-       successful crossing-0 search.
-     - ``stopped_clock``
+       successful crossing-0 search, and that search takes no frame written
+       before the stop.
+     - ``stopped_clock``: a lane stopped after word B of crossing 1 over the
+       next crossing 0, and stops around crossing 0 with restarts just before
+       a search, on every lane; ``make lane-faults`` case 2 at depths 7
+       and 8
    * - 9
      - In shift mode a low ``rx_rst_n`` or the core-domain reset registers
        could clear a lane's chain while it was shifting.
