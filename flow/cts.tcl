@@ -597,6 +597,119 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# Walk up from a gate's clock pin, through the leaf buffers that the tree builder added, to its tap.
+proc tap_of {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || [string match clock_tap_* [$driver getName]]} {
+            return [$net getName]
+        }
+        set net [[input_iterm $driver] getNet]
+    }
+}
+# The gates on a gate tap drive from one register to about forty, so the registers behind them spread by up
+# to 0.6 ns. Hold each early gate back at its clock input until its latest register comes within the gate
+# margin of the latest behind its tap: on-chip variation counts every part of the tree that two registers
+# do not share, so the skew at ss has to be small without it.
+set gate_iterms [concat $gate_sinks $macro_gate_sinks]
+set gate_taps [lmap iterm $gate_iterms {tap_of $iterm}]
+for {set round 1} {$round <= $clock_gate_balance_rounds} {incr round} {
+    set latest_behind [lmap iterm $gate_iterms {root_latest [output_net [$iterm getInst]]}]
+    set tap_latest [dict create]
+    foreach tap $gate_taps late $latest_behind {
+        dict set tap_latest $tap [expr {max($late, [dict exists $tap_latest $tap] ? [dict get $tap_latest $tap] : 0.0)}]
+    }
+    set added 0
+    set widest 0.0
+    foreach iterm $gate_iterms tap $gate_taps late $latest_behind {
+        set need [expr {[dict get $tap_latest $tap] - $clock_gate_lead - $late}]
+        set widest [expr {max($widest, $need + $clock_gate_lead)}]
+        if {$need <= $clock_gate_margin} {
+            continue
+        }
+        set gate [$iterm getInst]
+        set name [string map [list "\\" "" . _ \[ _ \] _] [$gate getName]]_hold_$round
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell [lindex [delay_cell_for $need] 1] -load_pins [timing_pin $iterm] \
+            -buffer_name $name -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                lappend trunk_insts [$driver getInst]
+            }
+        }
+        incr added
+    }
+    puts [format "Clock: gate balance round %d, gates up to %.3f ns before their tap's latest, %d delayed" \
+        $round $widest $added]
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# The lane and readout trees come from the tree builder, whose leaves spread by up to 0.4 ns. In each tree,
+# hold back every leaf driver whose registers end early, at its input, until its latest register is within
+# the leaf margin of the tree's latest.
+proc cell_driving {iterm} {
+    foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+foreach port $local_ports {
+    lassign [clock_root $port] mux root
+    set half ""
+    foreach clock [all_clocks] {
+        if {[get_full_name [lindex [get_property $clock sources] 0]] eq $port} {
+            set half [expr {[get_property $clock period] / 2.0}]
+        }
+    }
+    for {set round 1} {$round <= $clock_leaf_balance_rounds} {incr round} {
+        set leaf_latest [dict create]
+        foreach iterm [clock_sinks $root] {
+            set driver [cell_driving $iterm]
+            if {$driver eq "" || $driver eq $mux} {
+                continue
+            }
+            set late [sink_latency $iterm $half slow]
+            set key [$driver getName]
+            if {![dict exists $leaf_latest $key] || [dict get $leaf_latest $key] < $late} {
+                dict set leaf_latest $key $late
+            }
+        }
+        set target [tcl::mathfunc::max {*}[dict values $leaf_latest]]
+        set added 0
+        dict for {key late} $leaf_latest {
+            set need [expr {$target - $clock_leaf_lead - $late}]
+            if {$need <= $clock_leaf_margin} {
+                continue
+            }
+            set driver [$block findInst $key]
+            set input [input_iterm $driver]
+            set name [string map [list "\\" "" . _ \[ _ \] _] $key]_hold_$round
+            lassign [$driver getLocation] x y
+            insert_buffer -buffer_cell [lindex [delay_cell_for $need] 1] -load_pins [timing_pin $input] \
+                -buffer_name $name -net_name ${name}_net -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+            lappend trunk_insts [cell_driving $input]
+            incr added
+        }
+        puts [format "Clock: leaf balance of %s round %d, latest %.3f ns, %d delayed" $port $round $target $added]
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
 set latest [tcl::mathfunc::max {*}[lmap net $roots {root_latest $net}]]
 puts [format "Clock: core insertion %.3f ns by the estimate, aim %.2f ns" $latest $clock_tree_aim]
 if {$latest > $clock_tree_aim} {

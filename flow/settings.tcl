@@ -83,7 +83,7 @@ set clock_tap_invert_cell sky130_fd_sc_hd__clkinv_2
 # the first cell of a falling-edge branch, which drives a long wire
 set clock_fall_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_balance_margin 0.25
-set clock_balance_overshoot 0.05
+set clock_balance_overshoot 0.02
 # Skew at ss grew by 0.23 ns from the tree's estimate to the routed layout in run R78 (0.687 to 0.917 ns),
 # so the earliest register of a root is kept within this much of the target, where a cell fits. With 0.55
 # and a margin of 0.3 ns, run R80 ended at 0.822 ns routed, with 0.4 and 0.25 ns run R81 at 0.800 ns, each
@@ -94,6 +94,14 @@ set clock_balance_room 0.1
 # in run R84 a held-back lane tap ended latest, 0.16 ns later than the estimate had it.
 set clock_balance_lead 0.1
 set clock_balance_rounds 10
+# gates on one gate tap, held back to within this margin of the tap's latest register, aiming the lead before it
+set clock_gate_margin 0.15
+set clock_gate_lead 0.05
+set clock_gate_balance_rounds 4
+# leaves of the lane and readout trees, held back to within this margin of the tree's latest register
+set clock_leaf_margin 0.12
+set clock_leaf_lead 0.04
+set clock_leaf_balance_rounds 3
 # Routing and the ECO added 0.16 ns to the estimate's insertion in run R77.
 set clock_tree_aim 3.75
 # delay cells that hold a tap back, each for a need of at least so many ns
