@@ -267,17 +267,38 @@ free tap. The gated registers lie in the centre of the block, on trunk stages
 them. Their share is therefore bounded as a sum, with no hold-back: the
 trunk's latency at the gate tap's input (from the clock pin, the mux
 included), the gate tap's cell and the leaves behind its gates must stay
-within 3.9 ns, which keeps 0.1 ns of the 4.0 ns limit for routing and the
-ECO. In run R78 the tightest gate tap left 0.355 ns of that sum. The fixed tap
-cell budget above holds for the free taps.
+within 3.9 ns nominal. That sum was set against the 4.0 ns limit without the
+derates, and the insertion itself is now checked with them (see below). The
+fixed tap cell budget above holds for the free taps.
 
 The balance reads every root's latest and earliest register after each round.
 Its target is the latest root that holds no delay cell, so a root that an
-earlier round held back past the target gets a smaller last cell, or loses it,
-once the trunk has sped up. A root is held back until its latest register is
-within 0.25 ns of the target and, where a cell fits, until its earliest is
-within 0.3 ns of it. The tree stage aims at 3.75 ns by the estimate, since
-routing and the ECO added 0.16 ns to it in run R77.
+earlier round held back past the target by over 0.02 ns gets a smaller last
+cell, or loses it, once the trunk has sped up. A root is held back until its
+latest register is within 0.25 ns of the target and, where a cell fits, until
+its earliest is within 0.3 ns of it. The tree stage aims at 3.75 ns by the
+estimate.
+
+The gates on one gate tap drive from one register to forty, so the registers
+behind them spread by up to 0.64 ns even when the tap itself is balanced.
+After the taps, each gate whose latest register ends more than 0.15 ns before
+the latest behind its tap is held back at its clock input by a delay cell,
+aiming 0.05 ns before that latest. The lane and readout trees come from the
+tree builder, whose leaves spread by up to 0.4 ns, and each of their leaf
+drivers is held back in the same way to within 0.12 ns of its tree's latest
+register.
+
+On-chip variation counts against the skew on every part of the tree that two
+registers do not share. With the constraints' derates of 0.95 and 1.05, the
+skew between a register at latency L\ :sub:`1` and one at L\ :sub:`2`
+whose paths part at latency C is the nominal skew plus
+0.05 (L\ :sub:`1` + L\ :sub:`2` - 2C). The trunk parts most registers
+within its first stage (C about 0.8 ns), so at about 3.7 ns of insertion the
+derates add about 0.3 ns, and the nominal skew has to stay near 0.5 ns. The
+insertion limit of 4.0 ns with the late derate is 3.81 ns nominal. The
+budgets in the table above are nominal, and the clock report times the
+segments without the derates but the insertion and skew with them, the skew
+less the pessimism of the shared path.
 
 The stage figures below come from the slow-corner Liberty tables and the
 extraction rules, for met3 over the substrate and under met4, with the taps and
@@ -294,7 +315,11 @@ Below the farthest taps the leaf trees take about 0.5 ns, so both paths should
 end near 3.8 ns at ss by these tables, and about 1.4 ns at ff. The skew should
 be the 0.3 ns margin, the spread inside the leaf trees (about 0.1 ns) and the
 growth of the trunk from the placement estimate to the routed wires, which
-the hold-back cannot see (about 0.3 ns), so about 0.7 ns against 0.8 ns.
+the hold-back cannot see (about 0.3 ns), so about 0.7 ns nominal. With the
+derates these become about 4.0 ns and 1.0 ns against the targets of 4.0 ns
+and 0.8 ns, so a trunk from the west pin along the whole length leaves no
+room for the targets as they are measured, and the gate and leaf hold-back
+narrow the skew but do not close it. The README gives the routed figures.
 
 At three times the width and spacing, met3 has 0.077 ohm/um and 0.218 fF/um at
 ss, against 0.116 ohm/um and 0.242 fF/um at twice. On paper the wider rule
