@@ -39,7 +39,7 @@ means that all that fails stands on the pending list in ``signoff/``.
    * - ``make signoff-own``
      - Scan shift through every chain, scan capture in each domain, the proof of the shift-mode exceptions, the final netlist's equivalence proof, the late lane release run, the lane fault cases, the gate-level latency simulation, the four-state reset check and utilization
    * - ``make equiv-release``
-     - Release 1.4's netlist against release 1.3's RTL, clock gates read as enables, in steps that must all be proved, the window unit among them (record Equivalence of release 1.4 with release 1.3). It runs at commit d43b9c3: from release 1.4.1 on, the lane receiver's repairs change its behaviour, so the whole design no longer matches release 1.3
+     - Release 1.4's netlist against release 1.3's RTL, clock gates read as enables, in steps that must all be proved, the window unit among them (record Equivalence of release 1.4 with release 1.3). Run it at commit d43b9c3: the lane receiver's repairs of release 1.4.1 change the design's behaviour against release 1.3, so it is not run on later commits
    * - ``make equiv-window``
      - The window unit against release 1.3's on its valid strobes, with its cluster gate as an enable and wired to its clock, and the element map's hold that this assumes
    * - ``make wire-rc WIRE_RC_BUILD=DIR``
