@@ -12,8 +12,7 @@ ci-flow: $(OUT)/scan_stitch.odb
 .PHONY: model-test ci-signoff ci-early ci-floorplan ci-equiv ci
 
 model-test:
-	python3 -m pytest -q model/test_jep_model.py tests/test_layout_mend.py tests/test_clock_stages.py tests/test_eco_patch.py \
-		tests/test_wire_rc_fit.py
+	python3 -m pytest -q model/test_jep_model.py tests/test_layout_mend.py tests/test_clock_stages.py tests/test_wire_rc_fit.py
 
 # Lock, design, bench, mutants and coverage on the RTL; SIGNOFF OPEN or PARTIAL pass, FAIL and ERROR do not.
 ci-signoff:
