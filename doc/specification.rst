@@ -228,8 +228,10 @@ the read side above it apart, and each group gets a branch of its own: a
 ``clkbuf_16`` on the trunk and a second cell, an inverter or a buffer as the
 stage's phase needs, halfway to the registers above the row or at their centre
 below it. A trunk stage ends where its wire and the inputs on it reach
-0.40 pF, or after 1,300 um. That gives five stages, shorter in the crowded
-centre, each with about 0.4 ns of slew at ss.
+0.40 pF, or after 1,100 um. That gives five stages, shorter in the crowded
+centre. At 1,300 um the routed stage across the centre of release 1.4.1's
+layout reached 0.566 ns of slew at ss at its far end, over the 0.5 ns limit
+(run R94), which the limit stage cannot mend on a clock net.
 
 With a trunk, the paths to the farthest tap and to the farthest falling-edge
 branch alone set the insertion delay. The taps nearer the pin are early, so each is held back at its input by delay

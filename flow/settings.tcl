@@ -71,7 +71,7 @@ set utilization_growth 0.05
 # clock tree
 set clock_mux_cell sky130_fd_sc_hd__mux2_4
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
-set clock_trunk_segment 1300.0
+set clock_trunk_segment 1100.0
 set clock_trunk_load 0.40
 # met3 under met4 at the trunk's width and spacing, pF/um at the slow corner
 set clock_trunk_wire_cap 0.242e-3
