@@ -162,8 +162,9 @@ Second review
        healthy lane for up to an orbit, and can do so every orbit.
      - High
      - No advance test. A frame is used if the synchronized pointer shows it
-       present (2 to D - 1 words ahead of the read pointer), which tolerates a
-       one-word slip of the synchronizer.
+       present (2 to D - 2 words ahead of the read pointer), which tolerates a
+       one-word slip of the synchronizer. The search's count of fresh words
+       asks only that the pointer moved at all in a crossing.
      - ``skew``, ``stopped_clock``
    * - 2
      - A gate on the core's own crossing number runs ahead of the data by the
