@@ -86,3 +86,14 @@ R83,b2f1443+,ECO round with the tree stage's wire scaled by 1.2,+0.070,,+0.096,0
 R84,021d395,limit stage (stopped on two opens; run again by hand),+0.074,,+0.082,0,0,994250,90869,21_release_1_4_closure.rst
 R85,f8454d0,limit stage; sign-off electrical slack power clocks,+0.406,0.00,+0.094,0,0,1008177,90914,21_release_1_4_closure.rst
 R86,d43b9c3,whole sign-off from a clean checkout (release 1.4),+0.406,0.00,+0.094,0,0,1008177,90914,21_release_1_4_closure.rst
+R87,2a308a5,limit stage (flow's figures),-0.356,,+0.053,0,0,,,22_lane_repairs_and_clock_derates.rst
+R88,b1c8bd3,limit stage (flow's figures; tree files later committed in b1c8bd3),+0.121,,+0.052,0,0,,,22_lane_repairs_and_clock_derates.rst
+R89,,global routing (stopped before detailed routing),,,,,,,,22_lane_repairs_and_clock_derates.rst
+R90,,limit stage (flow's figures),-0.045,,+0.059,0,0,,,22_lane_repairs_and_clock_derates.rst
+R91,,ECO stage (flow's figures; the limit stage's rounds undone),-0.084,,+0.081,0,0,,,22_lane_repairs_and_clock_derates.rst
+R92,b1c8bd3,limit stage (flow's figures),+0.121,,+0.052,0,0,,,22_lane_repairs_and_clock_derates.rst
+R93,41b09a9,release start: flow and own checks; the sign-off stopped on the pending list,+0.121,,+0.052,0,0,,,22_lane_repairs_and_clock_derates.rst
+R94,8812bb8,whole sign-off from a clean checkout (failed on electrical),+0.147,,+0.071,0,0,1010632,91468,22_lane_repairs_and_clock_derates.rst
+R95,10afec5,limit stage; sign-off electrical and slack,+0.051,,+0.086,0,0,,,22_lane_repairs_and_clock_derates.rst
+R96,,limit stage (flow's figures; two nets over a limit),,,,0,0,,,22_lane_repairs_and_clock_derates.rst
+R97,10afec5,whole sign-off from a clean checkout (release 1.4.1),+0.051,,+0.086,0,0,1003761,91259,22_lane_repairs_and_clock_derates.rst
