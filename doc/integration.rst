@@ -8,10 +8,35 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-Release 1.4 (run R86) is the hand-off. It keeps release 1.3's outline, pins,
-supply straps and port budgets. Figures elsewhere in this guide that name run
-R64 are release 1.3's, and the next section gives release 1.4's where they
-differ.
+Release 1.4.1 (run R97) is the hand-off. It keeps release 1.3's outline,
+pins, supply straps and port budgets. Figures elsewhere in this guide that
+name run R64 are release 1.3's, and the next two sections give those of
+releases 1.4.1 and 1.4 where they differ.
+
+Release 1.4.1
+=============
+
+Release 1.4.1 repairs three faults of release 1.4's lane receiver and is a
+new layout of the whole flow, released from run R97 (commit 10afec5). Its
+outline, pins and pin order, supply straps and port budgets are those of
+release 1.4. You will see these changes:
+
+* Alignment. A frame is present, and a crossing-0 candidate, only 2 to D - 2
+  words behind the lane's synchronized write pointer (release 1.4: D - 1).
+  The read window that the specification derives, and so your choice of
+  ``READ_DELAY``, is unchanged. A lane whose clock stopped, or whose receiver
+  lost lock, is aligned again only on a frame written after the restart, so
+  after a stop it stays masked until such a search succeeds.
+* Configuration. A configuration frame is a good pair on lane 0, framing
+  included, so a slipped lane 0 never runs tower data as commands.
+* Power. Run R97 draws 147.09 mW at ss with the workload's activity
+  (release 1.4 146.89 mW). The goal of 140 mW is not met.
+* Clocks. The layout's clock arrivals change, and the project's clock report
+  now gives them with on-chip variation: in run R97 the core clock reaches
+  its registers by 4.320 ns at the latest under the late derate and from
+  3.216 ns at the earliest under the early derate at ss (4.114 ns nominal
+  at the latest), and between 1.179 ns and 1.648 ns at ff. Balance your
+  ``core_clk`` tree to the mean arrival that the release's views give.
 
 Release 1.4
 ===========
