@@ -25,7 +25,8 @@ of the command. The project's clock report now measures with the derates
 that the clock targets are stated with, and the core clock misses both of
 its targets that way: 4.320 ns of insertion against 4.0 ns and 1.031 ns of
 skew against 0.8 ns at ss. Both stand on the pending list with their cause,
-so `make signoff` fails on its clock report. Every other own check passes.
+and `make signoff` fails on the clock report alone. Every other own check
+passes.
 The table comes from run R97 (commit 10afec5).
 
 ## Targets and results
