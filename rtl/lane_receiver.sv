@@ -390,18 +390,51 @@ module lane_receiver #(
         end
     end
 
-    // words written since the synchronized pointer last stood still from one read of word A to the next
-    // A stopped rx_clk or a lost lock leaves old frames in the buffer. Only words written after the pointer
-    // moved again can hold a candidate, so the search never takes a frame from before the stop.
+    // words written since the synchronized pointer last stood still for a crossing
+    // A stop is a crossing, two core cycles, in which the synchronized write pointer does not move. A running
+    // lane writes a word about every core period, so its pointer moves within any two cycles, but not always
+    // within one. A stopped rx_clk or a lost lock leaves old frames in the buffer. Only words written after the
+    // pointer moved again can hold a candidate, so the search never takes a frame from before the stop. The
+    // count follows the pointer every cycle, whatever r does, so two reads of word A one cycle apart do not
+    // clear it.
     localparam int FRESH_LIMIT = DEPTH - 2;
 
-    pointer_t search_wptr;
-    pointer_t moved;
+    pointer_t   seen_last;
+    pointer_t   step;
+    logic       still_last;
+    logic       stopped;
     logic [2:0] fresh;
     logic [4:0] fresh_sum;
 
-    assign moved     = pointer_sub(write_seen, search_wptr);
-    assign fresh_sum = {2'b00, fresh} + {1'b0, moved};
+    assign step      = pointer_sub(write_seen, seen_last);
+    assign stopped   = (step == '0) && still_last;
+    assign fresh_sum = {2'b00, fresh} + {1'b0, step};
+
+    always_ff @(posedge core_clk or negedge lane_core_rst_n) begin
+        if (!lane_core_rst_n) begin
+            seen_last  <= '0;
+            still_last <= 1'b1;
+            fresh      <= '0;
+        end else if (rx_reset) begin
+            seen_last  <= '0;
+            still_last <= 1'b1;
+            fresh      <= '0;
+        end else begin
+            seen_last  <= write_seen;
+            still_last <= (step == '0);
+            if (stopped) begin
+                fresh <= '0;
+            end else if (fresh_sum >= 5'(FRESH_LIMIT)) begin
+                fresh <= 3'(FRESH_LIMIT);
+            end else begin
+                fresh <= fresh_sum[2:0];
+            end
+        end
+    end
+
+    // The search position is the synchronized pointer at the read of crossing 0's word A; the fresh count
+    // registered at the same edge goes with it.
+    pointer_t search_wptr;
 
     // search, oldest candidate wins; written out per pointer value so that it maps to a flat table
     logic     search_pending;
@@ -431,25 +464,16 @@ module lane_receiver #(
             found          <= 1'b0;
             search_wptr    <= '0;
             search_pending <= 1'b0;
-            fresh          <= '0;
         end else if (rx_reset) begin
             read_pointer   <= '0;
             present        <= 1'b0;
             found          <= 1'b0;
             search_wptr    <= '0;
             search_pending <= 1'b0;
-            fresh          <= '0;
         end else if (read_a) begin
             present        <= frame_present;
             search_wptr    <= write_seen;
             search_pending <= crossing0;
-            if (moved == '0) begin
-                fresh <= '0;
-            end else if (fresh_sum >= 5'(FRESH_LIMIT)) begin
-                fresh <= 3'(FRESH_LIMIT);
-            end else begin
-                fresh <= fresh_sum[2:0];
-            end
         end else begin
             search_pending <= 1'b0;
             if (search_pending) begin
