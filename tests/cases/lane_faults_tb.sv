@@ -11,6 +11,7 @@ module lane_faults_tb #(
     localparam real PERIOD = 12.475;
     localparam real RO_PERIOD = 25.0;
     localparam real DATA_DELAY = 1.0;
+    localparam real JITTER = 0.25;
     localparam int  LANES = 11;
     localparam int  READ_DELAY = 16;
     localparam int  PHASES = 7128;
@@ -118,9 +119,18 @@ module lane_faults_tb #(
     int     orbit_history [HISTORY];
     int     reset_history [HISTORY];
 
+    // READ_DELAY as the bench plans it: the value in effect at each core edge, -1 from the start of an orbit whose
+    // abort gap applies a write of it until that orbit's crossing-0 read
+    int          read_delay_now = READ_DELAY;
+    int          read_delay_next = READ_DELAY;
+    bit          read_delay_settling = 0;
+    int          read_delay_change [int];
+    int          delay_history [HISTORY];
+
     // lane settings of the round
     real         lane_offset [LANES];
     real         lane_delay [LANES];
+    int          jitter_parity [LANES];
     int          lane_slip [LANES];
     bit          lane_stopped [LANES];
     logic [10:0] window_lanes;
@@ -194,6 +204,15 @@ module lane_faults_tb #(
             count_model = (count_model + 1) % PHASES;
         end
         bc0_sampled = bc0;
+        if (count_model == 0 && read_delay_change.exists(orbit_model)) begin
+            read_delay_next = read_delay_change[orbit_model];
+            read_delay_settling = 1;
+        end
+        if (read_delay_settling && count_model >= read_delay_next) begin
+            read_delay_now = read_delay_next;
+            read_delay_settling = 0;
+        end
+        delay_history[core_edge % HISTORY] = read_delay_settling ? -1 : read_delay_now;
         count_history[core_edge % HISTORY] = count_model;
         orbit_history[core_edge % HISTORY] = orbit_model;
         reset_history[core_edge % HISTORY] = reset_count;
@@ -235,6 +254,7 @@ module lane_faults_tb #(
 
     // lane clocks and words
     // Lane edge m launches the word of core edge m, less the lane's slip, (READ_DELAY - 4 + offset) T after it.
+    // A lane with a jitter parity launches every edge m of that parity JITTER later.
     task automatic lane_edge(int lane, longint m);
         longint source;
         int count, orbit;
@@ -271,7 +291,8 @@ module lane_faults_tb #(
             wait (started);
             m = 0;
             forever begin
-                launch = (real'(m) + 0.5) * PERIOD + lane_delay[lane];
+                launch = (real'(m) + 0.5) * PERIOD + lane_delay[lane]
+                         + ((jitter_parity[lane] >= 0 && m % 2 == jitter_parity[lane]) ? JITTER : 0.0);
                 if (launch > $realtime + 0.001) begin
                     #(launch - $realtime);
                     lane_edge(lane, m);
@@ -365,29 +386,39 @@ module lane_faults_tb #(
                 flags_checked = 0;
                 return 1;
             end
+            // Every lane is inside the windows of both delays, so every lane is used from crossing 1 on.
+            4: begin
+                if (n == 0 && read_delay_change.exists(local_orbit + round_first)) return 0;
+                used[0] = ALL_LANES;
+                return 1;
+            end
             default: return 0;
         endcase
     endfunction
 
     // result check
     // The result loaded at core edge E is that of the read whose r was set at edge E - 11. Its frames were
-    // launched from the edge READ_DELAY earlier, where c named their crossing.
+    // launched from the edge READ_DELAY earlier, where c named their crossing. Reads in an abort gap that
+    // applies a write of READ_DELAY are not checked.
     function automatic void check_result();
         longint read_edge, frame_edge;
-        int read_count, frame_count, frame_orbit, local_orbit, n, bcn, alternatives, want_et;
+        int read_count, frame_count, frame_orbit, local_orbit, n, bcn, alternatives, want_et, read_delay;
         logic [1:0][10:0] used;
         logic [1:0][1:0] flags;
         bit flags_checked, match;
         logic want_saturation;
         string expectation;
         read_edge = core_edge - 11;
-        frame_edge = read_edge - READ_DELAY;
+        if (read_edge < 0) return;
+        read_delay = delay_history[read_edge % HISTORY];
+        if (read_delay < 0) return;
+        frame_edge = read_edge - read_delay;
         if (frame_edge < 0) return;
         frame_orbit = orbit_history[frame_edge % HISTORY];
         if (frame_orbit < 0 || reset_history[frame_edge % HISTORY] != reset_count || test_case == 0) return;
         read_count = count_history[read_edge % HISTORY];
         frame_count = count_history[frame_edge % HISTORY];
-        bcn = ((read_count - READ_DELAY + PHASES) % PHASES) / 2;
+        bcn = ((read_count - read_delay + PHASES) % PHASES) / 2;
         local_orbit = frame_orbit - round_first;
         n = frame_count / 2;
         if (res_bcn != 12'(bcn) || frame_count % 2 != 0) begin
@@ -499,6 +530,9 @@ module lane_faults_tb #(
             lane_slip[lane] = 0;
             lane_stopped[lane] = 0;
         end
+        read_delay_change.delete();
+        read_delay_now = READ_DELAY;
+        read_delay_settling = 0;
         repeat (12) @(negedge core_clk);
         rst_n = 1'b1;
         ro_rst_n = 1'b1;
@@ -759,6 +793,67 @@ module lane_faults_tb #(
         end_section();
     endtask
 
+    // Case 4: lanes 3 and 8 sit 0.01 T (0.125 ns) before a core edge, and every other edge of each comes JITTER
+    // later, just after the core edge: lane 8 on even edges, lane 3 on odd ones. Their synchronized pointers then
+    // advance by 1, 0, 2, 0, 2 ... in successive core cycles, and by at least one over any two. A configuration
+    // frame in the abort gap writes READ_DELAY = 15, in command A or in command B, which is applied a cycle
+    // later. Lowering the delay by one makes r step by two once; when it steps from an even value, two reads of
+    // word A come one core cycle apart, and when the frame is late in the gap they are the last two before the
+    // crossing-0 read. Every lane is inside the read windows of 16 and 15, so every lane must be used from
+    // crossing 1 of the next orbit on. The next orbit reads LANE_STATUS and writes READ_DELAY = 16 back, early in
+    // the following gap. The frames of crossings 38 to 41 are read as crossings 3558 to 3561.
+    localparam int DELAY_TRIALS = 8;
+
+    function automatic int trial_crossing(int trial);
+        return 38 + trial / 2;
+    endfunction
+
+    task automatic case_read_delay_write();
+        int orbit, crossing;
+        logic [63:0] command;
+        test_case = 4;
+        saturated_lanes = '0;
+        window_lanes = ALL_LANES;
+        in_window_offsets();
+        lane_offset[3] = -3.01;
+        lane_offset[8] = -3.01;
+        jitter_parity[3] = 1;
+        jitter_parity[8] = 0;
+        note($sformatf({"case 4, READ_DELAY writes in the abort gap: lanes 3 and 8 at %+0.2f T, every other edge ",
+                        "%0.2f ns later"}, lane_offset[8], JITTER));
+        begin_section("case 4 orbit 0");
+        block_reset();
+        for (int trial = 0; trial < DELAY_TRIALS; trial++) begin
+            orbit = round_first + 2 * trial;
+            crossing = trial_crossing(trial);
+            command = write_command(8'h00, 16'h4D00 + 16'(trial), 32'd15);
+            if (trial % 2 == 0) send_config(orbit, crossing, command, read_command(8'h01, 16'hD500 + 16'(trial)));
+            else send_config(orbit, crossing, read_command(8'h01, 16'hD500 + 16'(trial)), command);
+            expect_readback(16'hD500 + 16'(trial), 8'h01, 32'h7FF);
+            read_delay_change[orbit + 1] = 15;
+            send_config(orbit + 1, 10, read_command(8'h20, 16'hD400 + 16'(trial)),
+                        write_command(8'h00, 16'h4D10, 32'd16));
+            expect_readback(16'hD400 + 16'(trial), 8'h20, {21'd0, ALL_LANES});
+            read_delay_change[orbit + 2] = 16;
+        end
+        run_orbits(1);
+        end_section();
+        for (int trial = 0; trial < DELAY_TRIALS; trial++) begin
+            begin_section($sformatf("case 4 write in command %s of crossing %0d", (trial % 2 == 0) ? "A" : "B",
+                                    3520 + trial_crossing(trial)));
+            note($sformatf("%s: frame of crossing %0d of orbit %0d writes READ_DELAY = 15", section,
+                           trial_crossing(trial), 2 * trial));
+            run_orbits(2);
+            end_section();
+        end
+        begin_section("case 4 last orbit");
+        run_orbits(1);
+        finish_round();
+        end_section();
+        jitter_parity[3] = -1;
+        jitter_parity[8] = -1;
+    endtask
+
     // watchdog
     initial begin
         #2_000_000;
@@ -773,6 +868,7 @@ module lane_faults_tb #(
             lane_delay[lane] = (real'(READ_DELAY - 4) + lane_offset[lane]) * PERIOD;
             lane_slip[lane] = 0;
             lane_stopped[lane] = 0;
+            jitter_parity[lane] = -1;
         end
         window_lanes = ALL_LANES;
         saturated_lanes = '0;
@@ -783,6 +879,7 @@ module lane_faults_tb #(
         case_late_lanes();
         case_stopped_clock();
         case_slipped_lane();
+        case_read_delay_write();
         if (errors == 0) $display("LANE FAULTS PASS depth %0d", DEPTH);
         else $display("LANE FAULTS FAIL depth %0d: %0d errors", DEPTH, errors);
         $finish;
