@@ -248,6 +248,8 @@ package jep_tb_pkg;
     int rptr;
     int fresh [$];
     longint fresh_seen [$];
+    bit fresh_still [$];
+    longint tracked_edge;
     int stale_rejected;
     realtime found_written;
     int lock_losses;
@@ -259,6 +261,7 @@ package jep_tb_pkg;
       aligned = 0;
       rptr = 0;
       found_written = -1.0;
+      tracked_edge = -1;
       reset_rx();
     endfunction
 
@@ -277,6 +280,8 @@ package jep_tb_pkg;
       other.rptr = rptr;
       other.fresh = fresh;
       other.fresh_seen = fresh_seen;
+      other.fresh_still = fresh_still;
+      other.tracked_edge = tracked_edge;
       return other;
     endfunction
 
@@ -295,8 +300,10 @@ package jep_tb_pkg;
       config_hit = 0;
       fresh.delete();
       fresh_seen.delete();
+      fresh_still.delete();
       fresh.push_back(0);
       fresh_seen.push_back(0);
+      fresh_still.push_back(1);
     endfunction
 
     function void release_rx(int delay);
@@ -435,32 +442,60 @@ package jep_tb_pkg;
       return 2;
     endfunction
 
-    // Update the fresh count with the pointer sampled at this read of word A, once for each earlier sampling choice
-    // and each of this read's two samples. Each state keeps the count and the sample that it was taken from.
-    function void track_fresh(longint w_early, longint w_late);
+    // Update the fresh count at one core edge from the pointer sampled there, once for each earlier sampling
+    // choice and each of this edge's two samples. A stop is a crossing, two core cycles, in which the sampled
+    // pointer does not move. Each state keeps the count, the sample that it was taken from and whether the
+    // pointer stood still over the cycle before.
+    function void fresh_edge(longint w_early, longint w_late);
       int next_fresh [$];
       longint next_seen [$];
+      bit next_still [$];
       longint samples [2];
-      longint moved;
+      longint step;
       int count;
       bit known;
       samples = '{w_early, w_late};
       foreach (fresh[k])
         for (int j = 0; j < 2; j++) begin
-          moved = samples[j] - fresh_seen[k];
-          if (moved == 0) count = 0;
-          else if (longint'(fresh[k]) + moved >= 5) count = 5;
-          else count = fresh[k] + int'(moved);
+          step = samples[j] - fresh_seen[k];
+          if (step == 0 && fresh_still[k]) count = 0;
+          else if (longint'(fresh[k]) + step >= 5) count = 5;
+          else count = fresh[k] + int'(step);
           known = 0;
           foreach (next_fresh[m])
-            if (next_fresh[m] == count && next_seen[m] == samples[j]) known = 1;
+            if (next_fresh[m] == count && next_seen[m] == samples[j] && next_still[m] == (step == 0)) known = 1;
           if (!known) begin
             next_fresh.push_back(count);
             next_seen.push_back(samples[j]);
+            next_still.push_back(step == 0);
           end
         end
       fresh = next_fresh;
       fresh_seen = next_seen;
+      fresh_still = next_still;
+    endfunction
+
+    // Follow the fresh count over every core edge up to the one at s_time, whatever r does. Core edge k rises at
+    // (k + 0.5) T, and its first synchronizer stage samples at the edge two before it. After a long gap the
+    // count starts at 0 from the samples 40 edges back, which gives the same count by the end of the walk.
+    function void track_fresh(realtime s_time, realtime period);
+      longint last, k;
+      last = longint'($floor(s_time / period));
+      if (tracked_edge < 0 || tracked_edge < last - 40) begin
+        k = last - 40;
+        fresh.delete();
+        fresh_seen.delete();
+        fresh_still.delete();
+        for (int j = 0; j < 2; j++) begin
+          fresh.push_back(0);
+          fresh_seen.push_back(count_by((real'(k) - 1.5) * period + (j == 0 ? -1.0 : 0.1)));
+          fresh_still.push_back(1);
+        end
+        tracked_edge = k;
+      end
+      for (k = tracked_edge + 1; k <= last; k++)
+        fresh_edge(count_by((real'(k) - 1.5) * period - 1.0), count_by((real'(k) - 1.5) * period + 0.1));
+      tracked_edge = last;
     endfunction
 
     // read of crossing n at edge time s_time; status 0 used, 1 not aligned, 2 failed
@@ -475,7 +510,7 @@ package jep_tb_pkg;
       // the first synchronizer stage samples at S - 2T, with about 1 ns of setup before it
       w_early = count_by(s_time - 2.0 * period - 1.0);
       w_late = count_by(s_time - 2.0 * period + 0.1);
-      track_fresh(w_early, w_late);
+      track_fresh(s_time, period);
       if (!aligned) status = 1;
       else begin
         if (present(w_early, rptr) != present(w_late, rptr)) ambiguous = 1;
