@@ -29,7 +29,7 @@ means that all that fails stands on the pending list in ``signoff/``.
    * - ``make reset-latency``
      - The RTL simulation that counts core cycles from each lane and readout reset edge to the core's view of it
    * - ``make lane-faults``
-     - The RTL simulation of the lane fault cases at ``BUFFER_DEPTH`` 7 and 8 with ``READ_DELAY`` 16: lanes past either edge of the read window, a lane clock stopped and restarted, and a slipped lane 0 whose misframed pairs look like commands. It fails unless both depths pass. ``LANE_FAULTS_RTL=DIR`` runs it on the RTL in DIR
+     - The RTL simulation of the lane fault cases at ``BUFFER_DEPTH`` 7 and 8 with ``READ_DELAY`` 16: lanes past either edge of the read window, a lane clock stopped and restarted, a slipped lane 0 whose misframed pairs look like commands, and writes of ``READ_DELAY`` late in the abort gap with two lanes at the core's sampling phase. It fails unless both depths pass. ``LANE_FAULTS_RTL=DIR`` runs it on the RTL in DIR
    * - ``make power-estimate POWER_STAGE=placed``
      - The workload's power on a saved stage (``synth``, ``place_global``, ``placed``, ``cts``, ``route_global``, or a finished layout with its slow-corner SPEF), from the port activity of the workload test on the RTL, in ``build/jep_slice/reports/power_<stage>.txt`` and ``.tsv`` (run record 17)
    * - ``make handoff``

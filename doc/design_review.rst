@@ -164,8 +164,14 @@ Second review
      - No advance test. A frame is used if the synchronized pointer shows it
        present (2 to D - 2 words ahead of the read pointer), which tolerates a
        one-word slip of the synchronizer. The search's count of fresh words
-       asks only that the pointer moved at all in a crossing.
-     - ``skew``, ``stopped_clock``
+       asks only that the pointer moved at all in a crossing: it follows the
+       pointer at every core edge and is cleared only when the pointer did
+       not move over two cycles, whatever r does, since over one cycle such
+       a lane's pointer can stand still.
+     - ``skew``, ``stopped_clock``; ``make lane-faults`` case 4 at depths 7
+       and 8 (two lanes at the core's sampling phase whose pointers stand
+       still every other cycle, through writes of ``READ_DELAY`` that bring
+       two reads of word A one cycle apart just before crossing 0)
    * - 2
      - A gate on the core's own crossing number runs ahead of the data by the
        read delay. A packet sent late in the gap is refused, and one taken

@@ -214,10 +214,11 @@ At the read of crossing 0 every lane searches its buffer. A candidate is an
 even pointer value q that is between 2 and D - 2 words behind the
 synchronized write pointer, whose slot holds a word with bit 71 = 1, bit 70 =
 1 and bits 68:64 = 0, and whose next slot has both status bits 1. A frame
-written before a stop of the lane is never a candidate. A stop is a crossing
-in which the synchronized write pointer does not move from one read of word A
-to the next (a stopped ``rx_clk``, or a receiver that is hunting), and q must
-lie within the words that the pointer has advanced since the last stop. Where two
+written before a stop of the lane is never a candidate. A stop is a crossing,
+two core cycles, in which the synchronized write pointer does not move (a
+stopped ``rx_clk``, or a receiver that is hunting), whatever r does; a running
+lane's pointer moves in every crossing. q must lie within the words that the
+pointer has advanced since the last stop. Where two
 candidates are found, which of them is taken is not specified; with the lanes
 inside the skew window there is only one. If a
 candidate is found, the lane is aligned from crossing 1 on and reads crossing 1

@@ -448,6 +448,19 @@ pointer last stood still for a crossing, and takes no candidate older than
 that, so a frame from before the stop, which can be an orbit old, never aligns
 the lane again.
 
+The count follows the synchronized pointer at every core edge and is cleared
+only when the pointer has not moved over two consecutive cycles. A running
+lane writes a word about every T, its period differing from T by its
+frequency offset and jitter, a small fraction of T. Between two sampling
+edges 2T apart there is therefore always a write far enough ahead of the
+later edge to be seen there, and the pointer moves in every crossing. Over
+one cycle it can stand still: a write just before one sampling edge and the
+next just after the following one. A stop decided between two reads of word A would depend on r,
+whose reads of word A are one cycle apart when r steps by two (a write that
+lowers ``READ_DELAY`` by an odd amount, or a ``bc0`` that moves c), and so would
+treat a running lane as stopped. Decided over two cycles at every edge, the
+count of a running lane is saturated at D - 2 at every search.
+
 Counted from the core's crossing counter, the ``rx_clk`` edge that launches
 lane i's word A of crossing n, as seen at the lane's registers, must fall
 between (``READ_DELAY`` - D - 1)T + h and (``READ_DELAY`` - 4)T - d after the
