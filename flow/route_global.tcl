@@ -27,6 +27,11 @@ buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 
+# The incremental routes keep the overflow of the first routes and add that of the repair's buffers, and
+# their rip-up passes clear it by long detours round the crowded lane tiles (a 46 um net of lane 0 went
+# 3.4 mm round them). Route every net again on the repaired placement.
+global_route -congestion_report_file $::env(REPORTS)/congestion_repaired.rpt -verbose
+
 # diodes for long nets, SRAM inputs included
 repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $::env(REPORTS)/antenna_global.rpt
