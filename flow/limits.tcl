@@ -77,15 +77,59 @@ proc net_report {label names} {
     }
 }
 
+# Clock nets routed more than twice the half-perimeter of their pins and 50 um. A net of a built tree needs
+# no more, and global routing can send one round the crowded lane tiles, where no limit above names it: in
+# run R100 a leaf of rx_clk_9 went 581 um for 123 um and reached 153 ps of slew at tt at sign-off, over the
+# 150 ps bound on clock pins. Routed again from scratch it took 168 um.
+proc detour_clock_nets {} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [iterm_xy $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+        if {[$wire getLength] / double($::dbu) > 2.0 * $half_perimeter + 50.0} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 set dbu [$block getDbUnitsPerMicron]
 remove_fill Limits
 
 # Route the nets over a limit again from scratch first: the ECO's rounds leave some of them going round
 # their old detours (run R77: 947 um of wire for 255 um between the pins, 0.547 ns at sign-off). Nets that
-# still miss get a design repair of their own, with only the new and resized cells legalized.
+# still miss get a design repair of their own, with only the new and resized cells legalized. Clock nets on
+# a detour are routed again in the first round with them.
 for {set round 1} {$round <= $limit_rounds} {incr round} {
     set names [limit_nets]
     puts "Limits: round $round, [llength $names] nets over a limit"
+    if {$round == 1} {
+        set detours [detour_clock_nets]
+        puts "Limits: [llength $detours] clock nets on a detour"
+        set names [lsort -unique [concat $names $detours]]
+    }
     if {[llength $names] == 0} {
         break
     }
