@@ -120,16 +120,10 @@ remove_fill Limits
 
 # Route the nets over a limit again from scratch first: the ECO's rounds leave some of them going round
 # their old detours (run R77: 947 um of wire for 255 um between the pins, 0.547 ns at sign-off). Nets that
-# still miss get a design repair of their own, with only the new and resized cells legalized. Clock nets on
-# a detour are routed again in the first round with them.
+# still miss get a design repair of their own, with only the new and resized cells legalized.
 for {set round 1} {$round <= $limit_rounds} {incr round} {
     set names [limit_nets]
     puts "Limits: round $round, [llength $names] nets over a limit"
-    if {$round == 1} {
-        set detours [detour_clock_nets]
-        puts "Limits: [llength $detours] clock nets on a detour"
-        set names [lsort -unique [concat $names $detours]]
-    }
     if {[llength $names] == 0} {
         break
     }
@@ -156,6 +150,22 @@ for {set round 1} {$round <= $limit_rounds} {incr round} {
     write_parasitics
     net_report after $names
 }
+# Clock nets on a detour are routed again after the rounds, so that the rounds' work on the signal nets
+# stands as it is. Taken into the first round instead (run R102), they changed that round's routes, and
+# five pins of lane 0 ended over the slew limit at sign-off.
+set detours [detour_clock_nets]
+puts "Limits: [llength $detours] clock nets on a detour, routed again"
+if {[llength $detours] > 0} {
+    net_report before $detours
+    route_nets_again [lmap name $detours {$block findNet $name}]
+    set antennas [antenna_rounds Limits $::env(REPORTS)/antenna_limits.rpt]
+    if {[violation_count] > 0 || $antennas > 0} {
+        error "clock nets routed again left [violation_count] router and $antennas antenna violations"
+    }
+    write_parasitics
+    net_report after $detours
+}
+
 set left [limit_nets]
 puts "Limits: [llength $left] nets over a limit after the rounds"
 
