@@ -97,3 +97,11 @@ R94,8812bb8,whole sign-off from a clean checkout (failed on electrical),+0.147,,
 R95,10afec5,limit stage; sign-off electrical and slack,+0.051,,+0.086,0,0,,,22_lane_repairs_and_clock_derates.rst
 R96,,limit stage (flow's figures; two nets over a limit),,,,0,0,,,22_lane_repairs_and_clock_derates.rst
 R97,10afec5,whole sign-off from a clean checkout (release 1.4.1),+0.051,,+0.086,0,0,1003761,91259,22_lane_repairs_and_clock_derates.rst
+R98,f04a919,global routing: stopped before detailed routing (-6.495 ns at the route floor),-4.639,-8.183,+0.095,7113,,,,23_stop_over_two_cycles.rst
+R99,e9ac45c,limit stage; sign-off electrical and slack,+0.170,,+0.085,0,0,,,23_stop_over_two_cycles.rst
+R100,e9ac45c,release start: the sign-off's clocks group failed (stopped before DRC),+0.170,,+0.085,0,0,997374,91206,23_stop_over_two_cycles.rst
+R101,,global routing (routes as R99); stopped in detailed routing,,,,,,,,23_stop_over_two_cycles.rst
+R102,f5de322,limit stage; sign-off electrical failed (5 pins),,,,0,0,,,23_stop_over_two_cycles.rst
+R103,f5de322,release start: stopped in the limit stage,,,,,,,,23_stop_over_two_cycles.rst
+R104,f2cde1d,limit stage; sign-off clocks electrical and slack,+0.170,,+0.085,0,0,,,23_stop_over_two_cycles.rst
+R105,f2cde1d,whole sign-off from a clean checkout (release 1.4.2),+0.170,,+0.085,0,0,997374,91206,23_stop_over_two_cycles.rst

@@ -2,19 +2,19 @@ name,figure,value
 jep_slice,bench_accepts_dropped,0
 jep_slice,bench_cycles_per_crossing,2
 jep_slice,bench_result_latency_cycles,10
-jep_slice,cell_area_um2,1.00376e+06
+jep_slice,cell_area_um2,997374
 jep_slice,core_area_um2,5.36772e+06
 jep_slice,die_area_um2,5.43564e+06
-jep_slice,excepted_endpoints,3716
+jep_slice,excepted_endpoints,3724
 jep_slice,exceptions,24
-jep_slice,hold_slack_ns,0.086385
+jep_slice,hold_slack_ns,0.085095
 jep_slice,max_delays_ns,6
 jep_slice,period_ns,12.475
-jep_slice,power_mw,147.088
-jep_slice,setup_slack_ns,0.051422
-jep_slice,synth_cells,54424
-jep_slice,timed_endpoints,61547
-jep_slice,wire_length_um,6.44472e+06
+jep_slice,power_mw,146.624
+jep_slice,setup_slack_ns,0.170413
+jep_slice,synth_cells,54593
+jep_slice,timed_endpoints,61822
+jep_slice,wire_length_um,6.499e+06
 jep_slice-eco,bench_accepts_dropped,0
 jep_slice-eco,bench_cycles_per_crossing,2
 jep_slice-eco,bench_result_latency_cycles,10
