@@ -47,7 +47,7 @@ means that all that fails stands on the pending list in ``signoff/``.
    * - ``make power-table``
      - The sign-off's power by unit and by class (``scripts/power_table.py``) in ``build/jep_slice/reports/power_table.rst``, its totals held against the run's report.json; run R64's is ``doc/power_r64.rst``
    * - ``make limits``
-     - The flow up to the limit stage, which routes nets over the slew, load or fanout limit again and repairs those still over (runs record 21)
+     - The flow up to the limit stage, which routes nets over the slew, load or fanout limit again and repairs those still over, then routes clock nets on a detour again (runs records 21 and 23)
    * - ``make tree-gap``
      - The worst paths of a tree layout (``GAP_DB``, the tree stage's by default) at the placement estimate and on its global routes before repair, split by cause and unit (runs record 20)
 

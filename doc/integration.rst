@@ -8,10 +8,36 @@ its south. Its signals route on met1 to met4, and its met5 carries only the
 power straps that your chip grid ties into. The behaviour and timing of every
 port are specified in the interface description.
 
-Release 1.4.1 (run R97) is the hand-off. It keeps release 1.3's outline,
+Release 1.4.2 (run R105) is the hand-off. It keeps release 1.3's outline,
 pins, supply straps and port budgets. Figures elsewhere in this guide that
-name run R64 are release 1.3's, and the next two sections give those of
-releases 1.4.1 and 1.4 where they differ.
+name run R64 are release 1.3's, and the next three sections give those of
+releases 1.4.2, 1.4.1 and 1.4 where they differ.
+
+Release 1.4.2
+=============
+
+Release 1.4.2 mends one fault of release 1.4.1's lane receiver and is a new
+layout of the whole flow, released from run R105 (commit f2cde1d). Its
+outline, pins and pin order, supply straps and port budgets are those of
+release 1.4. You will see these changes:
+
+* Alignment. A lane's receiver decides that the lane stopped only when its
+  synchronized write pointer did not move over a crossing, two core cycles,
+  whatever the read counter does. In release 1.4.1 two reads of word A one
+  core cycle apart, which follow a write that lowers ``READ_DELAY`` by an
+  odd amount or a ``bc0`` that moves c, could treat a running lane whose
+  ``rx_clk`` sits at the core's sampling phase as stopped; when that fell in
+  the last crossings before crossing 0, the lane stayed masked for the whole
+  next orbit. Every lane inside the read window now realigns at the next
+  crossing 0 after any write of ``READ_DELAY``. The read window, and so your
+  choice of ``READ_DELAY``, is unchanged.
+* Power. Run R105 draws 146.62 mW at ss with the workload's activity
+  (release 1.4.1 147.09 mW). The goal of 140 mW is not met.
+* Clocks. The layout's clock arrivals change: in run R105 the core clock
+  reaches its registers by 4.179 ns at the latest under the late derate
+  and from 3.154 ns at the earliest under the early derate at ss, and
+  between 1.148 ns and 1.554 ns at ff. Balance your ``core_clk`` tree to
+  the mean arrival that the release's views give.
 
 Release 1.4.1
 =============
