@@ -84,10 +84,11 @@ unchecked.
 
 The bench's lane model now walks every core edge, with both sampling choices
 of each edge's synchronizer, and clears the count only after two still
-cycles (commit 3a6027a). The twelve bench runs pass on the new receiver with
-the same result counts as before the change (5,222 in ``stopped_clock``,
-3,732 in ``config_reset``), and ``stopped_clock`` fails with 42 errors on
-the receiver that never decides a stop. On the receiver that decides a stop
+cycles (commit 3a6027a). The twelve bench runs pass on the new receiver;
+``stopped_clock`` and ``config_reset``, the two compared with the old model
+on release 1.4.1's receiver, check as many results as there (5,222 and
+3,732), and the other ten were not compared. ``stopped_clock`` fails with 42
+errors on a receiver that never decides a stop. On the receiver that decides a stop
 over one cycle the bench run ``stopped_clock`` passes (the other eleven runs
 were not tried on it), so of the two benches only the lane fault case is
 known to catch that receiver.
