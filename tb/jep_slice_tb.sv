@@ -181,6 +181,9 @@ module jep_slice_tb;
     choice_set_t state_fits [MASK_CHOICES];
     int          state_count;
     int          mask_effect [7];
+    bit          threshold_probe;
+    int          threshold_decided [8];
+    int          threshold_passed [8];
     int          mask_decided;
     int          mask_first_crossing [2];
     bit          mask_capture;
@@ -783,6 +786,8 @@ module jep_slice_tb;
                 e.candidates.push_back(full);
                 e.fits.push_back(state_fits[j]);
                 if (k == 0 && j == state_count - 1 && state_mask[j] != '0) count_mask_effect(map, full);
+                if (k == 0 && j == state_count - 1 && threshold_probe)
+                    count_threshold_effect(mask_map(map, state_mask[j]), full);
             end
         end
         expect_at[s_edge + 10] = e;
@@ -799,6 +804,20 @@ module jep_slice_tb;
         if (plain.ex != masked.ex) mask_effect[4]++;
         if (plain.ey != masked.ey) mask_effect[5]++;
         if (plain.flags[2] && !masked.flags[2]) mask_effect[6]++;
+    endfunction
+
+    // Count the crossings in which bit 13 of a threshold value decides its multiplicity, and those in which a
+    // threshold passes at all, so that a test can show that it reached both.
+    function automatic void count_threshold_effect(element_map_t map, result_t full);
+        config_t cut;
+        result_t below;
+        cut = cfg;
+        for (int k = 0; k < 8; k++) cut.threshold[k][13] = 1'b0;
+        below = compute_result(map, cut);
+        for (int k = 0; k < 8; k++) begin
+            if (below.mult[3*k +: 3] != full.mult[3*k +: 3]) threshold_decided[k]++;
+            if (full.mult[3*k +: 3] != 0) threshold_passed[k]++;
+        end
     endfunction
 
     // Expected outputs in a cycle of the reset window, for one READ_DELAY. Every lane is masked until the
@@ -2277,6 +2296,43 @@ module jep_slice_tb;
         else note("64 vector cases compared");
     endtask
 
+    // Every threshold value with bit 13 set, four of them on the 2x2 sum and four on the 4x4 sum, two of each
+    // in the first four thresholds and two in the last four. A 2x2 sum (at most 4095) then never passes and a 4x4
+    // sum only when saturated (16383), while the low 13 bits lie within reach of random towers. Each threshold
+    // must have crossings in which bit 13 decides its multiplicity, and each 4x4 threshold crossings in which a
+    // saturated sum passes it.
+    localparam int HIGH_LOW [8]    = '{30, 400, 300, 100, 120, 800, 500, 1200};
+    localparam bit HIGH_SELECT [8] = '{0, 1, 0, 1, 0, 1, 0, 1};
+
+    task automatic test_thresholds();
+        logic [63:0] cmds [$];
+        for (int k = 0; k < 8; k++)
+            cmds.push_back(cmd_write(8'(8'h08 + k), {15'd0, HIGH_SELECT[k], 2'd0, 1'b1, 13'(HIGH_LOW[k])}));
+        note("threshold values with bit 13 set");
+        vector_base = -1;
+        energy_mode = 1;
+        threshold_probe = 1;
+        start(16, cmds);
+        wait_crossing(40);
+        expect_aligned(11'h7FF, "after crossing 0");
+        accepts_every(20, 80);
+        threshold_probe = 0;
+        note($sformatf("bit 13 decided the multiplicity of thresholds 0 to 7 in %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d crossings",
+                       threshold_decided[0], threshold_decided[1], threshold_decided[2], threshold_decided[3],
+                       threshold_decided[4], threshold_decided[5], threshold_decided[6], threshold_decided[7]));
+        note($sformatf("thresholds 0 to 7 passed in %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d crossings",
+                       threshold_passed[0], threshold_passed[1], threshold_passed[2], threshold_passed[3],
+                       threshold_passed[4], threshold_passed[5], threshold_passed[6], threshold_passed[7]));
+        for (int k = 0; k < 8; k++) begin
+            if (threshold_decided[k] == 0)
+                fail($sformatf("no crossing in which bit 13 of THRESHOLD_%0d decided res_mult[%0d:%0d]", k, 3*k + 2, 3*k));
+            if (HIGH_SELECT[k] && threshold_passed[k] == 0)
+                fail($sformatf("no crossing in which a saturated 4x4 sum passed THRESHOLD_%0d", k));
+            if (!HIGH_SELECT[k] && threshold_passed[k] != 0)
+                fail($sformatf("a 2x2 sum passed THRESHOLD_%0d, whose value is above 4095", k));
+        end
+    endtask
+
     task automatic test_readback();
         logic [63:0] cmds [$];
         energy_mode = 4;
@@ -2476,7 +2532,10 @@ module jep_slice_tb;
             "resets_alone":   test_resets_alone();
             "resets_min":     test_resets_min();
             "skew":           test_skew();
-            "vectors":        test_vectors();
+            "vectors": begin
+                test_vectors();
+                test_thresholds();
+            end
             "readback":       test_readback();
             "late_release":   test_late_release();
             default:          fail($sformatf("unknown test %s", test_name));
@@ -2588,6 +2647,11 @@ module jep_slice_tb;
         mask_decided = -1;
         for (int k = 0; k < 4; k++) mask_live[k] = '1;
         for (int k = 0; k < 7; k++) mask_effect[k] = 0;
+        threshold_probe = 0;
+        for (int k = 0; k < 8; k++) begin
+            threshold_decided[k] = 0;
+            threshold_passed[k] = 0;
+        end
         strict_valid_count = 0;
         last_valid = 0;
         last_strict = 0;
