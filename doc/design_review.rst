@@ -403,8 +403,10 @@ Surviving mutants
 
 The mutants group of the sign-off runs the testbench against mutants drawn
 from the RTL. In the whole sign-off run of runs record 16, three of the 50
-mutants survived. Each row gives the mutant, the reason that the testbench
-missed it, the change to the testbench and the run that now fails with it.
+mutants survived (rows 1 to 3). Row 4 is a one-line fault outside that draw
+that passed the twelve runs of the testbench at commit cfaacf9. Each row
+gives the mutant, the reason that the testbench missed it, the change to the
+testbench and the run that now fails with it.
 
 .. list-table::
    :header-rows: 1
@@ -453,3 +455,21 @@ missed it, the change to the testbench and the run that now fails with it.
        resets or faults then bring every lane to each buffer pair at each
        distance from 2 to 5 words.
      - ``skew``
+   * - 4
+     - Threshold values 4 to 7 cut to 13 bits in the window stage
+       (``rtl/window_stage.sv:126``, a part select of 13 bits for 14), which
+       clears bit 13 of ``THRESHOLD_4`` to ``THRESHOLD_7``. It shows only for
+       a value with bit 13 set whose low 13 bits lie below a reachable sum. A
+       2x2 sum is at most 4,095 and an unsaturated 4x4 sum at most 8,128
+       (16 elements of 508). The random values that ``workload`` writes to
+       thresholds 0 to 5 lie from 20 to 700, the reset value 16,383 keeps
+       8,191 and the model vectors' 16,382 for threshold 7 keeps 8,190, so
+       no run wrote such a value to thresholds 4 to 7.
+     - Medium
+     - After its vector cases, the run writes every threshold value with
+       bit 13 set and low 13 bits from 30 to 1200, on both sums and in both
+       halves of the eight, and each threshold must have crossings in which
+       bit 13 decides its multiplicity. With the fault the run fails with
+       902 errors; with the same cut at line 124, which clears bit 13 of
+       ``THRESHOLD_0`` to ``THRESHOLD_3``, it fails with 921.
+     - ``vectors``

@@ -1125,9 +1125,9 @@ brought into the layout of release 1.2 by a functional ECO.
 
 The testbench ``jep_slice_tb`` computes its expected values from an equivalent
 model inside the testbench, written from this specification and the interface
-description. One run (``vectors``) instead compares the result bus and the
-readout stream against vectors produced by the Python reference model, so
-that the two models are checked against each other.
+description. The first part of one run (``vectors``) instead compares the
+result bus and the readout stream against vectors produced by the Python
+reference model, so that the two models are checked against each other.
 
 .. list-table::
    :header-rows: 1
@@ -1181,7 +1181,14 @@ that the two models are checked against each other.
        lane at each buffer pair and at each distance from 2 to 5 words.
    * - ``vectors``
      - Comparison against the reference model's vectors, with element masks
-       written from the vector file.
+       written from the vector file. Then, after a block reset, every
+       threshold value with bit 13 set, four on the 2x2 sum and four on the
+       4x4 sum, two of each among thresholds 0 to 3 and among 4 to 7, with
+       low 13 bits from 30 to 1200 and random towers. A 2x2 sum then never
+       passes and a 4x4 sum only when saturated. Each threshold must have
+       crossings in which bit 13 decides its multiplicity, each 4x4
+       threshold crossings in which a saturated sum passes it, and no 2x2
+       threshold may pass.
    * - ``readback``
      - Writes and read-back of every register, the element masks with every
        bit set and cleared and their reset value across block resets,

@@ -29,7 +29,10 @@ core clock misses both of its targets that way: 4.179 ns of insertion
 against 4.0 ns and 0.951 ns of skew against 0.8 ns at ss. Both stand on the
 pending list with their cause, and `make signoff` fails on the clock report
 alone. Every other own check passes.
-The table comes from run R105 (commit f2cde1d).
+The table comes from run R105 (commit f2cde1d). Since then the testbench's
+`vectors` run also writes every threshold value with bit 13 set (design
+review record, Surviving mutants, row 4); the design and the layout are
+unchanged, and no release run has been made with it yet.
 
 ## Targets and results
 
