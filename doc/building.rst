@@ -56,11 +56,5 @@ one that the hand-off and the sign-off read, and ``signoff/jep_slice.toml``
 judges it. ``RESULT=eco`` selects the layout before the limit stage and
 ``RESULT=final`` the one before the ECO round.
 
-The RTL is frozen at commit b9aba2a. A later RTL change needs a reason from a
-report, a review or a failing test. Two changes came since: the element
-masks of release 1.3, made for that new function alone and reviewed before
-they were written (design review record, Review of the element masks), and
-the clock gates of release 1.4, whose reason is release 1.3's power report
-and whose plan was written and reviewed before the RTL changed
-(specification, Power plan; design review record, Review of the power
-plan).
+The RTL is frozen at commit b9aba2a; the specification, Verification, gives
+the rule for a later change and lists the changes since.

@@ -1118,10 +1118,13 @@ moved.
 Verification
 ============
 
-The RTL is frozen at commit b9aba2a. A later change needs a reason from a report, a review or a
-failing test. The one change since is the element masks (``ELEMENT_MASK_p``,
-see Element masks), made for that new function alone; release 1.3 carries it,
-brought into the layout of release 1.2 by a functional ECO.
+The RTL is frozen at commit b9aba2a. A later change needs a reason from a
+report, a review or a failing test. Four changes came since: the element masks
+(release 1.3, see Element masks), the clock gates (release 1.4, see Power
+plan), and the lane receiver's repairs in releases 1.4.1 and 1.4.2 (see Lane
+skew and BUFFER_DEPTH). The interface description gives the element mask
+registers, and the integration guide what releases 1.4, 1.4.1 and 1.4.2
+change for the block's user.
 
 The testbench ``jep_slice_tb`` computes its expected values from an equivalent
 model inside the testbench, written from this specification and the interface
